@@ -1,0 +1,808 @@
+=========================
+Psammite-GEMV design plan
+=========================
+
+Psammite-GEMV is the GEMV engine that serves one HBM3 channel of the
+accelerator. It multiplies a tile of up to 8 FP16 activation tokens of 256
+channels by the INT4 weights of 256 output rows and returns the results in
+BF16. Channels whose activations exceed a programmed threshold are taken out
+of the INT8 path and computed in FP16 against a weight column that the DMA
+fetches on demand. The engine is built in ASAP7 for a 1.2 GHz clock
+(0.833 ns). That rate matches the channel, whose 64 pins at 4.8 Gb/s carry
+64 x 4.8 / 256 = 1.2 G beats of 256 bits a second.
+
+Every port, packet format, register, numeric rule and reset rule is given in
+the Interface specification. This plan refers to it and does not repeat it.
+
+
+Levels and sizes
+================
+
+The engine has one top level and eight copies of one hardened partition.
+Partition p (``u_part0`` to ``u_part7``) owns output rows 32p to 32p+31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 36 10 10
+
+   * - Level
+     - Module
+     - Instances
+     - SRAMs
+     - Planned cells
+     - Flops at most
+   * - top
+     - ``gemv_engine``
+     - 1
+     - ``u_act_buf0``, ``u_act_buf1`` (fakeram_256x64),
+       ``u_outlier_buf`` (fakeram7_128x64)
+     - 15,000
+     - 3,200
+   * - partition
+     - ``gemv_partition``
+     - ``u_part0`` to ``u_part7``
+     - ``u_wbank0`` to ``u_wbank3`` (fakeram_256x64),
+       ``u_gather`` (fakeram7_64x256)
+     - 26,000 each
+     - 6,400 each
+   * - engine
+     -
+     -
+     - 3 + 8 x 5 = 43
+     - 15,000 + 8 x 26,000 = 223,000
+     - 3,200 + 8 x 6,400 = 54,400
+
+The flop limits come from the scan chains. A partition has 8 chains of at
+most 800 flops (8 x 800 = 6,400) and the top has 4 (4 x 800 = 3,200). One
+token in FP16 is 256 x 16 = 4,096 bits, more than the whole top budget, so
+the top never holds a token in flops and stages it in ``u_outlier_buf``
+instead.
+
+Every SRAM is instantiated through a wrapper (``sram_256x64``,
+``sram_128x64``, ``sram_64x256``). The wrapper instance carries the name in
+the table and the macro inside it is ``u_macro`` (for example
+``u_part3/u_wbank2/u_macro``). The macros have no write mask, so every write
+is a whole word and every buffer layout below is chosen for that. The
+project's own behavioural model of each macro reads in one cycle. Clock gates
+are instantiated through ``clock_gate`` around ICGx1_ASAP7_75t_R, with
+``test_mode`` on its SE pin, and the reset synchronizer through
+``reset_sync``.
+
+The package ``gemv_pkg`` holds ``LANES``, the number of INT8 x INT4 MAC lanes
+in a partition, and the other sizes. ``LANES`` is 32. After the first
+synthesis it may be set to 24, 28 or 40 to bring the total nearest 223,000
+placed cells, and throughput then follows the table in Compute passes.
+
+
+Data path and schedule
+======================
+
+Tiles and commands
+------------------
+
+A tile packet on the activation stream carries T tokens (1 to 8) of 256 FP16
+channels, token by token. A token is 256 x 16 / 256 = 16 beats. The header
+gives T and the tile tag, which is the running tile number since reset modulo
+16. Bit 0 of the tag is the tile's parity. Command packets (configuration
+writes, status reads and the MBIST start) travel on the same stream, and
+``act_tuser`` marks the first beat of every packet and whether it is a
+command. Packets are processed in order, so a configuration write affects
+only the tiles after it. The packet formats are in the Interface
+specification, section Activation stream.
+
+Ingress
+-------
+
+The ingress at the north end of the spine handles each token in two passes,
+because the token's power-of-two scale depends on its largest element and
+must be known before any element is quantized.
+
+1. The first pass writes the 16 beats into words 64 to 127 of
+   ``u_outlier_buf`` (each 256-bit beat is four 64-bit words, and
+   16 x 4 = 64). Each element is compared with the threshold, and the largest
+   exponent is found among the elements that stay in the INT8 path.
+2. The second pass reads the token back, quantizes it (round to nearest even,
+   saturate to +-127) and writes it to the filling activation buffer, 8
+   channels a word, token t and channel c at address 32t + c div 8.
+
+``u_outlier_buf`` is single-ported. It serves both passes and the compute
+side's reads of outlier activations, which take priority. A token needs 64
+writes and 64 reads, about 130 cycles with the turnarounds, and an 8-token
+tile about 8 x 130 = 1,040 cycles plus its header, about 1,050. That is half
+of the 2,048 cycles that the tile's compute takes, so the ingress of tile
+i+1 is hidden behind the compute of tile i.
+
+Outlier split
+-------------
+
+Channel c is flagged by its first element in a tile whose magnitude exceeds
+the threshold. It takes the next of 16 slots, and a request for it is queued
+for the DMA. The 12-bit request is the 4-bit tile tag and the 8-bit channel.
+From the flagging element on, every element of channel c in that tile goes to
+the FP path, with its INT8 code written as 0 and its FP16 value kept in the
+slot. Elements of earlier tokens stay in the INT8 path, so each element is
+counted exactly once.
+
+Once 16 channels are flagged, a further channel over the threshold gets no
+slot and no request. Its elements stay in the INT8 path but are left out of
+the largest-exponent search, and they are then quantized at the token's
+scale like any other element. An element far above the rest of its token
+therefore saturates to +-127 instead of setting a scale that would round
+every other element to 0. Each such element is counted in the status
+packet's overflow counter.
+
+The outlier values of a token are collected in one 256-bit register (16
+slots of 16 bits) and written as 4 words into words 0 to 63 of
+``u_outlier_buf``. That half holds two tiles of 8 x 4 = 32 words, tile i at
+words 32 (i mod 2) to 32 (i mod 2) + 31.
+
+The DMA's fetch decides when the FP path can start. When the request queue
+is empty and the flagging beat is taken in cycle n, ``req_valid`` is high in
+cycle n + 5 at the latest. The queue sits at the south end of the spine next
+to the ``req_`` pins, about 500 um from the ingress, and the 5 cycles are
+spent in these register stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Stage
+     - Register
+   * - 1
+     - ``act_`` input register at the north end
+   * - 2
+     - threshold compare and slot assignment
+   * - 3
+     - request station in the middle of the spine
+   * - 4
+     - request queue at the south end
+   * - 5
+     - output register driving ``req_valid`` and ``req_channel``
+
+Fill
+----
+
+The fill stream carries two kinds of beat.
+
+* A weight beat holds the INT4 weights of 2 channels for the 32 rows of one
+  partition (2 x 32 x 4 = 256 bits). A partition takes 128 beats for its 256
+  channels and a tile takes 8 x 128 = 1,024.
+* A column beat holds 16 rows of one slot in FP16 (16 x 16 = 256 bits). A
+  column of 256 rows is 16 beats.
+
+Weight beat n of a tile goes to partition n mod 8 as word n div 8, so each
+partition receives one weight beat in 8 cycles and writes it in 2 cycles (one
+channel into both SRAMs of the bank in each cycle). The 16 beats of a column
+come in row order, two to each partition, and each is written in one cycle.
+A full refill is 1,024 + 16 x 16 = 1,280 beats, which leaves 768 cycles of a
+2,048-cycle tile unused.
+
+The DMA starts a weight tile only while ``fill_bank_free`` shows its bank
+empty, so a weight beat never waits on a busy bank and never blocks a column
+behind it. Column beats may be placed between weight beats at any beat. The
+DMA returns columns in request order. The top matches each column to its
+slot in that order and checks its channel and tile tag against the request,
+and a mismatch is counted in a status register.
+
+Flow control uses one credit counter per partition at the south end.
+``fill_tready`` is a register that is high while every partition holds a
+credit, and each partition returns a credit as its input queue drains. A
+ready computed in the same cycle from the addressed partition would need
+450 + 420 = 870 ps of the 833 - 25 = 808 ps available, so no path runs from
+``fill_tdata``, ``fill_tuser`` or ``fill_tvalid`` to ``fill_tready``. Each
+partition's queue holds at least 4 beats and is sized to the measured credit
+loop.
+
+The INT4 code of row r is W / s_r for a row scale s_r that the engine never
+sees. The DMA stores its FP16 columns already divided by s_r, so both paths
+add in code units and the vector unit applies s_r to the BF16 results.
+
+Buffer layouts
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Buffer
+     - SRAMs and words
+     - One word holds
+     - Address
+   * - activation buffer i mod 2
+     - ``u_act_buf0`` or ``u_act_buf1``, 256 words
+     - 8 INT8 codes of one token
+     - 32t + c div 8
+   * - token staging
+     - ``u_outlier_buf`` words 64 to 127
+     - 4 FP16 elements of the token being quantized
+     - 64 + 4 x beat + part
+   * - outlier activations
+     - ``u_outlier_buf`` words 0 to 63
+     - 4 slots of one token
+     - 32 (i mod 2) + 4t + part
+   * - weight bank b
+     - ``u_wbank`` 2b (rows 0 to 15) and 2b+1 (rows 16 to 31)
+     - 16 INT4 codes of one channel
+     - channel c
+   * - gather bank b
+     - ``u_gather`` words 32b to 32b+31
+     - 16 FP16 weights of one slot
+     - 32b + 2j + h for rows 16h to 16h+15 of slot j
+
+One read of a weight bank gives the INT4 weights of all 32 rows for one
+channel.
+
+Compute passes
+--------------
+
+All partitions run in lockstep under the sequencer at the top. A partition
+has 32T (row, token) pairs, taken in the order k = 32t + r, ``LANES`` pairs
+a pass. A pass sweeps the 256 channels at one a cycle, and in each cycle
+every lane adds q[t][c] x w[r][c] to its accumulator. The largest sum is
+256 x 127 x 8 = 260,096, below 2^19, so a signed 20-bit accumulator is
+enough.
+
+A pass starts at a multiple of ``LANES`` and spans at most two tokens for
+every allowed ``LANES``, so the top broadcasts the two tokens' activation
+words each cycle. A lane holds its accumulator on a zero code, which covers
+the flagged channels. The two FP16 multipliers take the same pass's pairs
+against the filled slots, ``LANES`` x slots products at two a cycle. Products
+are exact in FP32 (two 11-bit significands give 22 bits) and are added in
+slot order with one rounding per addition.
+
+A pass lasts max(256, ceil(``LANES`` x slots / 2)) cycles, and a tile takes
+ceil(32T / ``LANES``) passes. The INT and FP sums of one pass are held for
+the merge while the next pass starts, so the pipeline's fill and drain cost
+no cycles in steady state. For T = 8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 35 30
+
+   * - ``LANES``
+     - Passes
+     - Cycles per tile, up to 512 / ``LANES`` slots
+     - Cycles per tile, 16 slots
+   * - 24
+     - ceil(256 / 24) = 11
+     - 11 x 256 = 2,816
+     - 2,816
+   * - 28
+     - ceil(256 / 28) = 10
+     - 10 x 256 = 2,560
+     - 2,560
+   * - 32
+     - 256 / 32 = 8
+     - 8 x 256 = 2,048
+     - 2,048
+   * - 40
+     - ceil(256 / 40) = 7
+     - 7 x 256 = 1,792
+     - 7 x 320 = 2,240
+
+At 32 lanes the engine does 8 x 32 = 256 MACs a cycle, and
+8 x 256 x 256 / 256 = 2,048 cycles a tile. 36 lanes are not offered, because
+ceil(256 / 36) = 8 passes, the same as 32 lanes.
+
+Merge and results
+-----------------
+
+For each pair the accumulator is scaled by the token's power of two,
+converted to FP32 exactly (20 bits fit the 24-bit significand), added to the
+FP sum with one rounding, and rounded to BF16 to nearest even. The handling
+of subnormals, infinities and NaN at each step is given in the Interface
+specification, section Numerics. Each partition sends its results to the top
+on its 64-bit result port (4 BF16 values), and the top emits T x 16 result
+beats a tile, token by token, rows 0 to 255 in order.
+
+Activation broadcast
+--------------------
+
+An activation word passes at most 4 register stages from a buffer's read data
+to a lane of the farthest partition: the read register at the north end, the
+broadcast station in the middle of the spine, the partition's edge register
+and the lane operand register. Every partition row sees the same number of
+stages, so the broadcast reaches all rows in the same cycle.
+
+Ping-pong
+---------
+
+Tile i uses activation buffer i mod 2, weight bank i mod 2, gather bank
+i mod 2 and outlier half i mod 2. The compute of tile i starts when its
+ingress, its weights and all its columns are in and tile i-1 has finished. A
+bank is refilled only after the tile that reads it has finished. The ingress
+(about 1,050 cycles) and the refill (1,280 cycles) of tile i+1 both fit in
+the 2,048 cycles of tile i.
+
+MBIST
+-----
+
+A controller at the top runs March C- on all 43 SRAMs at once. March C- takes
+10 operations per word, so the 256-word SRAMs set the length at
+10 x 256 = 2,560 cycles. The controller broadcasts each operation on the
+pipelined ``bist_`` bus, and each partition compares its own read data and
+keeps a sticky fail flag for each of its five SRAMs. A status packet on the
+result stream returns all 43 flags. With the command packet, the bus
+pipeline and the status packet the exchange takes under 3,000 cycles on an
+idle engine, against the limit of 20,000 cycles.
+
+The MBIST command first waits until every tile accepted before it has sent
+its last result beat and no request is outstanding. MBIST may then run only
+while both weight banks are empty and not filling. If a weight bank holds or
+is receiving beats when the wait is over, the command is rejected with a
+status packet of kind "MBIST rejected" and nothing is overwritten. Otherwise
+the MBIST select register is set, and ``fill_tready`` and ``fill_bank_free``
+stay low until the status packet has left. Afterwards every bank and buffer
+counts as empty. You stop the DMA at a tile boundary before sending the
+command, and restart it at the next tile once the status packet has arrived.
+
+
+Floorplan
+=========
+
+Die and spine
+-------------
+
+The die is about 300 x 545 um, 1.82 times as tall as it is wide. A 50 um
+spine runs up the middle, and the partitions, about 122 x 124 um each, stand
+in two columns of four. The width is 122 + 50 + 122 = 294 um and the height
+4 x 124 + 3 x 10 = 526 um, with 10 um channels between the rows (at most
+12 um). The west column is mirrored (MY) and the east column is at R0, so
+that every partition's pins face the spine. Row 0 is the south row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Row
+     - West column (MY)
+     - East column (R0)
+   * - 3 (north)
+     - ``u_part6``
+     - ``u_part7``
+   * - 2
+     - ``u_part4``
+     - ``u_part5``
+   * - 1
+     - ``u_part2``
+     - ``u_part3``
+   * - 0 (south)
+     - ``u_part0``
+     - ``u_part1``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Spine part
+     - Contents
+   * - north end
+     - ``u_act_buf0``, ``u_act_buf1``, ``u_outlier_buf``, the ingress, the
+       command decoder, the MBIST controller, the sequencer and the result
+       collector
+   * - middle
+     - one fill station, one station each for the broadcast, result and
+       MBIST buses, and the clock trunk
+   * - south end
+     - the fill input registers, the request queue, the reset synchronizer
+       and the clock entry
+
+The ``act_`` and ``res_`` ports are on the north edge, facing the vector
+unit. The ``fill_`` and ``req_`` ports are on the south edge, facing the DMA,
+together with ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
+``scan_out``. Every top port is registered within a few microns of its pin.
+
+Partition
+---------
+
+All 454 partition pins sit on the spine edge, which gives them about 0.27 um
+each along the 124 um edge. From north to south they follow the bus order
+``bc_*``, ``hold_free``, ``result_*``, ``clk`` (at mid-height), ``bist_*``,
+``fill_*``, ``scan_*``, ``test_mode`` and ``rst_n``.
+
+Every SRAM has its pins on one long side and none is turned by 90 degrees, so
+the partition is drawn as columns from the spine edge. For the R0 copy, with
+the spine to the west:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Column
+     - Width (um)
+     - Contents
+   * - strip
+     - 20
+     - pins, fill queue, BIST muxes and the FP path
+   * - gather
+     - 33.25
+     - ``u_gather`` at R0, at mid-height, pins facing the strip
+   * - banks
+     - 16.72 + 25 + 16.72 = 58.44
+     - bank 0 at the north edge (``u_wbank0`` MY, ``u_wbank1`` R0) and bank 1
+       at the south edge (``u_wbank2`` MY, ``u_wbank3`` R0), each a facing
+       pair across a 25 um channel that opens into the lane band
+   * - total
+     - 111.7
+     - about 118 um with the macro halos, of the 122 um width
+
+The two banks take 2 x 42 = 84 um of the 124 um height and leave a band of
+40 um between them. The gather buffer (46.8 um) does not fit that band, which
+is why it has its own column. The lane array fills the band and the two
+channels, rows 0 to 15 beside the MY SRAMs and rows 16 to 31 beside the R0
+ones. The MY copies in the west column are the mirror image.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Macro
+     - Size (um)
+     - Pins
+     - Count per partition
+   * - fakeram_256x64
+     - 16.72 x 42
+     - 139 on one 42 um side
+     - 4
+   * - fakeram7_64x256
+     - 33.25 x 46.8
+     - 521 on one 46.8 um side
+     - 1
+   * - fakeram7_128x64
+     - 16.72 x 21.6
+     - 138 on one 21.6 um side
+     - top only
+
+Utilization
+-----------
+
+The partition's utilization target is 53%. Its area is
+122 x 124 = 15,128 um², of which the macros take
+4 x 16.72 x 42 + 33.25 x 46.8 = 4,365 um², and the rest (about 10,760 um²
+less the halos) holds the standard cells. The measured figure is re-derived
+from the synthesized cell area of ``gemv_partition`` at ``LANES`` = 32 and
+its floorplan run, and is entered here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Target
+     - Measured
+   * - partition utilization
+     - 53%
+     - not yet measured (first synthesis and floorplan of ``gemv_partition``)
+
+Routing layers and power grid
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Level
+     - Signal routing
+     - Power
+   * - partition
+     - M1 to M6
+     - grid on M1, M2, M5 and M6, supply pins on M6
+   * - top
+     - M1 to M7, also over the partitions
+     - M7 to M9 mesh fed at the bump points and joined to the partitions'
+       M6 supply pins, M8 and M9 for power only
+
+
+Clocking
+========
+
+There is one clock, ``clk``, which enters at the port at the south end of the
+spine. The trunk runs up the spine to the middle of the die and splits there
+into a balanced tree with one tap at each partition row. Each partition has
+one clock pin at mid-height on its spine edge and its own tree, and the SRAM
+clock pins hang on its register tree.
+
+The insertion delay from ``clk`` to every flop and SRAM clock pin is at most
+590 ps in every mode, including the 5% late derate and the clock port's
+driving cell. Skew is at most 100 ps, measured flat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Insertion share
+     - Delay (ps)
+   * - top trunk and tree, before derate
+     - 280
+   * - partition tree, before derate
+     - 240
+   * - both with 5% late derate, (280 + 240) x 1.05
+     - 546
+   * - clock port driving cell
+     - 25
+   * - total
+     - 571, which leaves 19 of the 590
+
+The port budgets count from the mean clock arrival at the port registers,
+and sign-off holds those registers within 41.7 ps (5% of 833 ps) of their
+mean at every corner. The north group (``act_``, ``res_``) and the south
+group (``fill_``, ``req_``) stand 545 um apart, and a south group tapped near
+the clock port would arrive about 51 ps early. Both groups are therefore
+clocked from the middle split through matched branches (same layer, same
+buffer types and count) and never from a tap near a port. They are kept
+within +-30 ps of the mean at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Mode
+     - Period
+     - ``test_mode``
+     - ``scan_en``
+     - MBIST
+   * - func
+     - 0.833 ns
+     - 0
+     - 0
+     - not selected
+   * - mbist
+     - 0.833 ns
+     - 0
+     - 0
+     - selected by its register
+   * - shift
+     - 10 ns
+     - 1
+     - 1
+     - not used
+
+Scan shift runs at 100 MHz on the same ``clk`` port. Each mode has its own
+constraints, and the three modes read one common set of interface budgets.
+
+``rst_n`` is asynchronous at the port and goes through the two-flop
+``reset_sync`` at the south end of the spine. From there it is pipelined to
+the partitions, and every flop uses a synchronous reset or none. The reset
+rules and the minimum reset length are in the Interface specification,
+section Clock and reset.
+
+
+Timing budgets
+==============
+
+The targets hold at SS, 0.63 V and 100 C with 5% OCV. Uncertainty is 25 ps
+for setup and 8 ps for hold, and the minimum port delays are 0. The top
+port budgets below count from the mean clock arrival, and the last column is
+what remains inside the die for the setup path (833 ps less the budget and
+25 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 20 20 15
+
+   * - Ports
+     - Edge
+     - Direction
+     - Budget (ps)
+     - Inside (ps)
+   * - ``act_tdata``, ``act_tuser``, ``act_tlast``, ``act_tvalid``
+     - north
+     - input
+     - 300
+     - 508
+   * - ``act_tready``
+     - north
+     - output
+     - 330
+     - 478
+   * - ``res_tdata``, ``res_tuser``, ``res_tlast``, ``res_tvalid``
+     - north
+     - output
+     - 330
+     - 478
+   * - ``res_tready``
+     - north
+     - input
+     - 300
+     - 508
+   * - ``fill_tdata``, ``fill_tuser``, ``fill_tlast``, ``fill_tvalid``
+     - south
+     - input
+     - 450
+     - 358
+   * - ``fill_tready``, ``fill_bank_free``
+     - south
+     - output
+     - 420
+     - 388
+   * - ``req_channel``, ``req_valid``
+     - south
+     - output
+     - 420
+     - 388
+   * - ``req_ready``
+     - south
+     - input
+     - 450
+     - 358
+
+A handshake signal that runs against its stream takes the budget of that
+neighbour's other direction.
+
+Every partition port is registered at the partition edge. The top-level wire
+and the partition's edge register get half a period each, 833 / 2 = 416 ps.
+The partition is therefore closed with an input delay of 416 ps and an
+output delay of 416 ps on every port except ``clk``.
+
+Functional paths into and out of every SRAM keep 40 ps of setup slack after
+MBIST and scan insertion, at the slow corner with OCV and uncertainty. The
+weight-bank inputs and the gather buffer's write port are the critical ones,
+because the BIST mux sits in front of them and the fill data arrives from
+the spine.
+
+
+Power
+=====
+
+The static IR drop stays within 2.5% on each rail. The drops of the two
+levels add, so 1.0% is given to the partition and 1.5% to the top. The grid
+is designed for these SRAM powers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Macro
+     - Power each (mW)
+     - Per partition (mW)
+     - Top (mW)
+   * - fakeram_256x64
+     - 2
+     - 4 x 2 = 8
+     - 2 x 2 = 4
+   * - fakeram7_64x256
+     - 4
+     - 4
+     -
+   * - fakeram7_128x64
+     - 1.5
+     -
+     - 1.5
+   * - total
+     -
+     - 12
+     - 5.5
+
+The macros of the whole engine draw 8 x 12 + 5.5 = 101.5 mW.
+
+
+Scan and MBIST maps
+===================
+
+Scan flops are swapped in after the floorplan, and the chains are stitched by
+location after global placement. No chain is longer than 800 flops and none
+crosses a partition boundary. At 100 MHz a chain of 800 flops loads in 8 us.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Top ``scan_in`` / ``scan_out`` bits
+     - Owner
+     - Chains
+   * - 8p to 8p+7 (p = 0 to 7)
+     - partition p
+     - partition ``scan_in[7:0]`` / ``scan_out[7:0]``
+   * - 64 to 67
+     - ``gemv_engine``
+     - 4 top chains
+
+The MBIST status packet carries 43 fail flags. Bits 0 to 2 belong to the top
+SRAMs and bit 3 + 5p + i to SRAM i of partition p, where i = 0 to 3 are
+``u_wbank0`` to ``u_wbank3`` and i = 4 is ``u_gather``. The partition reports
+them on ``bist_fail[4:0]`` in the same order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Instance
+     - ``u_wbank0``
+     - ``u_wbank1``
+     - ``u_wbank2``
+     - ``u_wbank3``
+     - ``u_gather``
+   * - ``u_part0``
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``u_part1``
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - ``u_part2``
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+   * - ``u_part3``
+     - 18
+     - 19
+     - 20
+     - 21
+     - 22
+   * - ``u_part4``
+     - 23
+     - 24
+     - 25
+     - 26
+     - 27
+   * - ``u_part5``
+     - 28
+     - 29
+     - 30
+     - 31
+     - 32
+   * - ``u_part6``
+     - 33
+     - 34
+     - 35
+     - 36
+     - 37
+   * - ``u_part7``
+     - 38
+     - 39
+     - 40
+     - 41
+     - 42
+
+Bit 0 is ``u_act_buf0``, bit 1 ``u_act_buf1`` and bit 2 ``u_outlier_buf``.
+
+
+What the project measures
+=========================
+
+Sign-off does not measure the figures below. Each is measured by a script
+under scripts/ that reads the final layouts or runs the simulation, reports
+its figure and fails when the target is missed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Target
+   * - insertion delay, flat
+     - at most 590 ps to every flop and SRAM clock pin in every mode
+   * - skew, flat
+     - at most 100 ps
+   * - partition utilization
+     - 53%
+   * - channels between partitions
+     - at most 12 um
+   * - SLVT share
+     - at most 32% of cells
+   * - SRAM-path setup slack
+     - at least 40 ps after MBIST and scan insertion
+   * - scan chains
+     - 8 per partition and 4 at the top, none over 800 flops, none across a
+       partition boundary, and a shift simulation through every chain
+   * - MBIST
+     - one simulation clears all 43 SRAMs within 20,000 cycles and reads
+       every flag back by packet
+   * - flat timing across both levels
+     - setup and hold met with extracted parasitics in every mode
+   * - control outputs after reset
+     - none unknown in a short four-state simulation
+
+
+RTL freeze
+==========
+
+RTL freeze has not been declared yet. When it is, the die outline joins the
+limits of both levels.
