@@ -1,0 +1,179 @@
+=============
+Design review
+=============
+
+The design plan was checked against the requirements before design work
+began, by working concrete cases through it and recomputing its budgets.
+Each fault below was shown with a failing case, and the plan was corrected
+as the fix column states. Rows R1 to R9 come from the first check and rows S1
+to S3 from a second one. A later change to the architecture is checked in the
+same way and added here.
+
+Testbench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run that covers it
+   * - R1
+     - high
+     - The DMA prefetches weight tiles 0 and 1 and then offers the first beat
+       of tile 2 for bank 0, which still holds tile 0. ``fill_tready`` stays
+       low and an AXI4-Stream beat cannot be withdrawn. Tile 0's activations
+       then flag a channel whose column is stuck behind that beat, so tile 0
+       never starts and bank 0 never frees. In steady state a late flag loses
+       about a third of the throughput in the same way.
+     - A registered output ``fill_bank_free[1:0]`` is added. The DMA starts a
+       weight tile only while its bank shows free, and column beats may go
+       between weight beats at any beat.
+     - ``+test=r1_eager_dma`` runs an eager DMA model with the first tile's
+       activations 3,000 cycles late and fails if ``fill_tvalid`` is held
+       without ``fill_tready`` for over 64 cycles. It then runs tiles with a
+       flag in the last token of each and a DMA latency of 300 cycles, and
+       measures the cycles per tile.
+   * - R2
+     - high
+     - A ``fill_tready`` taken from the addressed partition's queue in the
+       same cycle needs 450 + 420 ps of the 808 ps available and is 62 ps
+       short. As a registered flag it returns after about 7 cycles, so a
+       2-entry queue loses beats. With the DMA filling one partition at a
+       time, the refill takes 2,304 cycles, longer than the 2,048-cycle tile.
+     - Weight beat n goes to partition n mod 8 and column beats come in row
+       order. Credit counters per partition sit at the south end,
+       ``fill_tready`` is a register, and no path runs to it from
+       ``fill_tdata``, ``fill_tuser`` or ``fill_tvalid``. Queues hold at least
+       4 beats and are sized to the measured credit loop.
+     - Timing of the top shows no path from the fill inputs to
+       ``fill_tready``. ``+test=r2_fill_burst`` sends 128 back-to-back beats
+       to one partition and loses none. ``+test=r5_tile_cycles`` finishes
+       each refill within about 1,300 cycles.
+   * - R3
+     - high
+     - Tile A waits for a late column when an MBIST command arrives. Compute
+       and fill look idle, so MBIST overwrites A's activation buffer and
+       weight bank and A computes on zeros. The weights that the DMA
+       prefetched for tile B are also lost, and the DMA does not send them
+       again.
+     - The MBIST command waits until every earlier tile has sent its last
+       result beat and no request is outstanding. ``fill_tready`` and
+       ``fill_bank_free`` stay low until the status packet has left, after
+       which every bank counts as empty and the DMA refills from a new
+       weight tile. Banks that still hold weights are covered by S1.
+     - ``+test=r3_mbist_late_column`` places a late column and a prefetching
+       DMA around an MBIST command, and checks tiles A and B against the
+       model and the MBIST status for no fails.
+   * - R4
+     - high
+     - ``rst_n`` pulses while the DMA is at weight beat 600 with two columns
+       outstanding and the vector unit is inside a tile packet. The rest of
+       the weight beats, the stale columns and the rest of the packet are
+       then taken as new, the banks fall out of step, and a stale column is
+       matched to a new request.
+     - ``rst_n`` is in one reset domain with the DMA channel and the vector
+       unit's stream ends, as the integration notes state. The streams frame
+       themselves (``act_tuser`` marks first beats, weight beats carry parity
+       and index, column beats their channel), and after reset the engine
+       discards beats until a first beat and counts every beat that does not
+       fit its state.
+     - ``+test=r4_reset_mid_traffic`` resets at weight beat 600 with two
+       columns outstanding and a packet half sent, makes an access in the
+       first cycle after reset, and then checks two tiles against the model.
+       It also applies resets of the minimum length from a random start
+       state.
+   * - R5
+     - medium
+     - An 8-token tile takes 256 x ceil(256 / ``LANES``) cycles, so 36 lanes
+       are no faster than 32, and 40 lanes with 16 slots take 2,240 cycles,
+       slower than 32. At 32 lanes with 16 slots the pipeline drain adds
+       about 6 cycles a pass, 2,096 cycles a tile.
+     - ``LANES`` is limited to 24, 28, 32 and 40 with a table of cycles per
+       tile. Passes overlap, with the INT and FP sums held for the merge
+       while the next pass starts, and a pass lasts
+       max(256, ceil(``LANES`` x slots / 2)) cycles.
+     - ``+test=r5_tile_cycles`` makes sustained runs at 0, 4 and 16 outliers
+       a tile at the chosen ``LANES`` and compares the cycles per tile with
+       the table.
+   * - R6
+     - medium
+     - The merge adds 2^e x sum(q x w_code) to sum(x x w_fp16), but the INT4
+       codes are W / s_r while the DMA's columns held the real weights. With
+       s_r = 2^-7 one term is 128 times off.
+     - The DMA stores its FP16 columns divided by s_r. Results are in code
+       units and the vector unit applies s_r, as the Interface specification
+       and the model state.
+     - ``+test=r6_row_scale`` uses s_r other than 1 with outliers and
+       compares the results with a double-precision GEMV scaled outside the
+       engine. The model runs the same case.
+   * - R7
+     - medium
+     - fakeram_256x64 has all 139 pins on one 42 um side. Banks along the
+       north and south edges cannot face the lane array without a 90 degree
+       turn, and the 46.8 um gather buffer does not fit the 36 um band
+       between them.
+     - The partition is drawn as columns from the spine edge: a 20 um strip
+       for pins and the FP path, the gather buffer facing it, then each bank
+       as a facing pair (MY and R0) across a 25 um channel that opens into
+       the lane band. This takes about 118 of the 122 um.
+     - The floorplan check in CI (orientation, halos, pin sides), the global
+       route of the placed partition (congestion), and the slack from the
+       weight read to the lanes after placement.
+   * - R8
+     - medium
+     - Insertion of 300 + 250 ps, with the 5% late derate and about 25 ps for
+       the clock port's driver, gives about 602 ps against the 590 ps limit.
+     - The shares before derate are at most 280 ps for the trunk and 240 ps
+       for a partition, which gives (280 + 240) x 1.05 + 25 = 571 ps.
+     - A clock tree of the trunk alone on the top floorplan, then the flat
+       insertion script at SS with OCV in all three modes on the first flat
+       database after the clock tree.
+   * - R9
+     - medium
+     - Sign-off holds port registers within 41.7 ps of their mean at every
+       corner. The north and south port registers are 545 um apart and the
+       clock enters at the south, so a tree within 100 ps of skew can still
+       leave the south group 51 ps early.
+     - Both port register groups are clocked from the middle split through
+       matched branches and never from a tap near a port, within +-30 ps at
+       the slow and fast corners.
+     - Sign-off timing of the first top database after the clock tree, port
+       register skew at both corners.
+   * - S1
+     - high
+     - An MBIST command arrives after tile n while the DMA has loaded the
+       weights of tile n+1 and is part way into tile n+2. MBIST overwrites
+       both banks and afterwards shows both free. The DMA sees neither the
+       command nor the status, so activation tile n+1 is paired with the
+       weights of tile n+3.
+     - MBIST may run only while both weight banks are empty and not filling.
+       If a weight bank holds or is receiving beats once the command's wait
+       is over, the command is rejected with a status packet of kind "MBIST
+       rejected" and nothing is overwritten. Software stops the DMA at a tile
+       boundary before MBIST and restarts it at the next tile afterwards.
+     - ``+test=mbist_reject``
+   * - S2
+     - medium
+     - When a K sweep has one tile, every header's index is 0, so the
+       requests {0, 5} of tile 0 and {0, 9} of tile 1 cannot be told apart,
+       and a DMA can return the column of the wrong rows with a matching
+       channel.
+     - The 4-bit field is the running tile number modulo 16 since reset, and
+       bit 0 is the parity. The engine keeps its own count, tags each request
+       with it and checks each column header against it, counting any
+       mismatch. The DMA numbers its weight tiles in the same way.
+     - ``+test=back_to_back`` with T = 1 tiles and one flag each.
+   * - S3
+     - medium
+     - All 16 slots are taken and a 17th channel exceeds the threshold (960)
+       in a token whose other elements are at most 1.9. The plan allowed it
+       either to set the token's scale, which rounds every normal channel to
+       0, or to be left out.
+     - An element over the threshold that gets no slot is left out of the
+       largest-exponent search. It is then quantized at the token's scale
+       like any other element, which in this case saturates it to +-127.
+     - ``+test=limits`` (17 flagged channels) and the model's hand-worked
+       case in tests/cases/.
