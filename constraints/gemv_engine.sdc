@@ -1,0 +1,13 @@
+# Engine constraints for the flow
+
+# Leave test_mode and scan_en free here, so that the flow also repairs hold on the shift paths.
+set clock_period 833
+source [file join [file dirname [info script]] gemv_clock.sdc]
+source [file join [file dirname [info script]] gemv_engine_interface.sdc]
+
+# Test controls and scan ports
+# test_mode and scan_en change only between test patterns, and scan data is not used at speed, so these ports leave most of the period to the logic.
+set_input_delay {*}$outside -max 100 [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en scan_in*}]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
