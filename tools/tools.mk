@@ -1,0 +1,62 @@
+# Tool invocation
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_DIR ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Synthesis
+SYNTH ?= gatesyn
+SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
+SYNTH_THREADS ?= 8
+SYNTH_CPUS ?= 0-7
+SYNTH_EFFORT ?= medium
+
+# Place and route, also as the flow's OPENROAD_EXE
+PNR_EXE ?= $(shell command -v laypnr)
+PNR_ARGS ?= -exit
+
+# Simulation
+SIM ?= poppy
+SIM_RUN ?= $(SIM) sim
+SIM_VERILATE ?= $(SIM) verilate
+
+# Equivalence
+EQUIV ?= eqcheck
+EQUIV_THREADS ?= 8
+
+# Sources of each level
+# The package goes first, as the sources import it.
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),rtl/gemv_pkg.sv $(filter-out rtl/gemv_pkg.sv,$(wildcard rtl/*.sv)))
+SYNTH_FILES_gemv_partition ?= $(RTL_FILES)
+SYNTH_FILES_gemv_engine ?= $(RTL_FILES)
+
+# Macros, kept wrappers and black boxes of each level
+SYNTH_MACROS_gemv_partition ?= fakeram_256x64 fakeram7_64x256
+SYNTH_MACROS_gemv_engine ?= fakeram_256x64 fakeram7_128x64
+SYNTH_KEEP_gemv_partition ?= sram_256x64 sram_64x256 clock_gate
+SYNTH_KEEP_gemv_engine ?= sram_256x64 sram_128x64 clock_gate reset_sync
+SYNTH_BLACKBOXES_gemv_engine ?= gemv_partition
+
+# Timing views of the hardened partition, once its layout has written them
+SYNTH_BLOCK_LIBS_gemv_engine ?=
+
+# Synthesize one level: make synth-gemv_partition, make synth-gemv_engine
+SYNTH_LEVELS := gemv_partition gemv_engine
+$(addprefix synth-,$(SYNTH_LEVELS)): synth-%: $(BUILD_DIR)/%/synth/synth.v
+	@cat $(BUILD_DIR)/$*/synth/synth_counts.txt
+
+$(BUILD_DIR)/%/synth/synth.v $(BUILD_DIR)/%/synth/synth.sdc: $(SYNTH_SCRIPT) $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	@rm -rf $(@D)/stages
+	@echo "synth: $* on cores $(SYNTH_CPUS), $(SYNTH_THREADS) threads, log in $(@D)/synth.log"
+	@SYNTH_TOP=$* SYNTH_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_FILES="$(SYNTH_FILES_$*)" SYNTH_SDC=constraints/$*.sdc \
+	SYNTH_MACROS="$(SYNTH_MACROS_$*)" SYNTH_KEEP="$(SYNTH_KEEP_$*)" \
+	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS_$*)" \
+	taskset -c $(SYNTH_CPUS) $(SYNTH) --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1; \
+	status=$$?; \
+	grep -E '^(synth:|Note: \[FLOW-04[0-6]\]|ERROR)' $(@D)/synth.log; \
+	exit $$status
+
+.PHONY: $(addprefix synth-,$(SYNTH_LEVELS))
