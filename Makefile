@@ -1,0 +1,166 @@
+# Psammite-GEMV build
+
+BUILD_DIR := $(CURDIR)/build
+-include tools/tools.mk
+
+# Tools
+PNR_EXE ?= openroad
+IMAGE_EXE ?= openroad
+PYTHON ?= python3
+NUM_CORES := 8
+
+LEVELS := gemv_partition gemv_engine
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: all ci ci-flow synth-partition synth-top place-partition place-top \
+        check-floorplan check-floorplan-cases images clean-flow FORCE
+all: place-top
+
+# Synthesis
+synth-partition: synth-gemv_partition
+synth-top: synth-gemv_engine
+
+# Netlist and constraints that each level's flow starts from
+NETLIST_gemv_partition ?= $(BUILD_DIR)/gemv_partition/synth/synth.v
+NETLIST_gemv_engine ?= $(BUILD_DIR)/gemv_engine/synth/synth.v
+FLOW_SDC_gemv_partition ?= $(BUILD_DIR)/gemv_partition/synth/synth.sdc
+FLOW_SDC_gemv_engine ?= $(BUILD_DIR)/gemv_engine/synth/synth.sdc
+PARTITION_LEF := $(BUILD_DIR)/gemv_partition/views/gemv_partition.lef
+
+# Run one step of the flow for a level
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) \
+  BUILD_DIR=$(BUILD_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+  SYNTH_NETLIST_FILES=$(NETLIST_$(1)) SDC_FILE=$(FLOW_SDC_$(1)) PARTITION_LEF=$(PARTITION_LEF)
+results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
+settings = flow/common.mk flow/$(1)/config.mk
+
+# Write a hash of the inputs, touching the file only when it changes
+# A step is redone when the content of what it reads changes, not its date.
+define write_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) | cut -d' ' -f1 > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+# One step of the flow
+# $(1) level, $(2) step, $(3) results read, $(4) scripts read, $(5) copies made after it
+define flow_step
+$(call results,$(1))/$(2).odb: $(BUILD_DIR)/$(1)/hash/$(2).sha
+	@echo "flow: $(1) $(2)"
+	@start=$$$$(date +%s); \
+	$(call flow,$(1)) do-$(2) $(5) > $(BUILD_DIR)/$(1)/$(2).out 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/$(1)/$(2).out; exit 1; }; \
+	echo "flow: $(1) $(2) done in $$$$(( $$$$(date +%s) - start )) s"
+
+$(BUILD_DIR)/$(1)/hash/$(2).sha: $(3) FORCE
+	$$(call write_hash,$(3) $(4) $(call settings,$(1)))
+endef
+
+# Steps of both levels, from the netlist through detailed placement
+define level_flow
+$(call results,$(1))/1_2_yosys.v: $(NETLIST_$(1)) $(FLOW_SDC_$(1))
+	@mkdir -p $$(@D)
+	@cmp -s $(NETLIST_$(1)) $$@ || cp $(NETLIST_$(1)) $$@
+	@cmp -s $(FLOW_SDC_$(1)) $(call results,$(1))/1_2_yosys.sdc || cp $(FLOW_SDC_$(1)) $(call results,$(1))/1_2_yosys.sdc
+
+$(eval $(call flow_step,$(1),1_synth,$(call results,$(1))/1_2_yosys.v,$(call results,$(1))/1_2_yosys.sdc $(2)))
+$(eval $(call flow_step,$(1),2_1_floorplan,$(call results,$(1))/1_synth.odb,$(call results,$(1))/1_synth.sdc $(3) flow/scripts/pin_util.tcl flow/scripts/scan_swap.tcl))
+$(eval $(call flow_step,$(1),2_2_floorplan_macro,$(call results,$(1))/2_1_floorplan.odb,$(4)))
+$(eval $(call flow_step,$(1),2_3_floorplan_tapcell,$(call results,$(1))/2_2_floorplan_macro.odb,flow/scripts/tapcell.tcl))
+$(eval $(call flow_step,$(1),2_4_floorplan_pdn,$(call results,$(1))/2_3_floorplan_tapcell.odb,$(5),do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call flow_step,$(1),3_1_place_gp_skip_io,$(call results,$(1))/2_4_floorplan_pdn.odb,))
+$(eval $(call flow_step,$(1),3_2_place_iop,$(call results,$(1))/3_1_place_gp_skip_io.odb,))
+$(eval $(call flow_step,$(1),3_3_place_gp,$(call results,$(1))/3_2_place_iop.odb,flow/scripts/scan_stitch.tcl))
+$(eval $(call flow_step,$(1),3_4_place_resized,$(call results,$(1))/3_3_place_gp.odb,))
+$(eval $(call flow_step,$(1),3_5_place_dp,$(call results,$(1))/3_4_place_resized.odb,,do-3_place do-3_place.sdc))
+
+$(BUILD_DIR)/$(1)/views/$(1).def: $(call results,$(1))/3_5_place_dp.odb flow/scripts/write_views.tcl
+	@mkdir -p $$(@D)
+	@echo "flow: $(1) views"
+	@VIEW_ODB=$(call results,$(1))/3_place.odb VIEW_DEF=$$@ \
+	  VIEW_LEF=$(if $(filter gemv_partition,$(1)),$(PARTITION_LEF)) \
+	  $(PNR_EXE) -exit flow/scripts/write_views.tcl > $(BUILD_DIR)/$(1)/views.out 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$(1)/views.out; exit 1; }
+endef
+
+$(eval $(call level_flow,gemv_partition,,flow/scripts/partition_size.tcl flow/scripts/partition_pins.tcl,flow/scripts/partition_macros.tcl,flow/scripts/partition_pdn.tcl))
+$(eval $(call level_flow,gemv_engine,$(PARTITION_LEF),flow/scripts/top_size.tcl flow/scripts/top_pins.tcl,flow/scripts/top_macros.tcl,flow/scripts/top_pdn.tcl))
+
+$(PARTITION_LEF): $(BUILD_DIR)/gemv_partition/views/gemv_partition.def
+
+# Placement of each level
+place-partition: $(BUILD_DIR)/gemv_partition/views/gemv_partition.def
+place-top: $(BUILD_DIR)/gemv_engine/views/gemv_engine.def
+
+# Checks of a placed level for CI
+# $(1) level
+define stage_check
+$(BUILD_DIR)/$(1)/checks/stage.txt: $(BUILD_DIR)/$(1)/views/$(1).def flow/scripts/check_stage.tcl
+	@mkdir -p $$(@D)
+	@echo "check: $(1) placed design"
+	@$(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_stage.tcl RUN_LOG_NAME_STEM=check_stage \
+	  CHECK_STAGE=3_place CHECK_REPORT=$$@.new > $(BUILD_DIR)/$(1)/checks/stage.out 2>&1 \
+	  || { grep -h '^check:' $(BUILD_DIR)/$(1)/checks/stage.out; tail -5 $(BUILD_DIR)/$(1)/checks/stage.out; exit 1; }
+	@grep -h '^check:' $(BUILD_DIR)/$(1)/checks/stage.out
+	@mv $$@.new $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call stage_check,$(level))))
+
+ci-flow: $(BUILD_DIR)/gemv_partition/checks/stage.txt check-floorplan-partition check-floorplan-cases
+
+# Floorplan and scan targets of the placed levels
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
+CHECK_LEFS = $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x64.lef \
+  $(PLATFORM_LEF)/fakeram7_64x256.lef $(PLATFORM_LEF)/fakeram7_128x64.lef
+
+.PHONY: check-floorplan-partition check-floorplan-top
+check-floorplan-partition: $(BUILD_DIR)/gemv_partition/views/gemv_partition.def
+	$(CHECK_FLOORPLAN) --def $< --lef $(CHECK_LEFS) --settings $(call settings,gemv_partition)
+
+check-floorplan-top: $(BUILD_DIR)/gemv_engine/views/gemv_engine.def
+	$(CHECK_FLOORPLAN) --def $< --lef $(CHECK_LEFS) $(PARTITION_LEF) --settings $(call settings,gemv_engine)
+
+check-floorplan: check-floorplan-partition check-floorplan-top
+
+# Prove that the floorplan check rejects known faults
+CASES := tests/cases/floorplan
+check-floorplan-cases: $(BUILD_DIR)/gemv_partition/views/gemv_partition.def
+	@echo "check: the floorplan check must reject a macro turned by 90 degrees"
+	@! $(CHECK_FLOORPLAN) --def $(CASES)/macro_r90.def --lef $(CHECK_LEFS) \
+	  --settings $(call settings,gemv_partition) --only macros > $(BUILD_DIR)/case_r90.out 2>&1 \
+	  || { cat $(BUILD_DIR)/case_r90.out; echo "check: FAIL the R90 macro was accepted"; exit 1; }
+	@grep -q '^FAIL macros' $(BUILD_DIR)/case_r90.out \
+	  || { cat $(BUILD_DIR)/case_r90.out; echo "check: FAIL the R90 macro was rejected for another reason"; exit 1; }
+	@grep '^FAIL macros' $(BUILD_DIR)/case_r90.out
+	@echo "check: the floorplan check must reject a partition routed above M6"
+	@! $(CHECK_FLOORPLAN) --def $< --lef $(CHECK_LEFS) \
+	  --settings $(call settings,gemv_partition) $(CASES)/partition_m7.mk > $(BUILD_DIR)/case_m7.out 2>&1 \
+	  || { cat $(BUILD_DIR)/case_m7.out; echo "check: FAIL the M7 setting was accepted"; exit 1; }
+	@grep -q '^FAIL layers' $(BUILD_DIR)/case_m7.out \
+	  || { cat $(BUILD_DIR)/case_m7.out; echo "check: FAIL the M7 setting was rejected for another reason"; exit 1; }
+	@grep '^FAIL layers' $(BUILD_DIR)/case_m7.out
+	@echo "check: both faulty inputs rejected"
+
+# Pictures of the placed levels
+IMAGE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CHECK_LEFS)
+images: doc/images/gemv_partition_placed.png doc/images/gemv_engine_placed.png
+
+doc/images/%_placed.png: $(BUILD_DIR)/%/views/%.def flow/scripts/save_image.tcl
+	@mkdir -p $(@D)
+	@echo "image: $@"
+	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS) $(if $(filter gemv_engine,$*),$(PARTITION_LEF))" \
+	  IMAGE_DEF=$< IMAGE_WIDTH=$(if $(filter gemv_engine,$*),360,600) IMAGE_FILE=$@ \
+	  $(IMAGE_EXE) -no_init -exit flow/scripts/save_image.tcl > $(BUILD_DIR)/$*/image.out 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$*/image.out; exit 1; }
+
+ci: ci-flow
+
+clean-flow:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/results $(BUILD_DIR)/$(level)/logs \
+	  $(BUILD_DIR)/$(level)/objects $(BUILD_DIR)/$(level)/reports $(BUILD_DIR)/$(level)/hash \
+	  $(BUILD_DIR)/$(level)/views $(BUILD_DIR)/$(level)/checks)
+
+FORCE:

@@ -1,0 +1,30 @@
+# Top flow settings
+
+export DESIGN_NAME = gemv_engine
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Macros and the placed partition
+export PARTITION_LEF ?= $(BUILD_DIR)/gemv_partition/views/gemv_partition.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# Floorplan
+export SPINE_WIDTH = 50.0
+export ROW_CHANNEL_WIDTH = 10.0
+export END_MARGIN = 10.0
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_size.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.40
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 64
+export SCAN_MAX_LENGTH = 800
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -1,0 +1,28 @@
+# Partition flow settings
+
+export DESIGN_NAME = gemv_partition
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Floorplan
+export CORE_UTILIZATION_TARGET = 0.53
+export PIN_STRIP_WIDTH = 20.0
+export BANK_CHANNEL_WIDTH = 25.0
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/partition_size.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/partition_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/partition_macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+export SCAN_CHAINS = 8
+export SCAN_FIRST_PORT = 0
+export SCAN_MAX_LENGTH = 800
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

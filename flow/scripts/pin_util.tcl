@@ -1,0 +1,60 @@
+# Pin placement helpers
+
+# Return the ports that match the patterns, in the order of the patterns
+# Bits of one bus run from the highest index down.
+proc ports_in_order {patterns} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach bterm [$block getBTerms] {
+    lappend names [$bterm getName]
+  }
+  set ordered {}
+  foreach pattern $patterns {
+    set matches {}
+    foreach name $names {
+      if {[string match $pattern $name] && [lsearch -exact $ordered $name] < 0} {
+        lappend matches $name
+      }
+    }
+    if {$matches == {}} {
+      utl::error FLW 910 "No port matches $pattern."
+    }
+    lappend ordered {*}[lsort -dictionary -decreasing $matches]
+  }
+  return $ordered
+}
+
+# Place ports evenly along one die edge between two coordinates
+# Neighbouring pins alternate between the given layers.
+proc place_pin_run {names edge layers from to} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count [llength $names]
+  set step [expr {($to - $from) / $count}]
+  set index 0
+  foreach name $names {
+    set along [expr {$from + ($index + 0.5) * $step}]
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    switch $edge {
+      left   { set location [list [expr {double([$die xMin]) / $dbu}] $along] }
+      right  { set location [list [expr {double([$die xMax]) / $dbu}] $along] }
+      bottom { set location [list $along [expr {double([$die yMin]) / $dbu}]] }
+      top    { set location [list $along [expr {double([$die yMax]) / $dbu}]] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+# Check that every port has been placed
+proc check_pins_placed {} {
+  set missing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] == "NONE"} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {$missing != {}} {
+    utl::error FLW 911 "Ports without a pin: [lrange $missing 0 9]"
+  }
+}

@@ -1,0 +1,2 @@
+# Partition routed one layer too high
+export MAX_ROUTING_LAYER = M7
