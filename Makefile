@@ -1,6 +1,7 @@
 # Psammite-GEMV build
 
 BUILD_DIR := $(CURDIR)/build
+export FLOW_HOME ?= /opt/orfs/flow
 -include tools/tools.mk
 
 # Tools
@@ -108,7 +109,27 @@ $(BUILD_DIR)/$(1)/checks/stage.txt: $(BUILD_DIR)/$(1)/views/$(1).def flow/script
 endef
 $(foreach level,$(LEVELS),$(eval $(call stage_check,$(level))))
 
-ci-flow: $(BUILD_DIR)/gemv_partition/checks/stage.txt check-floorplan-partition check-floorplan-cases
+.PHONY: check-stage-partition check-stage-top
+check-stage-partition: $(BUILD_DIR)/gemv_partition/checks/stage.txt
+check-stage-top: $(BUILD_DIR)/gemv_engine/checks/stage.txt
+
+# Congestion and timing estimate of a placed level, from a global route without a clock tree
+.PHONY: route-estimate-partition route-estimate-top
+route-estimate-partition: $(BUILD_DIR)/gemv_partition/views/gemv_partition.def
+	@echo "estimate: gemv_partition global route"
+	@$(call flow,gemv_partition) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_estimate.tcl \
+	  RUN_LOG_NAME_STEM=route_estimate > $(BUILD_DIR)/gemv_partition/route_estimate.out 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/gemv_partition/route_estimate.out; exit 1; }
+	@grep -E 'gcell|overflow|slack|tns' $(BUILD_DIR)/gemv_partition/route_estimate.out
+
+route-estimate-top: $(BUILD_DIR)/gemv_engine/views/gemv_engine.def
+	@echo "estimate: gemv_engine global route"
+	@$(call flow,gemv_engine) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_estimate.tcl \
+	  RUN_LOG_NAME_STEM=route_estimate > $(BUILD_DIR)/gemv_engine/route_estimate.out 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/gemv_engine/route_estimate.out; exit 1; }
+	@grep -E 'gcell|overflow|slack|tns' $(BUILD_DIR)/gemv_engine/route_estimate.out
+
+ci-flow: check-stage-partition check-floorplan-partition check-floorplan-cases
 
 # Floorplan and scan targets of the placed levels
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
