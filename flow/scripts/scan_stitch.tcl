@@ -20,8 +20,10 @@ foreach inst [$block getInsts] {
 }
 set count [llength $flops]
 set length [expr {($count + $chains - 1) / $chains}]
+# Stitch over-long chains all the same, so that the placement can be studied;
+# the floorplan check fails them.
 if {$length > $max_length} {
-  utl::error FLW 940 "$count scan flops need chains of $length, over $max_length."
+  utl::warn FLW 940 "$count scan flops need chains of $length, over $max_length."
 }
 
 # Remove cells left without loads
