@@ -1,4 +1,4 @@
-# Flow settings shared by both levels
+# Flow settings common to both levels
 
 export PLATFORM = asap7
 export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)

@@ -1,4 +1,4 @@
-# Pin placement helpers
+# Pin placement procedures
 
 # Return the ports that match the patterns, in the order of the patterns
 # Bits of one bus run from the highest index down.
