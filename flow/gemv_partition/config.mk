@@ -21,7 +21,8 @@ export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
 export MAX_ROUTING_LAYER = M6
 
 # Placement
-export PLACE_DENSITY = 0.62
+# Place a little above the least density that the free rows allow.
+export PLACE_DENSITY_LB_ADDON = 0.15
 export SCAN_CHAINS = 8
 export SCAN_FIRST_PORT = 0
 export SCAN_MAX_LENGTH = 800
