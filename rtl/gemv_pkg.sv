@@ -34,4 +34,11 @@ package gemv_pkg;
   localparam logic [7:0] REG_CLEAR = 8'h01;
   localparam logic [14:0] THRESHOLD_RESET = 15'h7FFF;
 
+  // top
+  localparam int REQUEST_DEPTH = 32;
+  localparam int REQUEST_INDEX = 5;
+  localparam int TILE_QUEUE = 4;
+  localparam int BANK_SETTLE = 8;
+  localparam int BIST_SETTLE = 16;
+
 endpackage
