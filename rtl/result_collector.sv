@@ -166,7 +166,10 @@ module result_collector
   end
 
   always_ff @(posedge clk) begin
-    if (status_load) begin
+    if (!rst_n) begin
+      res_tuser <= 2'b00;
+      res_tlast <= 1'b0;
+    end else if (status_load) begin
       res_tuser <= 2'b11;
       res_tlast <= 1'b1;
     end else if (beat_done) begin
