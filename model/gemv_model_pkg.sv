@@ -218,13 +218,23 @@ package gemv_model_pkg;
 
   // Conversions for stimulus and reports
 
+  function automatic real power_of_two(int exponent);
+    real value;
+    value = 1.0;
+    for (int i = 0; i < exponent; i++)
+      value = value * 2.0;
+    for (int i = 0; i > exponent; i--)
+      value = value / 2.0;
+    return value;
+  endfunction
+
   function automatic real fp16_to_real(logic [15:0] x);
     real value;
     if (fp16_is_nan(x))
       return 0.0;
     if (fp16_is_inf(x))
       return x[15] ? -1.0e300 : 1.0e300;
-    value = real'(fp16_significand(x)) * (2.0 ** (fp16_exponent(x) - 25));
+    value = real'(fp16_significand(x)) * power_of_two(fp16_exponent(x) - 25);
     return x[15] ? -value : value;
   endfunction
 
@@ -233,9 +243,9 @@ package gemv_model_pkg;
     if (x[14:7] == 8'hFF)
       return x[15] ? -1.0e300 : 1.0e300;
     if (x[14:7] == 8'd0)
-      value = real'(x[6:0]) * (2.0 ** -133);
+      value = real'(x[6:0]) * power_of_two(-133);
     else
-      value = real'({1'b1, x[6:0]}) * (2.0 ** (int'(x[14:7]) - 134));
+      value = real'({1'b1, x[6:0]}) * power_of_two(int'(x[14:7]) - 134);
     return x[15] ? -value : value;
   endfunction
 
@@ -253,15 +263,15 @@ package gemv_model_pkg;
 
     // find the binade, at least the subnormal one
     exponent = 15;
-    while (exponent > 1 && magnitude < 2.0 ** (exponent - 15))
+    while (exponent > 1 && magnitude < power_of_two(exponent - 15))
       exponent--;
-    while (exponent < 31 && magnitude >= 2.0 ** (exponent - 14))
+    while (exponent < 31 && magnitude >= power_of_two(exponent - 14))
       exponent++;
     if (exponent >= 31)
       return {sign, 5'd31, 10'd0};
 
     // round the significand to 11 bits
-    scaled = magnitude * (2.0 ** (25 - exponent));
+    scaled = magnitude * power_of_two(25 - exponent);
     significand = longint'($floor(scaled));
     if (scaled - $floor(scaled) > 0.5 || (scaled - $floor(scaled) == 0.5 && significand[0]))
       significand++;
@@ -511,11 +521,16 @@ package gemv_model_pkg;
         count_act();
     endfunction
 
-    // Take a tile packet: number it and count its overflow.
+    // Take a tile packet: number it, analyse it and count it.
     function void take_tile(gemv_model_tile tile);
       tile.number = tile_count;
       tile.threshold = threshold;
       tile.analyse();
+      accept_tile(tile);
+    endfunction
+
+    // Count a tile packet that was numbered and analysed beforehand.
+    function void accept_tile(gemv_model_tile tile);
       count_overflow(tile.overflow);
       tile_count++;
     endfunction

@@ -1,0 +1,1043 @@
+// GEMV engine testbench
+
+`timescale 1ns/1ps
+
+module gemv_tb;
+  import gemv_pkg::*;
+  import gemv_model_pkg::*;
+
+  // Outlier threshold used by the runs: 32.0 in FP16
+  localparam logic [14:0] RUN_THRESHOLD = 15'h5000;
+
+  // The fill side goes quiet this many cycles after an MBIST command is taken.
+  localparam int MBIST_QUIET_LATENCY = 24;
+
+  // DUT ports
+  logic         clk;
+  logic         rst_n;
+  logic         scan_en;
+  logic         test_mode;
+  logic [67:0]  scan_in;
+  logic [67:0]  scan_out;
+  logic [255:0] act_tdata;
+  logic [1:0]   act_tuser;
+  logic         act_tlast;
+  logic         act_tvalid;
+  logic         act_tready;
+  logic [255:0] res_tdata;
+  logic [1:0]   res_tuser;
+  logic         res_tlast;
+  logic         res_tvalid;
+  logic         res_tready;
+  logic [255:0] fill_tdata;
+  logic [16:0]  fill_tuser;
+  logic         fill_tlast;
+  logic         fill_tvalid;
+  logic         fill_tready;
+  logic [1:0]   fill_bank_free;
+  logic [11:0]  req_channel;
+  logic         req_valid;
+  logic         req_ready;
+  logic         judged;
+
+  gemv_engine dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .act_tdata      (act_tdata),
+    .act_tuser      (act_tuser),
+    .act_tlast      (act_tlast),
+    .act_tvalid     (act_tvalid),
+    .act_tready     (act_tready),
+    .res_tdata      (res_tdata),
+    .res_tuser      (res_tuser),
+    .res_tlast      (res_tlast),
+    .res_tvalid     (res_tvalid),
+    .res_tready     (res_tready),
+    .fill_tdata     (fill_tdata),
+    .fill_tuser     (fill_tuser),
+    .fill_tlast     (fill_tlast),
+    .fill_tvalid    (fill_tvalid),
+    .fill_tready    (fill_tready),
+    .fill_bank_free (fill_bank_free),
+    .req_channel    (req_channel),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready)
+  );
+
+  act_source u_act (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .act_tdata  (act_tdata),
+    .act_tuser  (act_tuser),
+    .act_tlast  (act_tlast),
+    .act_tvalid (act_tvalid),
+    .act_tready (act_tready)
+  );
+
+  result_sink u_res (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .res_tdata  (res_tdata),
+    .res_tuser  (res_tuser),
+    .res_tlast  (res_tlast),
+    .res_tvalid (res_tvalid),
+    .res_tready (res_tready)
+  );
+
+  dma_model u_dma (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fill_tdata     (fill_tdata),
+    .fill_tuser     (fill_tuser),
+    .fill_tlast     (fill_tlast),
+    .fill_tvalid    (fill_tvalid),
+    .fill_tready    (fill_tready),
+    .fill_bank_free (fill_bank_free),
+    .req_channel    (req_channel),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready)
+  );
+
+  reset_monitor u_reset (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .act_tready     (act_tready),
+    .res_tvalid     (res_tvalid),
+    .fill_tready    (fill_tready),
+    .req_valid      (req_valid),
+    .fill_bank_free (fill_bank_free),
+    .judged         (judged)
+  );
+
+  stream_rules #(.WIDTH(259), .NAME("res")) u_res_rules (
+    .clk     (clk),
+    .judged  (judged),
+    .valid   (res_tvalid),
+    .ready   (res_tready),
+    .payload ({res_tlast, res_tuser, res_tdata})
+  );
+
+  stream_rules #(.WIDTH(12), .NAME("req")) u_req_rules (
+    .clk     (clk),
+    .judged  (judged),
+    .valid   (req_valid),
+    .ready   (req_ready),
+    .payload (req_channel)
+  );
+
+  // Run state
+  string test;
+  int seed;
+  real period_ns;
+  realtime low_time;
+  realtime high_time;
+  longint cycle;
+  longint deadline;
+  int errors;
+  string first_error;
+  gemv_model_status status;
+  int fill_wait_limit;
+  longint fill_quiet_since;
+  longint quiet_at_status;
+
+  // Clock from +period_ns
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.833;
+    low_time = $floor(period_ns * 500.0) / 1000.0;
+    high_time = period_ns - low_time;
+    forever begin
+      #(low_time) clk = 1'b1;
+      #(high_time) clk = 1'b0;
+    end
+  end
+
+  // Cycle count, watchdog and fill-side records
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > deadline) begin
+      error($sformatf("watchdog: run not finished by cycle %0d", deadline));
+      finish_run();
+    end
+    if (fill_wait_limit > 0 && u_dma.wait_cycles > fill_wait_limit) begin
+      error($sformatf("fill_tvalid && !fill_tready held over %0d cycles", fill_wait_limit));
+      finish_run();
+    end
+    if (fill_tready !== 1'b0 || fill_bank_free !== 2'b00)
+      fill_quiet_since <= cycle + 1;
+    if (res_tvalid && res_tready && res_tuser == 2'b11)
+      quiet_at_status <= fill_quiet_since;
+  end
+
+  // Reports
+
+  function void error(string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    if (errors <= 10)
+      $display("ERROR cycle %0d bench: %s", cycle, message);
+  endfunction
+
+  function void progress(string message);
+    $display("[%0d] %s: %s", cycle, test, message);
+  endfunction
+
+  function int total_errors();
+    return errors + u_res.errors + u_dma.errors + u_reset.errors + u_res_rules.errors + u_req_rules.errors;
+  endfunction
+
+  function string first_failure();
+    if (first_error != "")
+      return first_error;
+    if (u_res.first_error != "")
+      return u_res.first_error;
+    if (u_dma.first_error != "")
+      return u_dma.first_error;
+    if (u_reset.first_error != "")
+      return u_reset.first_error;
+    if (u_res_rules.first_error != "")
+      return u_res_rules.first_error;
+    return u_req_rules.first_error;
+  endfunction
+
+  function void finish_run();
+    if (total_errors() > 0) begin
+      $display("BENCH FAIL %s: %0d errors, first: %s", test, total_errors(), first_failure());
+      $error("BENCH FAIL");
+    end else begin
+      $display("%s: %0d result beats, %0d requests, %0d fill beats, %0d resets checked",
+               test, u_res.beats_taken, u_dma.requests_taken, u_dma.beats_taken, u_reset.resets);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endfunction
+
+  // Timing helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Wait until every expected beat has arrived and the sources are empty.
+  task automatic wait_done(string what, int limit);
+    longint start;
+    start = cycle;
+    while (u_res.outstanding() > 0 || u_act.pending() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        error($sformatf("%s: %0d result beats and %0d activation beats still outstanding after %0d cycles",
+                        what, u_res.outstanding(), u_act.pending(), limit));
+        finish_run();
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // Reset of the given length in cycles; every stream end drops its traffic.
+  task automatic apply_reset(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    u_res.flush();
+    status.reset();
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Stimulus values
+
+  // Ordinary element: zero or a magnitude from 2^-7 to under 4
+  function automatic logic [15:0] small_value();
+    logic [15:0] value;
+    int draw;
+    draw = $urandom_range(99);
+    if (draw < 4)
+      return 16'h0000;
+    if (draw < 6)
+      return {1'b0, 5'd0, 10'($urandom_range(1023))};
+    value[15] = 1'($urandom_range(1));
+    value[14:10] = 5'($urandom_range(16, 8));
+    value[9:0] = 10'($urandom_range(1023));
+    return value;
+  endfunction
+
+  // Outlier: a magnitude from 64 to under 4096, over RUN_THRESHOLD
+  function automatic logic [15:0] large_value();
+    logic [15:0] value;
+    value[15] = 1'($urandom_range(1));
+    value[14:10] = 5'($urandom_range(26, 21));
+    value[9:0] = 10'($urandom_range(1023));
+    return value;
+  endfunction
+
+  // Column value: a magnitude from 2^-5 to under 8
+  function automatic logic [15:0] column_value();
+    logic [15:0] value;
+    value[15] = 1'($urandom_range(1));
+    value[14:10] = 5'($urandom_range(17, 10));
+    value[9:0] = 10'($urandom_range(1023));
+    return value;
+  endfunction
+
+  // Tile of small values with outliers in the given number of channels.
+  // With last_token set, the first outlier is in the last token.
+  function automatic gemv_model_tile random_tile(int tokens, int flags, bit last_token = 1'b1,
+                                                 bit first_token = 1'b0);
+    gemv_model_tile tile;
+    int channel;
+    int token;
+    bit used[256];
+    tile = new();
+    tile.tokens = tokens;
+    for (int r = 0; r < ROWS; r++)
+      for (int c = 0; c < CHANNELS; c++)
+        tile.weight[r][c] = 4'($urandom_range(15));
+    for (int t = 0; t < tokens; t++)
+      for (int c = 0; c < CHANNELS; c++)
+        tile.act[t][c] = small_value();
+    for (int c = 0; c < CHANNELS; c++)
+      used[c] = 1'b0;
+    for (int i = 0; i < flags; i++) begin
+      do
+        channel = $urandom_range(255);
+      while (used[channel]);
+      used[channel] = 1'b1;
+      if (first_token)
+        token = 0;
+      else if (i == 0 && last_token)
+        token = tokens - 1;
+      else
+        token = $urandom_range(tokens - 1);
+      tile.act[token][channel] = large_value();
+
+      // later elements of a flagged channel are large now and then
+      for (int t = token + 1; t < tokens; t++)
+        if ($urandom_range(3) == 0)
+          tile.act[t][channel] = large_value();
+    end
+    return tile;
+  endfunction
+
+  // Scoreboard
+
+  // Number and analyse a tile that will be sent after the given number
+  // of other tiles, and draw its columns.
+  function automatic void prepare_tile(gemv_model_tile tile, int ahead = 0);
+    tile.number = status.tile_count + ahead;
+    tile.threshold = status.threshold;
+    tile.analyse();
+    for (int s = 0; s < tile.slots; s++)
+      for (int r = 0; r < ROWS; r++)
+        tile.column[s][r] = column_value();
+  endfunction
+
+  // Compute the tile and hand its weights to the DMA.
+  function automatic void load_tile(gemv_model_tile tile);
+    tile.compute();
+    u_dma.push_weights(tile);
+  endfunction
+
+  // Send a tile packet and expect its requests and results. The header
+  // field defaults to the tile's number; stray_first and early_last put a
+  // first flag or tlast on the data beat of that index.
+  function automatic void send_tile(gemv_model_tile tile, int header_field = -1, int stray_first = -1,
+                                    int early_last = -1);
+    int field;
+    int beats;
+    logic last;
+    beats = 16 * tile.tokens;
+    if (tile.number != status.tile_count || tile.threshold != status.threshold)
+      error($sformatf("bench: tile %0d prepared for count %0d and threshold %h, sent at %0d and %h",
+                      tile.number, tile.number, tile.threshold, status.tile_count, status.threshold));
+    status.accept_tile(tile);
+
+    // header and data beats
+    field = (header_field < 0) ? tile.number : header_field;
+    if (field % 16 != tile.number % 16)
+      status.count_act();
+    u_act.push(tile.header(field), 2'b01, 1'b0);
+    for (int b = 0; b < beats; b++) begin
+      last = (early_last < 0) ? (b == beats - 1) : (b == early_last);
+      u_act.push(tile.act_beat(b), (b == stray_first) ? 2'b01 : 2'b00, last);
+    end
+    if (stray_first >= 0)
+      status.count_act();
+    if (early_last >= 0)
+      status.count_act(2);
+
+    // requests and results
+    for (int s = 0; s < tile.slots; s++)
+      u_dma.expect_request(tile, s);
+    for (int b = 0; b < beats; b++)
+      u_res.expect_beat(tile.result_beat(b), (b == 0) ? 2'b01 : 2'b00, b == beats - 1,
+                        $sformatf("tile %0d beat %0d (token %0d rows %0d-%0d)", tile.number, b, b / 16,
+                                  16 * (b % 16), 16 * (b % 16) + 15));
+  endfunction
+
+  function automatic gemv_model_tile run_tile(int tokens, int flags, bit last_token = 1'b1);
+    gemv_model_tile tile;
+    tile = random_tile(tokens, flags, last_token);
+    prepare_tile(tile);
+    load_tile(tile);
+    send_tile(tile);
+    return tile;
+  endfunction
+
+  function automatic logic [255:0] command(logic [7:0] opcode, logic [7:0] address, logic [31:0] data);
+    logic [255:0] beat;
+    beat = '0;
+    beat[7:0] = opcode;
+    beat[15:8] = address;
+    beat[63:32] = data;
+    return beat;
+  endfunction
+
+  function automatic void send_write(logic [7:0] address, logic [31:0] data, bit last = 1'b1);
+    u_act.push(command(OP_WRITE, address, data), 2'b11, last);
+    status.write_register(address, data);
+    if (!last)
+      status.count_act();
+  endfunction
+
+  function automatic void expect_status(logic [7:0] kind, string label);
+    u_res.expect_beat(status.status_beat(kind), 2'b11, 1'b1, label);
+  endfunction
+
+  function automatic void send_status();
+    u_act.push(command(OP_STATUS, 8'h00, 32'h0), 2'b11, 1'b1);
+    expect_status(KIND_STATUS, $sformatf("status after tile count %0d", status.tile_count));
+  endfunction
+
+  // MBIST start; a run sets the expected flags, a rejection changes nothing.
+  function automatic void send_mbist(bit runs, logic [42:0] flags = '0);
+    u_act.push(command(OP_MBIST, 8'h00, 32'h0), 2'b11, 1'b1);
+    if (runs) begin
+      status.mbist_fail = flags;
+      status.mbist_done = 1'b1;
+      expect_status(KIND_MBIST, "MBIST report");
+    end else begin
+      expect_status(KIND_REJECTED, "MBIST rejected");
+    end
+  endfunction
+
+  // Wait for the given number of finished packets in all.
+  task automatic wait_packets(int count, string what, int limit);
+    longint start;
+    start = cycle;
+    while (u_res.packet_first.size() < count) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        error($sformatf("%s: %0d packets after %0d cycles, expected %0d", what, u_res.packet_first.size(),
+                        limit, count));
+        finish_run();
+      end
+    end
+  endtask
+
+  // MBIST start with a tile packet queued behind it. The DMA holds the
+  // tile's weights until the report has arrived, as software must.
+  task automatic mbist_with_tile_behind(int tokens, int flags);
+    int packets;
+    packets = u_res.packet_first.size() + u_res.outstanding_packets();
+    u_dma.weights_enabled = 1'b0;
+    send_mbist(1'b1);
+    void'(run_tile(tokens, flags));
+    wait_packets(packets + 1, "MBIST report", 20000);
+    u_dma.weights_enabled = 1'b1;
+  endtask
+
+  // Cycle of the last command beat taken
+  function automatic longint last_command_cycle();
+    for (int i = u_act.packet_users.size() - 1; i >= 0; i--)
+      if (u_act.packet_users[i] == 2'b11)
+        return u_act.packet_cycles[i];
+    return -1;
+  endfunction
+
+  // Mean cycles between result packets first .. last (packet indices)
+  function automatic int packet_interval(int first, int last);
+    if (last <= first || last >= u_res.packet_first.size())
+      return -1;
+    return int'((u_res.packet_first[last] - u_res.packet_first[first]) / (last - first));
+  endfunction
+
+  // Cycles per tile from the specification's schedule, with 5% allowed
+  function automatic int tile_cycle_limit(int tokens, int slots);
+    int passes;
+    int length;
+    passes = (32 * tokens + LANES - 1) / LANES;
+    length = (LANES * slots + 1) / 2;
+    if (length < 256)
+      length = 256;
+    return passes * length + (passes * length) / 20;
+  endfunction
+
+  // Runs
+
+  task automatic run_workload();
+    gemv_model_tile tile;
+    int slots;
+    int interval;
+    int limit;
+    progress("10 sustained 8-token tiles with outliers, DMA latency 300");
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    u_res.ready_percent = 95;
+    slots = 0;
+    for (int i = 0; i < 10; i++) begin
+      tile = run_tile(8, $urandom_range(5, 2));
+      if (tile.slots > slots)
+        slots = tile.slots;
+    end
+    send_status();
+    while (u_res.packet_first.size() < 10) begin
+      wait_cycles(2048);
+      progress($sformatf("%0d tiles done", u_res.packet_first.size()));
+    end
+    wait_done("workload", 30000);
+
+    // skip the first two packets
+    interval = packet_interval(2, 9);
+    limit = tile_cycle_limit(8, slots);
+    $display("FIGURE tile_cycles %0d", interval);
+    if (interval < 0 || interval > limit)
+      error($sformatf("tile_cycles %0d over %0d", interval, limit));
+  endtask
+
+  task automatic run_tile_cycles();
+    int flag_counts[3] = '{0, 4, 16};
+    int slots[3];
+    gemv_model_tile tile;
+    int interval;
+    int limit;
+    progress("sustained tiles with 0, 4 and 16 outliers");
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    for (int group = 0; group < 3; group++) begin
+      for (int i = 0; i < 5; i++) begin
+        tile = run_tile(8, flag_counts[group]);
+        slots[group] = tile.slots;
+      end
+    end
+    while (u_res.packet_first.size() < 15) begin
+      wait_cycles(2048);
+      progress($sformatf("%0d tiles done", u_res.packet_first.size()));
+    end
+    wait_done("tile cycles", 20000);
+    for (int group = 0; group < 3; group++) begin
+      interval = packet_interval(5 * group + 2, 5 * group + 4);
+      limit = tile_cycle_limit(8, slots[group]);
+      $display("FIGURE tile_cycles_%0d %0d", flag_counts[group], interval);
+      if (interval < 0 || interval > limit)
+        error($sformatf("%0d outliers: %0d cycles a tile, over %0d", flag_counts[group], interval, limit));
+    end
+  endtask
+
+  task automatic run_mbist();
+    longint command_cycle;
+    longint cycles;
+    gemv_model_tile tile;
+    logic [42:0] flags;
+    int fault_index;
+
+    progress("one tile, then MBIST of all 43 SRAMs while idle");
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    void'(run_tile(2, 1));
+    wait_done("first tile", 8000);
+    send_mbist(1'b1);
+    wait_done("clean MBIST", 25000);
+    command_cycle = last_command_cycle();
+    cycles = u_res.packet_last[u_res.packet_last.size() - 1] - command_cycle + 1;
+    $display("FIGURE mbist_cycles %0d", cycles);
+    if (cycles >= 3000)
+      error($sformatf("MBIST exchange took %0d cycles, not under 3000", cycles));
+    if (quiet_at_status > command_cycle + MBIST_QUIET_LATENCY)
+      error($sformatf("fill side not quiet through the MBIST run (quiet from cycle %0d, command at %0d)",
+                      quiet_at_status, command_cycle));
+
+    // stuck bit in partition 3, weight SRAM 2
+    fault_index = status.sram_index(3, 2);
+    progress($sformatf("MBIST with a stuck bit in u_part3 u_wbank2 (flag %0d)", fault_index));
+    sram_fault_pkg::target_a = "u_part3";
+    sram_fault_pkg::target_b = "u_wbank2";
+    sram_fault_pkg::fault_bit = 37;
+    flags = '0;
+    flags[fault_index] = 1'b1;
+    send_mbist(1'b1, flags);
+    wait_done("faulty MBIST", 25000);
+
+    // the flag stays until the next test, and tiles still compute
+    sram_fault_pkg::target_a = "";
+    sram_fault_pkg::target_b = "";
+    progress("fault cleared, one tile and a status read");
+    tile = run_tile(2, 2);
+    send_status();
+    wait_done("tile after MBIST", 8000);
+  endtask
+
+  task automatic run_mbist_reject();
+    gemv_model_tile first;
+    gemv_model_tile second;
+
+    // a full bank
+    progress("MBIST while weight bank 0 holds a prefetched tile");
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    first = random_tile(4, 2);
+    prepare_tile(first);
+    load_tile(first);
+    while (u_dma.tiles_sent < 1)
+      wait_cycles(16);
+    wait_cycles(16);
+    send_mbist(1'b0);
+    wait_done("MBIST rejected, bank full", 2000);
+    progress("prefetched tile sent after the rejection");
+    send_tile(first);
+    wait_done("prefetched tile", 8000);
+
+    // a filling bank
+    progress("MBIST while weight bank 1 is filling");
+    second = random_tile(4, 2);
+    prepare_tile(second);
+    u_dma.stall_at_beat = 500;
+    u_dma.stall_cycles = 3000;
+    load_tile(second);
+    while (u_dma.weights_taken < 500)
+      wait_cycles(16);
+    send_mbist(1'b0);
+    wait_done("MBIST rejected, bank filling", 2000);
+    progress("filling tile sent after the rejection");
+    send_tile(second);
+    wait_done("filling tile", 8000);
+
+    // nothing held: the test runs, with a tile queued behind it
+    progress("MBIST with both banks empty, a tile queued behind it");
+    mbist_with_tile_behind(2, 1);
+    wait_done("MBIST and tile", 12000);
+  endtask
+
+  task automatic run_limits();
+    gemv_model_tile tile;
+    int mark;
+
+    // reset threshold: infinity and NaN stay in the INT8 path
+    progress("T = 1, no flags, infinity and NaN under the reset threshold");
+    tile = random_tile(1, 0);
+    tile.act[0][3] = 16'h7C00;
+    tile.act[0][4] = 16'hFC00;
+    tile.act[0][5] = 16'h7E00;
+    prepare_tile(tile);
+    load_tile(tile);
+    send_tile(tile);
+    send_status();
+
+    progress("T = 8 with 16 flagged channels, one in the last token");
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    void'(run_tile(8, 16));
+
+    progress("T = 4 with 20 channels over the threshold");
+    tile = random_tile(4, 20, 1'b0);
+    prepare_tile(tile);
+    load_tile(tile);
+    send_tile(tile);
+
+    progress("T = 8, one flag in the last token, token 2 all zero");
+    tile = random_tile(8, 1);
+    for (int c = 0; c < CHANNELS; c++)
+      tile.act[2][c] = 16'h0000;
+    prepare_tile(tile);
+    load_tile(tile);
+    send_tile(tile);
+
+    progress("T = 2, token 0 all over the threshold");
+    tile = random_tile(2, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      tile.act[0][c] = large_value();
+    prepare_tile(tile);
+    load_tile(tile);
+    send_tile(tile);
+
+    // infinity and NaN in slots, and a zero column value
+    progress("T = 3, infinity and NaN flagged in token 1");
+    tile = random_tile(3, 0);
+    tile.act[1][10] = 16'h7C00;
+    tile.act[1][11] = 16'hFC00;
+    tile.act[1][12] = 16'h7E00;
+    tile.act[2][10] = 16'h7C00;
+    prepare_tile(tile);
+    tile.column[0][7] = 16'h0000;
+    load_tile(tile);
+    send_tile(tile);
+    send_status();
+    wait_done("special tokens", 20000);
+
+    // long back-pressure on every side
+    progress("fill stalled 600 cycles, req_ready low 400, res_tready low 800");
+    mark = int'(u_res.beats_taken);
+    u_dma.fill_stall_from = u_dma.cycle + 300;
+    u_dma.fill_stall_to = u_dma.cycle + 900;
+    u_dma.request_stall_from = u_dma.cycle;
+    u_dma.request_stall_to = u_dma.cycle + 400;
+    void'(run_tile(8, 3));
+    void'(run_tile(4, 2, 1'b0));
+    while (u_res.beats_taken == mark)
+      wait_cycles(1);
+    u_res.stall_from = u_res.cycle + 2;
+    u_res.stall_to = u_res.cycle + 802;
+    wait_done("back-pressure", 20000);
+
+    // misfits and register access
+    progress("misfit packets, register writes and status reads");
+    send_write(8'h05, 32'h1234);
+    u_act.push(command(8'h07, 8'h00, 32'h0), 2'b11, 1'b1);
+    status.count_act();
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD), 1'b0);
+    u_act.push(256'd0, 2'b01, 1'b0);
+    status.count_act();
+    u_act.push(256'd9, 2'b01, 1'b0);
+    u_act.push(256'd0, 2'b00, 1'b0);
+    u_act.push(256'd0, 2'b00, 1'b1);
+    status.count_act(3);
+
+    // wrong header number, misplaced tlast and first flag
+    tile = random_tile(2, 1);
+    prepare_tile(tile);
+    load_tile(tile);
+    send_tile(tile, tile.number + 5, 9, 20);
+    send_status();
+    send_write(REG_CLEAR, 32'h0);
+    send_status();
+    wait_done("misfits", 8000);
+  endtask
+
+  task automatic run_eager_dma();
+    gemv_model_tile tile;
+    progress("eager DMA, first activations 3000 cycles late");
+    fill_wait_limit = 64;
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    u_act.start_cycle = u_act.cycle + 3000;
+    for (int i = 0; i < 4; i++)
+      void'(run_tile(4, $urandom_range(3, 1)));
+    while (u_res.packet_first.size() < 4) begin
+      wait_cycles(1000);
+      progress($sformatf("%0d tiles done, longest fill wait %0d", u_res.packet_first.size(), u_dma.longest_wait));
+    end
+    wait_done("eager DMA", 10000);
+    progress($sformatf("longest fill wait %0d cycles", u_dma.longest_wait));
+  endtask
+
+  task automatic run_fill_burst();
+    int worst;
+    int cycles;
+    longint finish;
+    progress("back-to-back fill: 1024 weight beats and 16 columns interleaved");
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    u_dma.interleave = 1'b1;
+    u_dma.latency = 100;
+    for (int i = 0; i < 5; i++) begin
+      gemv_model_tile tile;
+      tile = random_tile(8, 16, 1'b0, 1'b1);
+      prepare_tile(tile);
+      load_tile(tile);
+      send_tile(tile);
+    end
+    while (u_res.packet_first.size() < 5) begin
+      wait_cycles(2048);
+      progress($sformatf("%0d tiles done", u_res.packet_first.size()));
+    end
+    wait_done("fill burst", 10000);
+
+    // Each refill from weight beat 0 to its last beat. Tiles 0 and 1 are
+    // fetched before their activations arrive, so steady state starts at 2.
+    worst = 0;
+    for (int i = 0; i < u_dma.refill_start.size(); i++) begin
+      longint low;
+      finish = u_dma.refill_weights_end[i];
+      low = u_dma.refill_weights_end_low[i];
+      for (int j = 0; j < u_dma.column_end.size(); j++)
+        if (u_dma.column_numbers[j] == u_dma.refill_numbers[i] && u_dma.column_end[j] > finish) begin
+          finish = u_dma.column_end[j];
+          low = u_dma.column_end_low[j];
+        end
+      cycles = int'(finish - u_dma.refill_start[i] + 1);
+      progress($sformatf("tile %0d refill %0d cycles, fill_tvalid low %0d of them", u_dma.refill_numbers[i],
+                         cycles, low - u_dma.refill_start_low[i]));
+      if (i >= 2 && cycles > worst)
+        worst = cycles;
+    end
+    $display("FIGURE refill_cycles %0d", worst);
+    if (worst > 1300)
+      error($sformatf("refill took %0d cycles, over 1300", worst));
+  endtask
+
+  task automatic run_mbist_late_column();
+    gemv_model_tile first;
+    gemv_model_tile second;
+    longint taken;
+
+    progress("tile A waits for a late column, MBIST arrives, tile B prefetched");
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    u_dma.latency = 1500;
+    first = random_tile(4, 1, 1'b0, 1'b1);
+    prepare_tile(first);
+    load_tile(first);
+    send_tile(first);
+    send_mbist(1'b0);
+    second = random_tile(4, 2);
+    prepare_tile(second);
+    load_tile(second);
+    send_tile(second);
+    taken = u_dma.requests_taken;
+    while (u_dma.requests_taken == taken)
+      wait_cycles(1);
+    u_dma.latency = 300;
+    wait_done("A, MBIST and B", 16000);
+
+    progress("MBIST with the DMA stopped, then tile C");
+    mbist_with_tile_behind(2, 1);
+    send_status();
+    wait_done("MBIST and C", 12000);
+  endtask
+
+  task automatic run_reset_mid_traffic();
+    gemv_model_tile tile;
+    int outstanding;
+
+    progress("reset at weight beat 600 with columns outstanding and a packet half sent");
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    tile = random_tile(8, 3, 1'b0, 1'b1);
+    prepare_tile(tile);
+    load_tile(tile);
+    u_act.start_cycle = u_act.cycle + 250;
+    u_act.gap_percent = 75;
+    send_tile(tile);
+    while (u_dma.weights_taken < 600)
+      wait_cycles(1);
+    outstanding = u_dma.requests_taken - u_dma.column_end.size();
+    progress($sformatf("weight beat %0d, %0d columns outstanding, %0d activation beats left",
+                       u_dma.weights_taken, outstanding, u_act.pending()));
+    if (outstanding < 2)
+      error($sformatf("scenario not reached: %0d columns outstanding at weight beat 600", outstanding));
+    if (u_act.pending() == 0 || u_act.beats_taken < 2)
+      error("scenario not reached: the activation packet is not in mid-transfer");
+    apply_reset(8);
+    u_act.gap_percent = 0;
+
+    // an access in the first cycle after rst_n rises, held until taken
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    progress("after reset: two tiles and a status read");
+    void'(run_tile(4, 2));
+    void'(run_tile(4, 1, 1'b0));
+    send_status();
+    wait_done("tiles after reset", 12000);
+  endtask
+
+  task automatic run_resets();
+    int wait_length;
+    int stale_act;
+    int mark;
+    progress("resets at random points of random traffic");
+    for (int round = 0; round < 3; round++) begin
+      send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+      u_dma.gap_percent = 10;
+      u_act.gap_percent = 10;
+      for (int i = 0; i < 3; i++)
+        void'(run_tile($urandom_range(4, 1), $urandom_range(3)));
+      wait_length = $urandom_range(2500, 200);
+      wait_cycles(wait_length);
+      progress($sformatf("reset %0d after %0d cycles", round, wait_length));
+      apply_reset(8);
+      send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+      void'(run_tile(2, 1));
+      wait_done("tile after reset", 8000);
+    end
+
+    // stale beats of both streams after reset are discarded and counted
+    progress("reset with the rest of a packet and a weight tile sent afterwards");
+    u_dma.gap_percent = 0;
+    u_act.gap_percent = 0;
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    mark = int'(u_act.beats_taken);
+    u_act.gap_percent = 75;
+    u_act.start_cycle = u_act.cycle + 300;
+    void'(run_tile(4, 2, 1'b0));
+    while (u_dma.weights_taken < 400 || u_act.beats_taken < mark + 20)
+      wait_cycles(1);
+    if (u_act.pending() == 0)
+      error("scenario not reached: the activation packet is not in mid-transfer");
+    u_act.keep_on_reset = 1'b1;
+    u_dma.keep_on_reset = 1'b1;
+    u_dma.stale_beats = 0;
+    apply_reset(8);
+    stale_act = u_act.pending();
+    progress($sformatf("%0d activation beats, %0d weight beats and %0d column beats left over", stale_act,
+                       u_dma.stale_weight_left, u_dma.stale_column_left));
+    while (u_act.pending() > 0 || !u_dma.idle())
+      wait_cycles(1);
+    wait_cycles(16);
+    u_act.gap_percent = 0;
+    u_act.keep_on_reset = 1'b0;
+    u_dma.keep_on_reset = 1'b0;
+    status.count_act(stale_act);
+    status.count_fill(u_dma.stale_beats);
+    send_status();
+    void'(run_tile(1, 0));
+    wait_done("after stale traffic", 8000);
+
+    // two resets close together
+    progress("two resets 3 cycles apart");
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    void'(run_tile(4, 2));
+    wait_cycles($urandom_range(1500, 300));
+    apply_reset(8);
+    wait_cycles(3);
+    apply_reset(8);
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    void'(run_tile(2, 2));
+    send_status();
+    wait_done("after two resets", 8000);
+  endtask
+
+  task automatic run_back_to_back();
+    gemv_model_tile tile;
+    int channel;
+    progress("17 one-token tiles, one flagged channel each, pairs share a channel");
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    u_dma.latency = 1100;
+    channel = 0;
+    for (int i = 0; i < 17; i++) begin
+      tile = random_tile(1, 0);
+      if (i % 2 == 0)
+        channel = 8 * (i / 2) + $urandom_range(7);
+      tile.act[0][channel] = large_value();
+      prepare_tile(tile);
+      load_tile(tile);
+      send_tile(tile);
+    end
+    while (u_res.packet_first.size() < 17) begin
+      wait_cycles(2000);
+      progress($sformatf("%0d tiles done", u_res.packet_first.size()));
+    end
+    wait_done("back to back", 10000);
+  endtask
+
+  function automatic real magnitude_of(real value);
+    return (value < 0.0) ? -value : value;
+  endfunction
+
+  task automatic run_row_scale();
+    real scale[ROWS];
+    real choices[8] = '{0.0078125, 0.125, 0.5, 2.0, 8.0, 0.37, 1.9, 3.3};
+    real weight_fp[SLOTS][ROWS];
+    real reference;
+    real tolerance;
+    real product;
+    real got;
+    real worst;
+    real fp_magnitude;
+    real code_sum;
+    gemv_model_tile tile;
+
+    progress("row scales not 1, columns stored as W_fp / s_r");
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    for (int r = 0; r < ROWS; r++)
+      scale[r] = choices[$urandom_range(7)];
+    worst = 0.0;
+    for (int i = 0; i < 2; i++) begin
+      tile = random_tile(8, 5, 1'b0, 1'b1);
+      prepare_tile(tile);
+
+      // FP16 weights of the flagged channels, stored divided by the row scale
+      for (int s = 0; s < tile.slots; s++)
+        for (int r = 0; r < ROWS; r++) begin
+          weight_fp[s][r] = fp16_to_real(real_to_fp16(scale[r] * (real'($urandom_range(16000)) - 8000.0) / 1000.0));
+          tile.column[s][r] = real_to_fp16(weight_fp[s][r] / scale[r]);
+        end
+      load_tile(tile);
+      send_tile(tile);
+
+      // Double-precision GEMV against the results times s_r. The bound
+      // adds the INT8 quantization error (at most one code unit of
+      // 2^(E - 21) for each element, times the weight code), the FP16
+      // rounding of W_fp / s_r (2^-11 relative), the FP32 additions and
+      // the final BF16 rounding (2^-9 relative).
+      for (int t = 0; t < tile.tokens; t++)
+        for (int r = 0; r < ROWS; r++) begin
+          reference = 0.0;
+          code_sum = 0.0;
+          fp_magnitude = 0.0;
+          for (int c = 0; c < CHANNELS; c++) begin
+            if (tile.fp_path[t][c]) begin
+              product = fp16_to_real(tile.act[t][c]) * weight_fp[tile.slot_of[c]][r];
+              reference += product;
+              fp_magnitude += magnitude_of(product);
+            end else begin
+              reference += fp16_to_real(tile.act[t][c]) * scale[r] * real'($signed(tile.weight[r][c]));
+              code_sum += magnitude_of(real'($signed(tile.weight[r][c])));
+            end
+          end
+          got = bf16_to_real(tile.result[t][r]) * scale[r];
+          tolerance = code_sum * scale[r] * power_of_two(tile.exponent[t] - 21)
+                      + fp_magnitude * power_of_two(-10) + fp_magnitude * power_of_two(-20)
+                      + magnitude_of(got) * power_of_two(-8);
+          if (magnitude_of(got - reference) > tolerance)
+            error($sformatf("tile %0d token %0d row %0d: %g x s_r = %g, reference %g, tolerance %g",
+                            tile.number, t, r, bf16_to_real(tile.result[t][r]), got, reference, tolerance));
+          else if (tolerance > 0.0 && magnitude_of(got - reference) / tolerance > worst)
+            worst = magnitude_of(got - reference) / tolerance;
+        end
+    end
+    progress($sformatf("largest error against the double GEMV: %0.3f of the bound", worst));
+    wait_done("row scale", 10000);
+  endtask
+
+  // Test selection
+
+  initial begin
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+    deadline = 100000;
+    errors = 0;
+    first_error = "";
+    fill_wait_limit = 0;
+    fill_quiet_since = 0;
+    quiet_at_status = 0;
+    status = new();
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    progress($sformatf("seed %0d, clock period %0.3f ns, %0d lanes", seed, period_ns, LANES));
+
+    // power-on reset
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(2);
+
+    case (test)
+      "workload":             run_workload();
+      "mbist":                run_mbist();
+      "mbist_reject":         run_mbist_reject();
+      "limits":               run_limits();
+      "r1_eager_dma":         run_eager_dma();
+      "r2_fill_burst":        run_fill_burst();
+      "r3_mbist_late_column": run_mbist_late_column();
+      "r4_reset_mid_traffic": run_reset_mid_traffic();
+      "r5_tile_cycles":       run_tile_cycles();
+      "r6_row_scale":         run_row_scale();
+      "resets":               run_resets();
+      "back_to_back":         run_back_to_back();
+      default:                error($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
