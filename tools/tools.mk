@@ -9,7 +9,7 @@ SYNTH ?= gatesyn
 SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
 SYNTH_THREADS ?= 8
 SYNTH_CPUS ?= 0-7
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 
 # Place and route, also as the flow's OPENROAD_EXE
 PNR_EXE ?= $(shell command -v laypnr)
