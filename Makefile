@@ -169,13 +169,21 @@ check-floorplan-cases: $(BUILD_DIR)/gemv_partition/views/gemv_partition.def
 IMAGE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CHECK_LEFS)
 images: doc/images/gemv_partition_placed.png doc/images/gemv_engine_placed.png
 
-doc/images/%_placed.png: $(BUILD_DIR)/%/views/%.def flow/scripts/save_image.tcl
-	@mkdir -p $(@D)
-	@echo "image: $@"
-	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS) $(if $(filter gemv_engine,$*),$(PARTITION_LEF))" \
-	  IMAGE_DEF=$< IMAGE_WIDTH=$(if $(filter gemv_engine,$*),360,600) IMAGE_FILE=$@ \
-	  $(IMAGE_EXE) -no_init -exit flow/scripts/save_image.tcl > $(BUILD_DIR)/$*/image.out 2>&1 \
-	  || { tail -20 $(BUILD_DIR)/$*/image.out; exit 1; }
+# $(1) level, $(2) picture width in pixels
+# Cells show only from about 5 pixels a micron, so the partition is drawn wide and
+# then kept small by reducing it to 16 colours where ImageMagick is at hand.
+define level_image
+doc/images/$(1)_placed.png: $(BUILD_DIR)/$(1)/views/$(1).def flow/scripts/save_image.tcl
+	@mkdir -p $$(@D)
+	@echo "image: $$@"
+	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS) $(if $(filter gemv_engine,$(1)),$(PARTITION_LEF))" \
+	  IMAGE_DEF=$(BUILD_DIR)/$(1)/views/$(1).def IMAGE_WIDTH=$(2) IMAGE_FILE=$$@ \
+	  $(IMAGE_EXE) -no_init -exit flow/scripts/save_image.tcl > $(BUILD_DIR)/$(1)/image.out 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$(1)/image.out; exit 1; }
+	@if convert -version 2>/dev/null | grep -q ImageMagick; then convert $$@ -colors 16 $$@; fi
+endef
+$(eval $(call level_image,gemv_partition,600))
+$(eval $(call level_image,gemv_engine,400))
 
 ci: ci-flow
 

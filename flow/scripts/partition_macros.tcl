@@ -10,6 +10,19 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 set halo $::env(MACRO_HALO)
 set strip $::env(PIN_STRIP_WIDTH)
 
+# Step macro origins by the M4 pitch, so that the SRAM pins fall on M4 tracks
+# North macros round down and south ones up, so that both stay in the core.
+set pitch [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
+proc snap {value pitch direction} {
+  set steps [expr {$value / $pitch}]
+  switch $direction {
+    down { set steps [expr {floor($steps + 1e-6)}] }
+    up { set steps [expr {ceil($steps - 1e-6)}] }
+    default { set steps [expr {round($steps)}] }
+  }
+  return [expr {$steps * $pitch}]
+}
+
 # Find the SRAMs by master
 set gathers {}
 set banks {}
@@ -29,8 +42,8 @@ set gather_master [$gather getMaster]
 set gather_width [expr {double([$gather_master getWidth]) / $dbu}]
 set gather_height [expr {double([$gather_master getHeight]) / $dbu}]
 set gather_x [expr {$core_left + $strip}]
-set gather_y [expr {($core_bottom + $core_top - $gather_height) / 2}]
-place_macro -macro_name [$gather getName] -location [list $gather_x $gather_y] -orientation R0
+set gather_y [snap [expr {($core_bottom + $core_top - $gather_height) / 2}] $pitch middle]
+place_macro -macro_name [$gather getName] -location [list $gather_x $gather_y] -orientation R0 -exact
 
 # Place each bank as a facing pair
 # SRAM 2b sits at MY with its pins on the east side, SRAM 2b+1 at R0 flush with
@@ -50,11 +63,11 @@ foreach inst $banks {
     set orientation R0
   }
   if {$index / 2 == 0} {
-    set y [expr {$core_top - $height}]
+    set y [snap [expr {$core_top - $height}] $pitch down]
   } else {
-    set y $core_bottom
+    set y [snap $core_bottom $pitch up]
   }
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
 # Fix the macros
