@@ -103,7 +103,7 @@ module ingress
   logic [2:0] outlier_words;
   logic outlier_store;
   logic [4:0] exponent;
-  logic [4:0] token_exponent;
+  logic [5:0] token_base;
   logic [4:0] slot_count;
   logic [63:0] gather_word;
 
@@ -112,6 +112,10 @@ module ingress
   logic read_return;
   logic [5:0] return_index;
   logic [3:0] mask_bits;
+  logic [63:0] capture;
+  logic [3:0] capture_mask;
+  logic capture_valid;
+  logic capture_odd;
   logic stage_valid;
   logic stage_odd;
   logic [31:0] codes;
@@ -284,7 +288,7 @@ module ingress
   // keep the token exponent
   always_ff @(posedge clk) begin
     if (phase == OUTLIERS) begin
-      token_exponent <= exponent;
+      token_base <= {1'b0, exponent} + 6'd4;
       exponents[tile_number[0]][token] <= exponent;
     end
   end
@@ -322,11 +326,13 @@ module ingress
       reads <= '0;
       read_return <= 1'b0;
       return_index <= '0;
+      capture_valid <= 1'b0;
       stage_valid <= 1'b0;
       writes <= '0;
     end else begin
       read_return <= read_now;
-      stage_valid <= read_return;
+      capture_valid <= read_return;
+      stage_valid <= capture_valid;
       if (phase != QUANTIZE) begin
         reads <= '0;
         return_index <= '0;
@@ -345,20 +351,24 @@ module ingress
     end
   end
 
-  // The quantizer's first stage takes the staging word straight from the
-  // SRAM, which saves a 64-bit capture register.
+  // capture the staging word and its flags
   always_ff @(posedge clk) begin
     if (read_return) begin
-      stage_odd <= return_index[0];
+      capture <= outlier_read_data;
+      capture_mask <= mask_bits;
+      capture_odd <= return_index[0];
+    end
+    if (capture_valid) begin
+      stage_odd <= capture_odd;
     end
   end
 
   quantizer u_quantizer (
     .clk      (clk),
-    .load     (read_return),
-    .elements (outlier_read_data),
-    .outlier  (mask_bits),
-    .exponent (token_exponent),
+    .load     (capture_valid),
+    .elements (capture),
+    .outlier  (capture_mask),
+    .base     (token_base),
     .codes    (codes)
   );
 

@@ -59,7 +59,13 @@ module outlier_select
 
   assign element = beat_data;
   assign word_element = beat_data[64*word_index +: 64];
-  assign beat_flagged = flagged[16*beat_index +: 16];
+
+  // The beat index moves two cycles before the next beat arrives, and the
+  // beat's own flags are set only from its second cycle, so a register of
+  // its mask segment serves both the compare and the exponent search.
+  always_ff @(posedge clk) begin
+    beat_flagged <= flagged[16*beat_index +: 16];
+  end
 
   // compare with the threshold
   always_comb begin

@@ -5,7 +5,7 @@ module quantizer (
   input  logic load,
   input  logic [63:0] elements,
   input  logic [3:0] outlier,
-  input  logic [4:0] exponent,
+  input  logic [5:0] base,
   output logic [31:0] codes
 );
 
@@ -13,7 +13,7 @@ module quantizer (
     logic [15:0] value;
     logic [4:0] field;
     logic [10:0] significand;
-    logic [6:0] distance;
+    logic [3:0] distance;
     logic negative;
     logic beyond;
     logic [21:0] shifted;
@@ -29,17 +29,18 @@ module quantizer (
     logic [7:0] magnitude;
     logic [6:0] limited;
 
-    // find the shift d = E - F' + 4
+    // Find the shift d = E + 4 - F'. Only d from 0 to 11 shifts, so four
+    // bits of the difference do, and both ends are compares beside it.
     assign value = elements[16*e +: 16];
     assign field = (value[14:10] == 5'd0) ? 5'd1 : value[14:10];
     assign significand = {value[14:10] != 5'd0, value[9:0]};
-    assign distance = {2'b00, exponent} + 7'd4 - {2'b00, field};
-    assign negative = distance[6];
-    assign beyond = !negative && distance[5:0] > 6'd11;
+    assign distance = base[3:0] - field[3:0];
+    assign negative = {1'b0, field} > base;
+    assign beyond = {2'b00, field} + 7'd11 < {1'b0, base};
     assign keep = !outlier[e] && !negative && !beyond;
 
     // align and find the rounding bits
-    assign shifted = {significand, 11'd0} >> distance[3:0];
+    assign shifted = {significand, 11'd0} >> distance;
     assign quotient = shifted[21:11];
     assign round_bit = shifted[10];
     assign sticky = |shifted[9:0];
