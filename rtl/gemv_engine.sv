@@ -175,7 +175,6 @@ module gemv_engine
   logic bist_data;
   logic [7:0] bist_addr;
   logic [PARTITIONS-1:0][4:0] bist_fail;
-  logic [PARTITIONS-1:0][4:0] partition_fail;
 
   // top SRAM ports
   logic ingress_act_write;
@@ -366,7 +365,7 @@ module gemv_engine
     .bist_addr         (test_address),
     .act_read_data     (act_read_data),
     .outlier_read_data (outlier_read_data),
-    .partition_fail    (partition_fail)
+    .partition_fail    (word_data[5*PARTITIONS-1:0])
   );
 
   memory_ports u_memory_ports (
@@ -494,7 +493,8 @@ module gemv_engine
     .result_data  (result_data),
     .avail_out    (avail),
     .word_valid   (word_valid),
-    .word_data    (word_data)
+    .word_data    (word_data),
+    .bist_fail    (bist_fail)
   );
 
   mbist_station u_mbist_station (
@@ -511,9 +511,7 @@ module gemv_engine
     .bist_valid  (bist_valid),
     .bist_write  (bist_write),
     .bist_data   (bist_data),
-    .bist_addr   (bist_addr),
-    .bist_fail   (bist_fail),
-    .fail_out    (partition_fail)
+    .bist_addr   (bist_addr)
   );
 
   fill_station u_fill_station (

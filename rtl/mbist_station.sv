@@ -1,8 +1,6 @@
 // Spine MBIST station
 
-module mbist_station
-  import gemv_pkg::*;
-(
+module mbist_station (
   input  logic clk,
   input  logic rst_n,
 
@@ -20,25 +18,19 @@ module mbist_station
   output logic bist_valid,
   output logic bist_write,
   output logic bist_data,
-  output logic [7:0] bist_addr,
-
-  // fail flags
-  input  logic [PARTITIONS-1:0][4:0] bist_fail,
-  output logic [PARTITIONS-1:0][4:0] fail_out
+  output logic [7:0] bist_addr
 );
 
-  // pass bus controls and flags
+  // pass bus controls
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_active <= 1'b0;
       bist_clear <= 1'b0;
       bist_valid <= 1'b0;
-      fail_out <= '0;
     end else begin
       bist_active <= active_in;
       bist_clear <= clear_in;
       bist_valid <= valid_in;
-      fail_out <= bist_fail;
     end
   end
 

@@ -29,14 +29,12 @@ module request_queue
 
   logic [REQUEST_INDEX:0] tail;
   logic [REQUEST_INDEX:0] send;
-  logic [REQUEST_INDEX:0] sent;
   logic [REQUEST_INDEX:0] match;
   logic [REQUEST_INDEX:0] match_next;
   logic [11:0] entry [REQUEST_DEPTH];
   logic incoming;
   logic unsent;
   logic load;
-  logic transfer;
 
   assign incoming = request_valid && !request_end;
   assign unsent = send != tail;
@@ -97,19 +95,6 @@ module request_queue
     end
   end
 
-  // count requests taken by the DMA
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      transfer <= 1'b0;
-      sent <= '0;
-    end else begin
-      transfer <= req_valid && req_ready;
-      if (transfer) begin
-        sent <= sent + 1'b1;
-      end
-    end
-  end
-
   // match columns in request order
   assign match_next = match + match_taken;
 
@@ -125,7 +110,8 @@ module request_queue
     match_tag <= entry[match_next[REQUEST_INDEX-1:0]];
   end
 
-  assign match_ready = match != sent;
+  // A request in the port register has not reached the DMA yet.
+  assign match_ready = match != send && !(req_valid && match == send - 1'b1);
   assign requests_idle = match == tail;
 
   never_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -16,14 +16,19 @@ module result_station
   input  logic [PARTITIONS-1:0][63:0] result_data,
   output logic [PARTITIONS-1:0] avail_out,
   output logic word_valid,
-  output logic [63:0] word_data
+  output logic [63:0] word_data,
+
+  // MBIST fail flags of the partitions
+  input  logic [PARTITIONS-1:0][4:0] bist_fail
 );
 
   logic [63:0] selected;
 
-  // The collector pops one partition at a time, so at most one valid is high.
+  // The collector pops one partition at a time, so at most one valid is
+  // high. With none high the register shows the MBIST flags, which status
+  // packets read only while no result word is on its way.
   always_comb begin
-    selected = '0;
+    selected = (result_valid == '0) ? 64'(bist_fail) : '0;
     for (int p = 0; p < PARTITIONS; p++) begin
       selected = selected | (result_data[p] & {64{result_valid[p]}});
     end
