@@ -200,15 +200,16 @@ module fill_port
     end
   end
 
-  // Credits count free queue entries per partition. The register falls
-  // early enough for the beat now decided, the beat at the pins and one
-  // more beat taken before the fall is seen.
+  // Credits count free queue entries per partition, with the credit now
+  // arriving from the station. The register falls early enough for the
+  // beat now decided, the beat at the pins and one more beat taken before
+  // the fall is seen.
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
       if (input_valid && target == 3'(p)) begin
-        room[p] = credits[p] > 3'd2;
+        room[p] = credits[p] + 3'(credit[p]) > 3'd2;
       end else begin
-        room[p] = credits[p] > 3'd1;
+        room[p] = credits[p] + 3'(credit[p]) > 3'd1;
       end
     end
   end
