@@ -46,11 +46,6 @@ module act_source (
     return beats.size();
   endfunction
 
-  // Drop every beat, as the stream end does in reset.
-  function void flush();
-    beats.delete();
-  endfunction
-
   always @(posedge clk) begin
     cycle <= cycle + 1;
 

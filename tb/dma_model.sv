@@ -145,10 +145,6 @@ module dma_model
            !presenting && request_tiles.size() == 0;
   endfunction
 
-  function int columns_outstanding();
-    return column_tiles.size();
-  endfunction
-
   // Drop everything, as the channel does in reset.
   function void flush();
     weight_queue.delete();

@@ -3,8 +3,16 @@
 `timescale 1ns/1ps
 
 module gemv_tb;
-  import gemv_pkg::*;
   import gemv_model_pkg::*;
+  import gemv_pkg::LANES;
+  import gemv_pkg::OP_WRITE;
+  import gemv_pkg::OP_STATUS;
+  import gemv_pkg::OP_MBIST;
+  import gemv_pkg::KIND_STATUS;
+  import gemv_pkg::KIND_MBIST;
+  import gemv_pkg::KIND_REJECTED;
+  import gemv_pkg::REG_THRESHOLD;
+  import gemv_pkg::REG_CLEAR;
 
   // Outlier threshold used by the runs: 32.0 in FP16
   localparam logic [14:0] RUN_THRESHOLD = 15'h5000;
@@ -211,8 +219,9 @@ module gemv_tb;
       $display("BENCH FAIL %s: %0d errors, first: %s", test, total_errors(), first_failure());
       $error("BENCH FAIL");
     end else begin
-      $display("%s: %0d result beats, %0d requests, %0d fill beats, %0d resets checked",
-               test, u_res.beats_taken, u_dma.requests_taken, u_dma.beats_taken, u_reset.resets);
+      $display("%s: %0d result beats, %0d requests and %0d fill beats checked, %0d resets, %0d cycles in reset",
+               test, u_res.beats_taken, u_dma.requests_taken, u_dma.beats_taken, u_reset.resets,
+               u_reset.checked_cycles);
       $display("BENCH PASS");
     end
     $finish;
@@ -714,7 +723,6 @@ module gemv_tb;
   endtask
 
   task automatic run_eager_dma();
-    gemv_model_tile tile;
     progress("eager DMA, first activations 3000 cycles late");
     fill_wait_limit = 64;
     send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
@@ -811,14 +819,15 @@ module gemv_tb;
     tile = random_tile(8, 3, 1'b0, 1'b1);
     prepare_tile(tile);
     load_tile(tile);
-    u_act.start_cycle = u_act.cycle + 250;
+    // flags in token 0 leave about 300 cycles before weight beat 600
+    u_act.start_cycle = u_act.cycle + 380;
     u_act.gap_percent = 75;
     send_tile(tile);
     while (u_dma.weights_taken < 600)
       wait_cycles(1);
     outstanding = u_dma.requests_taken - u_dma.column_end.size();
-    progress($sformatf("weight beat %0d, %0d columns outstanding, %0d activation beats left",
-                       u_dma.weights_taken, outstanding, u_act.pending()));
+    progress($sformatf("weight beat %0d, %0d requests taken, %0d columns outstanding, %0d activation beats taken, %0d left",
+                       u_dma.weights_taken, u_dma.requests_taken, outstanding, u_act.beats_taken, u_act.pending()));
     if (outstanding < 2)
       error($sformatf("scenario not reached: %0d columns outstanding at weight beat 600", outstanding));
     if (u_act.pending() == 0 || u_act.beats_taken < 2)
@@ -1011,8 +1020,12 @@ module gemv_tb;
     status = new();
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    if (!$value$plusargs("seed=%d", seed))
+    // a seed of each run's own unless +seed=N is given
+    if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+      for (int i = 0; i < test.len(); i++)
+        seed = (seed * 31 + test[i]) % 1000003;
+    end
     void'($urandom(seed));
     progress($sformatf("seed %0d, clock period %0.3f ns, %0d lanes", seed, period_ns, LANES));
 

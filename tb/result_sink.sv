@@ -27,7 +27,6 @@ module result_sink (
   // first and last beat cycles of each finished packet
   longint packet_first[$];
   longint packet_last[$];
-  string packet_labels[$];
   longint current_first;
 
   initial begin
@@ -113,7 +112,6 @@ module result_sink (
     if (last) begin
       packet_first.push_back(current_first);
       packet_last.push_back(cycle);
-      packet_labels.push_back(label);
     end
   endfunction
 
