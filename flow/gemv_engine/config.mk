@@ -15,10 +15,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export SPINE_WIDTH = 50.0
 export ROW_CHANNEL_WIDTH = 10.0
 export END_MARGIN = 10.0
+export SRAM_CHANNEL_WIDTH = 25.0
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_size.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
+export SOUTH_END_UNITS = u_fill_port u_request_queue u_reset_sync
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export MAX_ROUTING_LAYER = M7
 

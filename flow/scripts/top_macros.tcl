@@ -65,20 +65,23 @@ foreach name {u_act_buf0 u_act_buf1 u_outlier_buf} {
   set height($name) [expr {double([$master getHeight]) / $dbu}]
 }
 
-# Place the SRAMs at the north end of the spine
-# Both activation buffers face the middle of the spine and the outlier buffer
-# sits under the east one. Halos of neighbouring macros touch, so no row piece
-# is left between them.
-set spine_left [expr {$core_left + $partition_width}]
-set spine_right [expr {$core_right - $partition_width}]
+# Place the SRAMs in the north band, centred on the spine
+# The activation buffers face each other across a channel, and the outlier
+# buffer faces the back of u_act_buf1 across a second one. Each channel is wide
+# enough for rows with taps, and the SRAM tops leave the end margin for the
+# port registers.
+set spine_middle [expr {($core_left + $core_right) / 2}]
+set sram_channel $::env(SRAM_CHANNEL_WIDTH)
 set north_top [expr {$core_top - $end_margin}]
+set act_west [expr {$spine_middle - $sram_channel / 2 - $width(u_act_buf0)}]
+set act_east [expr {$spine_middle + $sram_channel / 2}]
+set outlier_x [expr {$act_east + $width(u_act_buf1) + $sram_channel}]
 place_macro -macro_name [$sram(u_act_buf0) getName] -orientation MY \
-  -location [list [expr {$spine_left + 2 * $halo}] [expr {$north_top - $height(u_act_buf0)}]]
-set east_x [expr {$spine_right - 2 * $halo - $width(u_act_buf1)}]
+  -location [list $act_west [expr {$north_top - $height(u_act_buf0)}]]
 place_macro -macro_name [$sram(u_act_buf1) getName] -orientation R0 \
-  -location [list $east_x [expr {$north_top - $height(u_act_buf1)}]]
+  -location [list $act_east [expr {$north_top - $height(u_act_buf1)}]]
 place_macro -macro_name [$sram(u_outlier_buf) getName] -orientation R0 \
-  -location [list $east_x [expr {$north_top - $height(u_act_buf1) - 2 * $halo - $height(u_outlier_buf)}]]
+  -location [list $outlier_x [expr {$north_top - $height(u_outlier_buf)}]]
 
 # Fix the macros
 foreach inst [concat $partitions $srams] {

@@ -11,9 +11,14 @@ set partition_height [expr {double([$partition getHeight]) / $dbu}]
 
 # Derive the core from two columns of four partitions
 # The columns stand either side of the spine and the rows are parted by plain
-# channels; the margins at the ends carry the port wires into the spine.
+# channels. The south margin carries the port wires into the spine. The north
+# band above the partitions holds the SRAMs with their halos and a margin of
+# rows for the port registers.
+set sram [[ord::get_db] findMaster fakeram_256x64]
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
+set north_band [expr {$::env(END_MARGIN) + $sram_height + 2 * $::env(MACRO_HALO)}]
 set core_width [expr {2 * $partition_width + $::env(SPINE_WIDTH)}]
-set core_height [expr {4 * $partition_height + 3 * $::env(ROW_CHANNEL_WIDTH) + 2 * $::env(END_MARGIN)}]
+set core_height [expr {4 * $partition_height + 3 * $::env(ROW_CHANNEL_WIDTH) + $::env(END_MARGIN) + $north_band}]
 
 # Snap to sites and rows
 foreach lib [[ord::get_db] getLibs] {
