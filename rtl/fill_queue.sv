@@ -121,7 +121,7 @@ module fill_queue #(
 
   // credits keep the queue from overflowing
   property no_overflow;
-    @(posedge clk) disable iff (reset) fill_valid |-> (count_all < (POINTER + 1)'(DEPTH));
+    @(posedge clk) disable iff (reset !== 1'b0) fill_valid |-> (count_all < (POINTER + 1)'(DEPTH));
   endproperty
   assert property (no_overflow);
 

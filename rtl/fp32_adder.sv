@@ -31,31 +31,48 @@ module fp32_adder (
   assign a_nan = (a_field == 8'hFF) && (a[22:0] != 23'd0);
   assign b_nan = (b_field == 8'hFF) && (b[22:0] != 23'd0);
 
-  // order by exponent
+  // exponent differences both ways
   logic [8:0] a_minus_b;
   logic [8:0] b_minus_a;
   logic a_larger;
-  logic [23:0] big_significand;
-  logic [23:0] small_significand;
-  logic [7:0] distance;
 
   assign a_minus_b = {1'b0, a_field} - {1'b0, b_field};
   assign b_minus_a = {1'b0, b_field} - {1'b0, a_field};
   assign a_larger = !a_minus_b[8];
-  assign big_significand = a_larger ? {!a_zero, a[22:0]} : {!b_zero, b[22:0]};
-  assign small_significand = a_larger ? ({!b_zero, b[22:0]} & {24{!b_zero}}) : ({!a_zero, a[22:0]} & {24{!a_zero}});
-  assign distance = a_larger ? a_minus_b[7:0] : b_minus_a[7:0];
 
-  // align the smaller operand, keeping guard, round and sticky
-  logic [26:0] extended;
-  logic [26:0] lost_mask;
+  // shift each operand by the other's lead, then keep the smaller one
+  logic [23:0] a_significand;
+  logic [23:0] b_significand;
+  logic [26:0] a_shifted;
+  logic [26:0] b_shifted;
   logic [26:0] shifted;
+
+  assign a_significand = a_zero ? 24'd0 : {1'b1, a[22:0]};
+  assign b_significand = b_zero ? 24'd0 : {1'b1, b[22:0]};
+  assign a_shifted = (b_minus_a[7:0] >= 8'd27) ? '0 : ({a_significand, 3'b000} >> b_minus_a[7:0]);
+  assign b_shifted = (a_minus_b[7:0] >= 8'd27) ? '0 : ({b_significand, 3'b000} >> a_minus_b[7:0]);
+  assign shifted = a_larger ? b_shifted : a_shifted;
+
+  // sticky: some set bit fell below the guard, round and sticky places
+  logic [4:0] a_trailing;
+  logic [4:0] b_trailing;
   logic sticky;
 
-  assign extended = {small_significand, 3'b000};
-  assign lost_mask = (distance >= 8'd27) ? '1 : ~({27{1'b1}} << distance);
-  assign shifted = (distance >= 8'd27) ? '0 : (extended >> distance);
-  assign sticky = |(extended & lost_mask);
+  always_comb begin
+    a_trailing = 5'd24;
+    b_trailing = 5'd24;
+    for (int bit_index = 23; bit_index >= 0; bit_index--) begin
+      if (a_significand[bit_index]) begin
+        a_trailing = 5'(bit_index);
+      end
+      if (b_significand[bit_index]) begin
+        b_trailing = 5'(bit_index);
+      end
+    end
+  end
+
+  assign sticky = a_larger ? (!b_zero && (a_minus_b[7:0] >= {3'd0, b_trailing} + 8'd4))
+                           : (!a_zero && (b_minus_a[7:0] >= {3'd0, a_trailing} + 8'd4));
 
   // classify special results
   logic [1:0] kind;
@@ -86,7 +103,7 @@ module fp32_adder (
   logic align_special_sign;
 
   always_ff @(posedge clk) begin
-    align_big <= big_significand;
+    align_big <= a_larger ? a_significand : b_significand;
     align_small <= {shifted[26:1], shifted[0] | sticky};
     align_field <= a_larger ? a_field : b_field;
     align_sign <= a_larger ? a[31] : b[31];
@@ -148,7 +165,8 @@ module fp32_adder (
   logic [22:0] round_fraction;
   logic round_guard;
   logic round_sticky;
-  logic signed [9:0] round_exponent;
+  logic [7:0] round_field;
+  logic [4:0] round_shift;
   logic round_sign;
   logic round_zero;
   logic [1:0] round_kind;
@@ -158,7 +176,8 @@ module fp32_adder (
     round_fraction <= normalized[26:4];
     round_guard <= normalized[3];
     round_sticky <= |normalized[2:0];
-    round_exponent <= $signed({2'b00, magnitude_field}) + 10'sd1 - $signed({5'd0, leading_zeros});
+    round_field <= magnitude_field;
+    round_shift <= leading_zeros;
     round_sign <= magnitude_sign;
     round_zero <= (magnitude == 28'd0);
     round_kind <= magnitude_kind;
@@ -172,7 +191,7 @@ module fp32_adder (
 
   assign round_up = round_guard && (round_sticky || round_fraction[0]);
   assign rounded = {2'b01, round_fraction} + {24'd0, round_up};
-  assign final_exponent = round_exponent + $signed({9'd0, rounded[24]});
+  assign final_exponent = $signed({2'b00, round_field}) + 10'sd1 - $signed({5'd0, round_shift}) + $signed({9'd0, rounded[24]});
 
   always_ff @(posedge clk) begin
     if (round_kind == KIND_NAN) begin

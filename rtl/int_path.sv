@@ -80,7 +80,6 @@ module int_path #(
   logic lane_channel;
   logic lane_first;
   logic lane_last;
-  logic [2:0] lane_offset;
   logic flush;
 
   always_ff @(posedge clk) begin
@@ -97,25 +96,26 @@ module int_path #(
     end
   end
 
+  // rows past 31 belong to the pass's second token; lanes turn over in groups of four
+  localparam int GROUPS = (LANES + 3) / 4;
+  logic [GROUPS-1:0] group_token;
+
   always_ff @(posedge clk) begin
-    lane_offset <= read_offset;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_token[group] <= (32'(read_offset) + 32'(group)) >= 32'd8;
+    end
   end
 
   logic signed [19:0] lane_value [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic token;
-
-    // rows past 31 belong to the pass's second token
-    assign token = ({3'd0, lane_offset, 2'b00} + 8'(lane)) >= 8'd32;
-
     mac_lane u_lane (
       .clk           (clk),
       .test_mode     (test_mode),
       .first         (lane_first),
       .flush         (flush),
       .channel_valid (lane_channel),
-      .token         (token),
+      .token         (group_token[lane / 4]),
       .multiples0    (multiples0),
       .multiples1    (multiples1),
       .weight        (lane_weight[lane]),

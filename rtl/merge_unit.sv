@@ -167,7 +167,7 @@ module merge_unit #(
 
   // the sequencer ends a pass only while the hold is free
   property pass_end_while_free;
-    @(posedge clk) disable iff (reset) pass_end |-> hold_free;
+    @(posedge clk) disable iff (reset !== 1'b0) pass_end |-> hold_free;
   endproperty
   assert property (pass_end_while_free);
 

@@ -135,17 +135,17 @@ module pass_tracker #(
 
   // schedule rules the datapath relies on
   property first_pair_aligned;
-    @(posedge clk) disable iff (reset) (bc_valid && bc_first) |-> (bc_first_pair[1:0] == 2'd0);
+    @(posedge clk) disable iff (reset !== 1'b0) (bc_valid && bc_first) |-> (bc_first_pair[1:0] == 2'd0);
   endproperty
   assert property (first_pair_aligned);
 
   property pairs_in_words;
-    @(posedge clk) disable iff (reset) (bc_valid && bc_first) |-> ((bc_pairs != 6'd0) && (bc_pairs[1:0] == 2'd0) && (bc_pairs <= 6'(LANES)));
+    @(posedge clk) disable iff (reset !== 1'b0) (bc_valid && bc_first) |-> ((bc_pairs != 6'd0) && (bc_pairs[1:0] == 2'd0) && (bc_pairs <= 6'(LANES)));
   endproperty
   assert property (pairs_in_words);
 
   property slots_in_range;
-    @(posedge clk) disable iff (reset) (bc_valid && bc_first) |-> (bc_slots <= 5'd16);
+    @(posedge clk) disable iff (reset !== 1'b0) (bc_valid && bc_first) |-> (bc_slots <= 5'd16);
   endproperty
   assert property (slots_in_range);
 

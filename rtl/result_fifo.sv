@@ -74,12 +74,12 @@ module result_fifo #(
 
   // the merge reserves room, and the top pops only words it was offered
   property no_overflow;
-    @(posedge clk) disable iff (reset) write |-> (position < 4'(WORDS));
+    @(posedge clk) disable iff (reset !== 1'b0) write |-> (position < 4'(WORDS));
   endproperty
   assert property (no_overflow);
 
   property no_underflow;
-    @(posedge clk) disable iff (reset) pop |-> (position != 4'd0);
+    @(posedge clk) disable iff (reset !== 1'b0) pop |-> (position != 4'd0);
   endproperty
   assert property (no_underflow);
 
