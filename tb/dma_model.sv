@@ -43,11 +43,16 @@ module dma_model
   longint request_stall_to;
   int stall_at_beat;
   int stall_cycles;
+  int wrong_tag_columns;
+  int repeat_weight_beat;
 
   // state
   longint cycle;
   bit presenting;
   bit sending_column;
+  bit sending_wrong;
+  bit repeat_pending;
+  bit sending_repeat;
   bit prefer_column;
   gemv_model_tile weight_tile;
   bit weight_active;
@@ -74,6 +79,7 @@ module dma_model
   logic [16:0] offer_user;
   logic offer_last;
   int stale_beats;
+  int misfit_beats;
   int stale_weight_left;
   int stale_column_left;
   int errors;
@@ -97,6 +103,12 @@ module dma_model
     request_stall_to = 0;
     stall_at_beat = -1;
     stall_cycles = 0;
+    wrong_tag_columns = 0;
+    repeat_weight_beat = -1;
+    sending_wrong = 1'b0;
+    repeat_pending = 1'b0;
+    sending_repeat = 1'b0;
+    misfit_beats = 0;
     cycle = 0;
     presenting = 1'b0;
     sending_column = 1'b0;
@@ -199,6 +211,28 @@ module dma_model
   // Retire the beat on offer.
   function void retire();
     beats_taken++;
+
+    // misfit beats leave the state as it was
+    if (sending_column && sending_wrong) begin
+      misfit_beats++;
+      if (column_index == 15) begin
+        column_index = 0;
+        sending_column = 1'b0;
+        sending_wrong = 1'b0;
+      end else begin
+        column_index++;
+      end
+      return;
+    end
+    if (!sending_column && sending_repeat) begin
+      misfit_beats++;
+      sending_repeat = 1'b0;
+      return;
+    end
+    if (!sending_column && weight_index == repeat_weight_beat) begin
+      repeat_pending = 1'b1;
+      repeat_weight_beat = -1;
+    end
     if (stale_weight_left > 0 && !sending_column) begin
       stale_weight_left--;
       stale_beats++;
@@ -264,9 +298,13 @@ module dma_model
     prefer_column = !pick_column;
 
     if (pick_column) begin
+      if (!sending_column && wrong_tag_columns > 0) begin
+        sending_wrong = 1'b1;
+        wrong_tag_columns--;
+      end
       sending_column = 1'b1;
       offer_data = column_tiles[0].column_beat(column_slots[0], column_index);
-      offer_user = column_user(column_tiles[0].request(column_slots[0]), column_index);
+      offer_user = column_user(column_tiles[0].request(column_slots[0]) ^ {11'd0, sending_wrong}, column_index);
       offer_last = column_index == 15;
     end else begin
       sending_column = 1'b0;
@@ -275,9 +313,17 @@ module dma_model
         weight_active = 1'b1;
         weight_index = 0;
       end
-      offer_data = weight_tile.weight_beat(weight_index);
-      offer_user = weight_user(weight_tile.number % 2, weight_index);
-      offer_last = weight_index == 1023;
+      if (repeat_pending) begin
+        repeat_pending = 1'b0;
+        sending_repeat = 1'b1;
+        offer_data = weight_tile.weight_beat(weight_index - 1);
+        offer_user = weight_user(weight_tile.number % 2, weight_index - 1);
+        offer_last = 1'b0;
+      end else begin
+        offer_data = weight_tile.weight_beat(weight_index);
+        offer_user = weight_user(weight_tile.number % 2, weight_index);
+        offer_last = weight_index == 1023;
+      end
     end
     return 1'b1;
   endfunction

@@ -711,15 +711,21 @@ module gemv_tb;
     u_act.push(256'd0, 2'b00, 1'b1);
     status.count_act(3);
 
-    // wrong header number, misplaced tlast and first flag
+    // wrong header number, misplaced tlast and first flag, a column with
+    // a wrong tag and a repeated weight beat
     tile = random_tile(2, 1);
     prepare_tile(tile);
+    u_dma.wrong_tag_columns = 1;
+    u_dma.repeat_weight_beat = 100;
+    status.count_fill(17);
     load_tile(tile);
     send_tile(tile, tile.number + 5, 9, 20);
     send_status();
     send_write(REG_CLEAR, 32'h0);
     send_status();
     wait_done("misfits", 8000);
+    if (u_dma.misfit_beats != 17)
+      error($sformatf("bench: %0d misfit fill beats sent, 17 planned", u_dma.misfit_beats));
   endtask
 
   task automatic run_eager_dma();
@@ -1034,6 +1040,23 @@ module gemv_tb;
     @(negedge clk);
     rst_n = 1'b1;
     wait_cycles(2);
+
+    // each run's watchdog is about twice its length
+    case (test)
+      "workload":             deadline = 50000;
+      "mbist":                deadline = 20000;
+      "mbist_reject":         deadline = 30000;
+      "limits":               deadline = 40000;
+      "r1_eager_dma":         deadline = 25000;
+      "r2_fill_burst":        deadline = 30000;
+      "r3_mbist_late_column": deadline = 25000;
+      "r4_reset_mid_traffic": deadline = 12000;
+      "r5_tile_cycles":       deadline = 70000;
+      "r6_row_scale":         deadline = 15000;
+      "resets":               deadline = 35000;
+      "back_to_back":         deadline = 45000;
+      default:                deadline = 1000;
+    endcase
 
     case (test)
       "workload":             run_workload();
