@@ -66,7 +66,7 @@ $(call results,$(1))/1_2_yosys.v: $(NETLIST_$(1)) $(FLOW_SDC_$(1))
 	@cmp -s $(NETLIST_$(1)) $$@ || cp $(NETLIST_$(1)) $$@
 	@cmp -s $(FLOW_SDC_$(1)) $(call results,$(1))/1_2_yosys.sdc || cp $(FLOW_SDC_$(1)) $(call results,$(1))/1_2_yosys.sdc
 
-$(eval $(call flow_step,$(1),1_synth,$(call results,$(1))/1_2_yosys.v,$(call results,$(1))/1_2_yosys.sdc $(2)))
+$(eval $(call flow_step,$(1),1_synth,$(call results,$(1))/1_2_yosys.v $(2),$(call results,$(1))/1_2_yosys.sdc))
 $(eval $(call flow_step,$(1),2_1_floorplan,$(call results,$(1))/1_synth.odb,$(call results,$(1))/1_synth.sdc $(3) flow/scripts/pin_util.tcl flow/scripts/scan_swap.tcl))
 $(eval $(call flow_step,$(1),2_2_floorplan_macro,$(call results,$(1))/2_1_floorplan.odb,$(4)))
 $(eval $(call flow_step,$(1),2_3_floorplan_tapcell,$(call results,$(1))/2_2_floorplan_macro.odb,flow/scripts/tapcell.tcl))
