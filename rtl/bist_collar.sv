@@ -86,7 +86,7 @@ module bist_collar (
     end
   end
 
-  // gather buffer; it has no words at addresses 64 and up
+  // gather buffer, which has no words at addresses 64 and up
   always_comb begin
     if (active) begin
       gather_enable = operation && (address[7:6] == 2'd0);

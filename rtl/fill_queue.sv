@@ -34,7 +34,7 @@ module fill_queue #(
     return (pointer == POINTER'(DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
-  // the entry behind the last beat takes the port every cycle; a valid bit a cycle later keeps it
+  // the entry behind the last beat takes the port every cycle, and the valid bit a cycle later keeps it
   logic arrived;
   logic [POINTER:0] count;
   logic [POINTER:0] count_all;
@@ -105,14 +105,14 @@ module fill_queue #(
   assign head_word = entry_word[read_pointer];
   assign head_data = entry_data[read_pointer];
 
-  // weight beat: channel 2w, then 2w + 1, into both SRAMs of the bank
+  // write a weight beat as channel 2w, then 2w + 1, into both SRAMs of the bank
   assign weight_write = head_valid && !head_column && !(int_read && (int_bank == head_bank));
   assign weight_bank = head_bank;
   assign weight_address = {head_word, phase};
   assign weight_low = phase ? head_data[191:128] : head_data[63:0];
   assign weight_high = phase ? head_data[255:192] : head_data[127:64];
 
-  // column beat: one gather word in a cycle the FP path leaves free
+  // write a column beat as one gather word in a cycle the FP path leaves free
   assign column_write = head_valid && head_column && !gather_read;
   assign column_address = {head_bank, head_word[4:0]};
   assign column_data = head_data;

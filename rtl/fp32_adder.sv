@@ -40,7 +40,7 @@ module fp32_adder (
   assign b_minus_a = {1'b0, b_field} - {1'b0, a_field};
   assign a_larger = !a_minus_b[8];
 
-  // shift each operand by the other's lead, then keep the smaller one
+  // shift each operand by the exponent difference, then keep the smaller one
   logic [23:0] a_significand;
   logic [23:0] b_significand;
   logic [26:0] a_shifted;
@@ -53,7 +53,7 @@ module fp32_adder (
   assign b_shifted = (a_minus_b[7:0] >= 8'd27) ? '0 : ({b_significand, 3'b000} >> a_minus_b[7:0]);
   assign shifted = a_larger ? b_shifted : a_shifted;
 
-  // sticky: some set bit fell below the guard, round and sticky places
+  // set the sticky bit when a set bit is shifted out
   logic [4:0] a_trailing;
   logic [4:0] b_trailing;
   logic sticky;

@@ -153,7 +153,7 @@ module fp_path #(
     );
   end
 
-  // ring control: step on every product, and drain a finished pass for capture
+  // step the ring on every product, and drain a finished pass for capture
   logic product_step;
   logic busy;
   logic busy_slotted;

@@ -96,7 +96,7 @@ module int_path #(
     end
   end
 
-  // rows past 31 belong to the pass's second token; lanes turn over in groups of four
+  // rows past 31 belong to the pass's second token, and lanes turn over in groups of four
   localparam int GROUPS = (LANES + 3) / 4;
   logic [GROUPS-1:0] group_token;
 

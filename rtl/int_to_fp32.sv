@@ -18,7 +18,7 @@ module int_to_fp32 (
     magnitude_exponent <= exponent;
   end
 
-  // normalize; the value is magnitude x 2^(exponent - 21)
+  // normalize magnitude x 2^(exponent - 21)
   logic [4:0] leading_zeros;
   logic [19:0] normalized;
   logic [7:0] field;

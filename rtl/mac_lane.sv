@@ -32,7 +32,7 @@ module mac_lane (
   assign weight_sign = weight[3];
   assign weight_magnitude = weight_sign ? 4'(-weight) : weight;
 
-  // product magnitude from the shared multiples
+  // product magnitude from the token's multiples
   logic [9:0] product_magnitude;
 
   always_comb begin
@@ -58,7 +58,7 @@ module mac_lane (
   assign negative = active && (code_sign ^ weight_sign);
   assign addend = active ? (product_magnitude ^ {10{negative}}) : 10'd0;
 
-  // split accumulator: the low half's carry enters the high half a cycle later
+  // the low half's carry enters the high half a cycle later
   logic [9:0] low;
   logic [9:0] high;
   logic carry;

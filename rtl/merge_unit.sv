@@ -42,21 +42,21 @@ module merge_unit #(
   // start once both sums are held
   logic int_held;
   logic fp_held;
-  logic issuing;
+  logic launching;
   logic [5:0] index;
   logic [3:0] reserved;
-  logic issue;
+  logic launch;
   logic last_pair;
   logic finished;
 
-  assign issue = issuing && ((index[1:0] != 2'd0) || (reserved < 4'(RESULT_WORDS)));
+  assign launch = launching && ((index[1:0] != 2'd0) || (reserved < 4'(RESULT_WORDS)));
   assign last_pair = (index == held_pairs - 6'd1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       int_held <= 1'b0;
       fp_held <= 1'b0;
-      issuing <= 1'b0;
+      launching <= 1'b0;
       index <= 6'd0;
       hold_free <= 1'b1;
     end else begin
@@ -71,15 +71,15 @@ module merge_unit #(
       if (fp_ready) begin
         fp_held <= 1'b1;
       end
-      if (int_held && fp_held && !issuing) begin
+      if (int_held && fp_held && !launching) begin
         int_held <= 1'b0;
         fp_held <= 1'b0;
-        issuing <= 1'b1;
+        launching <= 1'b1;
         index <= 6'd0;
-      end else if (issue) begin
+      end else if (launch) begin
         index <= index + 6'd1;
         if (last_pair) begin
-          issuing <= 1'b0;
+          launching <= 1'b0;
         end
       end
     end
@@ -90,7 +90,7 @@ module merge_unit #(
     if (reset) begin
       reserved <= 4'd0;
     end else begin
-      reserved <= reserved + {3'd0, issue && (index[1:0] == 2'd0)} - {3'd0, word_taken};
+      reserved <= reserved + {3'd0, launch && (index[1:0] == 2'd0)} - {3'd0, word_taken};
     end
   end
 
@@ -143,7 +143,7 @@ module merge_unit #(
     if (reset) begin
       valid_delay <= '0;
     end else begin
-      valid_delay <= {valid_delay[MERGE_LATENCY-2:0], issue};
+      valid_delay <= {valid_delay[MERGE_LATENCY-2:0], launch};
     end
   end
 

@@ -15,7 +15,7 @@ module result_fifo #(
   output logic word_taken
 );
 
-  // the head entry drives the port; a word is dropped after it has been shown
+  // the head entry drives the port, and a word is dropped after it has been shown
   logic pop;
   logic [3:0] count;
   logic [3:0] position;
