@@ -7,18 +7,26 @@ set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
-set halo $::env(MACRO_HALO)
 set end_margin $::env(END_MARGIN)
 set channel $::env(ROW_CHANNEL_WIDTH)
 
-# Snap a partition origin so that its pins land on the top's M4 and M6 tracks
-# The track pitches are 48 and 64 nm, so the origin steps by 192 nm in y.
+# Step partition origins by the least common multiple of the M4 and M6 pitches
+# Their pins then fall on the top's M4 and M6 tracks (48 and 64 nm give 192 nm).
+set tech [ord::get_db_tech]
+set m4_pitch [[$tech findLayer M4] getPitch]
+set m6_pitch [[$tech findLayer M6] getPitch]
+set divisor $m4_pitch
+set rest $m6_pitch
+while {$rest != 0} {
+  lassign [list $rest [expr {$divisor % $rest}]] divisor rest
+}
+set origin_step [expr {double($m4_pitch * $m6_pitch / $divisor) / $dbu}]
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
 # Place the partitions in two columns of four
-# Row 0 is the south row; even partitions stand west at MY and odd ones east
+# Row 0 is the south row. Even partitions stand west at MY and odd ones east
 # at R0, so that every partition's pins face the spine.
 set partitions {}
 foreach inst [$block getInsts] {
@@ -37,7 +45,7 @@ foreach inst $partitions {
     utl::error FLW 952 "Cannot tell the place of [$inst getName]."
   }
   set row [expr {$index / 2}]
-  set y [snap [expr {$core_bottom + $end_margin + $row * ($partition_height + $channel)}] 0.192]
+  set y [snap [expr {$core_bottom + $end_margin + $row * ($partition_height + $channel)}] $origin_step]
   if {$index % 2 == 0} {
     set x $core_left
     set orientation MY
