@@ -77,6 +77,16 @@ foreach net {VDD VSS} {
   record "supply_$net" [expr {!$grid_error}] [expr {$grid_error ? [string trim $grid_text] : "one connected grid"}]
 }
 
+# Report the setup and hold slack on placement wires
+estimate_parasitics -placement
+sta::redirect_string_begin
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+set timing_text [sta::redirect_string_end]
+puts $report "INFO timing [join [split [string trim $timing_text] "\n"] {, }]"
+puts "check: INFO timing [join [split [string trim $timing_text] "\n"] {, }]"
+
 close $report
 if {$failures > 0} {
   utl::error FLW 960 "$failures checks failed, see $::env(CHECK_REPORT)."
