@@ -18,6 +18,10 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/partition_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/partition_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
+export M6_STRAP_WIDTH = 0.288
+export M6_STRAP_SPACING = 0.096
+export M6_STRAP_PITCH = 4.352
+export M6_STRAP_OFFSET = 2.176
 export MAX_ROUTING_LAYER = M6
 
 # Placement

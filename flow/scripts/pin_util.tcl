@@ -25,8 +25,9 @@ proc ports_in_order {patterns} {
 }
 
 # Place ports evenly along one die edge between two coordinates
-# Neighbouring pins alternate between the given layers.
-proc place_pin_run {names edge layers from to} {
+# Neighbouring pins alternate between the given layers. A pin that falls in one
+# of the blocked spans {layer from to} of its layer takes the next layer.
+proc place_pin_run {names edge layers from to {blocked {}}} {
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set count [llength $names]
@@ -35,6 +36,12 @@ proc place_pin_run {names edge layers from to} {
   foreach name $names {
     set along [expr {$from + ($index + 0.5) * $step}]
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    foreach span $blocked {
+      lassign $span blocked_layer low high
+      if {$layer == $blocked_layer && $along > $low && $along < $high} {
+        set layer [lindex $layers [expr {($index + 1) % [llength $layers]}]]
+      }
+    }
     switch $edge {
       left   { set location [list [expr {double([$die xMin]) / $dbu}] $along] }
       right  { set location [list [expr {double([$die xMax]) / $dbu}] $along] }
