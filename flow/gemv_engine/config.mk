@@ -23,6 +23,14 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
 export SOUTH_END_UNITS = u_fill_port u_request_queue u_reset_sync
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export M5_STRAP_WIDTH = 0.12
+export M5_STRAP_SPACING = 0.072
+export M5_STRAP_PITCH = 2.88
+export M5_STRAP_OFFSET = 1.44
+export M7_STRAP_WIDTH = 0.288
+export M7_STRAP_SPACING = 0.096
+export M7_STRAP_PITCH = 8.704
+export M7_STRAP_OFFSET = 4.352
 export MAX_ROUTING_LAYER = M7
 
 # Placement

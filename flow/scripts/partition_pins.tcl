@@ -13,15 +13,8 @@ set gap 1.0
 
 # Keep M6 pins clear of the M6 supply straps
 # A pin level with a strap could not leave the edge on M6, so it goes to M4.
-# Each pitch holds a VSS and a VDD strap, centred from the offset on.
-set width $::env(M6_STRAP_WIDTH)
-set spacing $::env(M6_STRAP_SPACING)
-set blocked {}
-for {set centre [expr {$low + $::env(M6_STRAP_OFFSET)}]} {$centre < $high} {set centre [expr {$centre + $::env(M6_STRAP_PITCH)}]} {
-  set span_low [expr {$centre - $width / 2 - $spacing}]
-  set span_high [expr {$centre + 1.5 * $width + 2 * $spacing}]
-  lappend blocked [list M6 $span_low $span_high]
-}
+set blocked [strap_spans M6 $low $high $::env(M6_STRAP_OFFSET) $::env(M6_STRAP_WIDTH) \
+  $::env(M6_STRAP_SPACING) $::env(M6_STRAP_PITCH)]
 
 # Place the buses north of the clock
 set north [ports_in_order {bc_valid bc_first bc_last bc_bank bc_first_pair* bc_pairs* bc_slots*

@@ -26,7 +26,7 @@ proc ports_in_order {patterns} {
 
 # Place ports evenly along one die edge between two coordinates
 # Neighbouring pins alternate between the given layers. A pin that falls in one
-# of the blocked spans {layer from to} of its layer takes the next layer.
+# of the blocked spans {layer from to} of its layer takes the next free layer.
 proc place_pin_run {names edge layers from to {blocked {}}} {
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -36,10 +36,11 @@ proc place_pin_run {names edge layers from to {blocked {}}} {
   foreach name $names {
     set along [expr {$from + ($index + 0.5) * $step}]
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    foreach span $blocked {
-      lassign $span blocked_layer low high
-      if {$layer == $blocked_layer && $along > $low && $along < $high} {
-        set layer [lindex $layers [expr {($index + 1) % [llength $layers]}]]
+    for {set turn 0} {$turn < [llength $layers]} {incr turn} {
+      set candidate [lindex $layers [expr {($index + $turn) % [llength $layers]}]]
+      if {![span_blocked $blocked $candidate $along]} {
+        set layer $candidate
+        break
       }
     }
     switch $edge {
@@ -51,6 +52,29 @@ proc place_pin_run {names edge layers from to {blocked {}}} {
     place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
     incr index
   }
+}
+
+# Tell whether a position on a layer falls in one of the blocked spans
+proc span_blocked {blocked layer along} {
+  foreach span $blocked {
+    lassign $span blocked_layer low high
+    if {$layer == $blocked_layer && $along > $low && $along < $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Return the spans along an edge that are level with a pair of supply straps
+# Each pitch holds a VSS and a VDD strap, the first centred at the offset from
+# the core edge; a span reaches one spacing past both straps.
+proc strap_spans {layer start end offset width spacing pitch} {
+  set spans {}
+  for {set centre [expr {$start + $offset}]} {$centre < $end} {set centre [expr {$centre + $pitch}]} {
+    lappend spans [list $layer [expr {$centre - $width / 2 - $spacing}] \
+      [expr {$centre + 1.5 * $width + 2 * $spacing}]]
+  }
+  return $spans
 }
 
 # Check that every port has been placed

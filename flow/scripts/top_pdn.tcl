@@ -12,9 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.44
+add_pdn_stripe -grid core -layer M5 -width $::env(M5_STRAP_WIDTH) -spacing $::env(M5_STRAP_SPACING) \
+  -pitch $::env(M5_STRAP_PITCH) -offset $::env(M5_STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.352 -offset 2.176
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 8.704 -offset 4.352
+add_pdn_stripe -grid core -layer M7 -width $::env(M7_STRAP_WIDTH) -spacing $::env(M7_STRAP_SPACING) \
+  -pitch $::env(M7_STRAP_PITCH) -offset $::env(M7_STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M8 -width 0.48 -spacing 0.32 -pitch 10.24 -offset 5.12
 add_pdn_stripe -grid core -layer M9 -width 0.48 -spacing 0.32 -pitch 10.24 -offset 5.12
 add_pdn_connect -grid core -layers {M1 M2}
