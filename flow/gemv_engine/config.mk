@@ -23,6 +23,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
 export SOUTH_END_UNITS = u_fill_port u_request_queue u_reset_sync
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+# Straps: widths of the LEF's width tables, pitches of 60 M5 tracks (48 nm)
+# and 136 M7 tracks (64 nm)
 export M5_STRAP_WIDTH = 0.12
 export M5_STRAP_SPACING = 0.072
 export M5_STRAP_PITCH = 2.88

@@ -18,6 +18,7 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/partition_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/partition_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
+# M6 straps: a width of the LEF's width table, a pitch of 68 M6 tracks (64 nm)
 export M6_STRAP_WIDTH = 0.288
 export M6_STRAP_SPACING = 0.096
 export M6_STRAP_PITCH = 4.352
