@@ -114,20 +114,22 @@ check-stage-partition: $(BUILD_DIR)/gemv_partition/checks/stage.txt
 check-stage-top: $(BUILD_DIR)/gemv_engine/checks/stage.txt
 
 # Congestion and timing estimate of a placed level, from a global route without a clock tree
-.PHONY: route-estimate-partition route-estimate-top
-route-estimate-partition: $(BUILD_DIR)/gemv_partition/views/gemv_partition.def
-	@echo "estimate: gemv_partition global route"
-	@$(call flow,gemv_partition) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_estimate.tcl \
-	  RUN_LOG_NAME_STEM=route_estimate > $(BUILD_DIR)/gemv_partition/route_estimate.out 2>&1 \
-	  || { tail -20 $(BUILD_DIR)/gemv_partition/route_estimate.out; exit 1; }
-	@grep -E 'gcell|overflow|slack|tns' $(BUILD_DIR)/gemv_partition/route_estimate.out
+# $(1) level
+define route_estimate
+$(BUILD_DIR)/$(1)/route_estimate.out: $(BUILD_DIR)/$(1)/views/$(1).def flow/scripts/route_estimate.tcl
+	@echo "estimate: $(1) global route"
+	@$(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_estimate.tcl \
+	  RUN_LOG_NAME_STEM=route_estimate > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call route_estimate,$(level))))
 
-route-estimate-top: $(BUILD_DIR)/gemv_engine/views/gemv_engine.def
-	@echo "estimate: gemv_engine global route"
-	@$(call flow,gemv_engine) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_estimate.tcl \
-	  RUN_LOG_NAME_STEM=route_estimate > $(BUILD_DIR)/gemv_engine/route_estimate.out 2>&1 \
-	  || { tail -20 $(BUILD_DIR)/gemv_engine/route_estimate.out; exit 1; }
-	@grep -E 'gcell|overflow|slack|tns' $(BUILD_DIR)/gemv_engine/route_estimate.out
+.PHONY: route-estimate-partition route-estimate-top
+route-estimate-partition: $(BUILD_DIR)/gemv_partition/route_estimate.out
+	@grep -E 'gcell|overflow|slack|tns' $<
+
+route-estimate-top: $(BUILD_DIR)/gemv_engine/route_estimate.out
+	@grep -E 'gcell|overflow|slack|tns' $<
 
 ci-flow: check-stage-partition check-floorplan-partition check-floorplan-cases
 
