@@ -5,7 +5,16 @@ set chains $::env(SCAN_CHAINS)
 set first_port $::env(SCAN_FIRST_PORT)
 set max_length $::env(SCAN_MAX_LENGTH)
 
-# Collect the scan flops with their centres
+# Find the edge of the scan ports
+set die [$block getDieArea]
+set port_box [[$block findBTerm "scan_in\[$first_port\]"] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set distances [list left [expr {$port_x - [$die xMin]}] right [expr {[$die xMax] - $port_x}] \
+  bottom [expr {$port_y - [$die yMin]}] top [expr {[$die yMax] - $port_y}]]
+set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+
+# Collect the scan flops by their place along that edge and their distance from it
 set scan_masters {}
 foreach {plain scan} $::env(SCAN_FLOP_MAP) {
   lappend scan_masters $scan
@@ -16,12 +25,21 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  switch $edge {
+    left   { lappend flops [list $inst $y [expr {$x - [$die xMin]}]] }
+    right  { lappend flops [list $inst $y [expr {[$die xMax] - $x}]] }
+    bottom { lappend flops [list $inst $x [expr {$y - [$die yMin]}]] }
+    top    { lappend flops [list $inst $x [expr {[$die yMax] - $y}]] }
+  }
 }
+
+# Share the flops evenly between the chains
+# Over-long chains are stitched all the same, so that the placement can be
+# studied, and the floorplan check fails them.
 set count [llength $flops]
 set length [expr {($count + $chains - 1) / $chains}]
-# Stitch over-long chains all the same, so that the placement can be studied;
-# the floorplan check fails them.
 if {$length > $max_length} {
   utl::warn FLW 940 "$count scan flops need chains of $length, over $max_length."
 }
@@ -55,16 +73,16 @@ proc remove_unloaded {net} {
   }
 }
 
-# Cut the flops into bands by height and stitch each as a loop
-# A chain runs east through the upper half of its band and back west through
-# the lower half, so both ends lie near the west edge.
-set flops [lsort -integer -index 2 $flops]
+# Cut the flops into bands along the port edge and stitch each as a loop
+# A chain runs away from the edge through one half of its band and back
+# through the other, so that both of its ends lie near the scan ports.
+set flops [lsort -integer -index 1 $flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set band [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
   set half [expr {[llength $band] / 2}]
-  set lower [lsort -integer -index 1 -decreasing [lrange $band 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -index 1 [lrange $band $half end]]
-  set order [concat $upper $lower]
+  set outward [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]]
+  set inward [lsort -integer -index 2 -decreasing [lrange $band $half end]]
+  set order [concat $outward $inward]
 
   set port [expr {$first_port + $chain}]
   set input_port [$block findBTerm "scan_in\[$port\]"]
