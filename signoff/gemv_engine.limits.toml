@@ -1,0 +1,65 @@
+# Psammite-GEMV engine top level: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 30000                     # twice the planned 15,000 cells of the top's own logic
+
+[limits]
+ir_drop_pct = 1.5                 # the top's share of the 2.5% static drop
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]
+fakeram_256x64 = 2.0
+fakeram7_128x64 = 1.5
+
+# scan shift, 100 MHz on the functional clock port
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+# functional and MBIST, 1.2 GHz
+[[timing.clock]]
+name = "clk"
+modes = ["func", "mbist"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
+
+# vector unit interface, north edge
+[[timing.port]]
+name = "act_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.330]
+
+# DMA interface, south edge
+[[timing.port]]
+name = "fill_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "req_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.420]
+
+# sustained workload: cycles per 8-token tile, 2,048 at 32 lanes plus 5%
+[[goal]]
+figure = "bench_tile_cycles"
+max = 2150
+
+# March test of all 43 SRAMs with its command and status packets
+[[goal]]
+figure = "bench_mbist_cycles"
+max = 20000

@@ -1,0 +1,41 @@
+# Partition sign-off
+include = "signoff/gemv_partition.limits.toml"
+design = "designs/gemv_partition.json"
+
+[files]
+synth = "build/gemv_partition/synth/synth.v"
+def = "build/gemv_partition/final/final.def"
+gds = "build/gemv_partition/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gemv_partition_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/gemv_partition_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gemv_partition_shift.sdc"]
+
+# partition port budgets: half a period for the top-level wire, half for the edge register
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.416]
+output_ns = [0.0, 0.416]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv", "tb/sram_fault_pkg.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv", "tb/sram_fault_pkg.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
