@@ -261,36 +261,54 @@ module gemv_tb;
 
   // Stimulus values
 
-  // Ordinary element: zero or a magnitude from 2^-7 to under 4
-  function automatic logic [15:0] small_value();
+  // Ordinary element of a token whose largest exponent field is top:
+  // zero, a subnormal, or a normal value with a field from top - 10 to top
+  function automatic logic [15:0] small_value(int top);
     logic [15:0] value;
     int draw;
+    int lowest;
     draw = $urandom_range(99);
+    value[15] = 1'($urandom_range(1));
+    value[9:0] = 10'($urandom_range(1023));
+    lowest = (top > 11) ? top - 10 : 1;
     if (draw < 4)
       return 16'h0000;
-    if (draw < 6)
-      return {1'b0, 5'd0, 10'($urandom_range(1023))};
-    value[15] = 1'($urandom_range(1));
-    value[14:10] = 5'($urandom_range(16, 8));
-    value[9:0] = 10'($urandom_range(1023));
+    if (draw < 7)
+      value[14:10] = 5'd0;
+    else
+      value[14:10] = 5'($urandom_range(top, lowest));
     return value;
   endfunction
 
-  // Outlier: a magnitude from 64 to under 4096, over RUN_THRESHOLD
+  // Outlier: over RUN_THRESHOLD, now and then by the least step
   function automatic logic [15:0] large_value();
     logic [15:0] value;
     value[15] = 1'($urandom_range(1));
-    value[14:10] = 5'($urandom_range(26, 21));
+    if ($urandom_range(9) == 0)
+      return {value[15], RUN_THRESHOLD + 15'd1};
+    value[14:10] = 5'($urandom_range(30, 20));
     value[9:0] = 10'($urandom_range(1023));
+    if (value[14:0] <= RUN_THRESHOLD)
+      value[14:0] = RUN_THRESHOLD + 15'd1;
     return value;
   endfunction
 
-  // Column value: a magnitude from 2^-5 to under 8
+  // Column value: mostly a magnitude from 2^-5 to under 8, and now and
+  // then zero, a subnormal or any other finite value
   function automatic logic [15:0] column_value();
     logic [15:0] value;
+    int draw;
+    draw = $urandom_range(99);
     value[15] = 1'($urandom_range(1));
-    value[14:10] = 5'($urandom_range(17, 10));
     value[9:0] = 10'($urandom_range(1023));
+    if (draw < 3)
+      return {value[15], 15'd0};
+    if (draw < 6)
+      value[14:10] = 5'd0;
+    else if (draw < 16)
+      value[14:10] = 5'($urandom_range(30, 1));
+    else
+      value[14:10] = 5'($urandom_range(17, 10));
     return value;
   endfunction
 
@@ -301,15 +319,20 @@ module gemv_tb;
     gemv_model_tile tile;
     int channel;
     int token;
+    int top;
     bit used[256];
     tile = new();
     tile.tokens = tokens;
     for (int r = 0; r < ROWS; r++)
       for (int c = 0; c < CHANNELS; c++)
         tile.weight[r][c] = 4'($urandom_range(15));
-    for (int t = 0; t < tokens; t++)
+
+    // each token has its own range, so that the token exponents vary
+    for (int t = 0; t < tokens; t++) begin
+      top = $urandom_range(19, 1);
       for (int c = 0; c < CHANNELS; c++)
-        tile.act[t][c] = small_value();
+        tile.act[t][c] = small_value(top);
+    end
     for (int c = 0; c < CHANNELS; c++)
       used[c] = 1'b0;
     for (int i = 0; i < flags; i++) begin
@@ -335,10 +358,9 @@ module gemv_tb;
 
   // Scoreboard
 
-  // Number and analyse a tile that will be sent after the given number
-  // of other tiles, and draw its columns.
-  function automatic void prepare_tile(gemv_model_tile tile, int ahead = 0);
-    tile.number = status.tile_count + ahead;
+  // Number and analyse a tile as the next tile packet, and draw its columns.
+  function automatic void prepare_tile(gemv_model_tile tile);
+    tile.number = status.tile_count;
     tile.threshold = status.threshold;
     tile.analyse();
     for (int s = 0; s < tile.slots; s++)
@@ -362,8 +384,8 @@ module gemv_tb;
     logic last;
     beats = 16 * tile.tokens;
     if (tile.number != status.tile_count || tile.threshold != status.threshold)
-      error($sformatf("bench: tile %0d prepared for count %0d and threshold %h, sent at %0d and %h",
-                      tile.number, tile.number, tile.threshold, status.tile_count, status.threshold));
+      error($sformatf("bench: tile prepared for count %0d and threshold %h, sent at count %0d and threshold %h",
+                      tile.number, tile.threshold, status.tile_count, status.threshold));
     status.accept_tile(tile);
 
     // header and data beats
@@ -549,7 +571,6 @@ module gemv_tb;
   task automatic run_mbist();
     longint command_cycle;
     longint cycles;
-    gemv_model_tile tile;
     logic [42:0] flags;
     int fault_index;
 
@@ -583,7 +604,7 @@ module gemv_tb;
     sram_fault_pkg::target_a = "";
     sram_fault_pkg::target_b = "";
     progress("fault cleared, one tile and a status read");
-    tile = run_tile(2, 2);
+    void'(run_tile(2, 2));
     send_status();
     wait_done("tile after MBIST", 8000);
   endtask
@@ -631,6 +652,7 @@ module gemv_tb;
   task automatic run_limits();
     gemv_model_tile tile;
     int mark;
+    logic [7:0] unknown_opcodes[6] = '{8'h00, 8'h04, 8'h07, 8'h41, 8'h81, 8'hFF};
 
     // reset threshold: infinity and NaN stay in the INT8 path
     progress("T = 1, no flags, infinity and NaN under the reset threshold");
@@ -647,8 +669,8 @@ module gemv_tb;
     send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
     void'(run_tile(8, 16));
 
-    progress("T = 4 with 20 channels over the threshold");
-    tile = random_tile(4, 20, 1'b0);
+    progress("T = 4 with 17 channels over the threshold");
+    tile = random_tile(4, 17, 1'b0);
     prepare_tile(tile);
     load_tile(tile);
     send_tile(tile);
@@ -665,6 +687,17 @@ module gemv_tb;
     tile = random_tile(2, 0);
     for (int c = 0; c < CHANNELS; c++)
       tile.act[0][c] = large_value();
+    prepare_tile(tile);
+    load_tile(tile);
+    send_tile(tile);
+
+    // magnitudes equal to the threshold are not over it
+    progress("T = 2, elements at the threshold and one step over it");
+    tile = random_tile(2, 0);
+    tile.act[0][7] = {1'b0, RUN_THRESHOLD};
+    tile.act[0][8] = {1'b1, RUN_THRESHOLD};
+    tile.act[0][9] = {1'b0, RUN_THRESHOLD + 15'd1};
+    tile.act[1][7] = {1'b1, RUN_THRESHOLD + 15'd1};
     prepare_tile(tile);
     load_tile(tile);
     send_tile(tile);
@@ -701,8 +734,12 @@ module gemv_tb;
     // misfits and register access
     progress("misfit packets, register writes and status reads");
     send_write(8'h05, 32'h1234);
-    u_act.push(command(8'h07, 8'h00, 32'h0), 2'b11, 1'b1);
-    status.count_act();
+    send_write(8'h80, 32'h1234);
+    send_write(8'h41, 32'h1234);
+    foreach (unknown_opcodes[i]) begin
+      u_act.push(command(unknown_opcodes[i], 8'h00, 32'h0), 2'b11, 1'b1);
+      status.count_act();
+    end
     send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD), 1'b0);
     u_act.push(256'd0, 2'b01, 1'b0);
     status.count_act();
