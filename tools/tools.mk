@@ -37,8 +37,8 @@ SYNTH_KEEP_gemv_partition ?= sram_256x64 sram_64x256 clock_gate
 SYNTH_KEEP_gemv_engine ?= sram_256x64 sram_128x64 clock_gate reset_sync
 SYNTH_BLACKBOXES_gemv_engine ?= gemv_partition
 
-# Timing views of the hardened partition, once its layout has written them
-SYNTH_BLOCK_LIBS_gemv_engine ?=
+# Slow timing view of the placed partition
+SYNTH_BLOCK_LIBS_gemv_engine ?= $(BUILD_DIR)/gemv_partition/views/gemv_partition_slow.lib
 
 # Synthesize one level: make synth-gemv_partition, make synth-gemv_engine
 SYNTH_LEVELS := gemv_partition gemv_engine
