@@ -27,6 +27,7 @@ NETLIST_gemv_engine ?= $(BUILD_DIR)/gemv_engine/synth/synth.v
 FLOW_SDC_gemv_partition ?= $(BUILD_DIR)/gemv_partition/synth/synth.sdc
 FLOW_SDC_gemv_engine ?= $(BUILD_DIR)/gemv_engine/synth/synth.sdc
 PARTITION_LEF := $(BUILD_DIR)/gemv_partition/views/gemv_partition.lef
+PARTITION_SLOW_LIB := $(BUILD_DIR)/gemv_partition/views/gemv_partition_slow.lib
 
 # Run one step of the flow for a level
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -87,7 +88,7 @@ $(BUILD_DIR)/$(1)/views/$(1).def: $(call results,$(1))/3_5_place_dp.odb flow/scr
 endef
 
 $(eval $(call level_flow,gemv_partition,,flow/scripts/partition_size.tcl flow/scripts/partition_pins.tcl,flow/scripts/partition_macros.tcl,flow/scripts/partition_pdn.tcl))
-$(eval $(call level_flow,gemv_engine,$(PARTITION_LEF),flow/scripts/top_size.tcl flow/scripts/top_pins.tcl,flow/scripts/top_macros.tcl flow/scripts/top_regions.tcl,flow/scripts/top_pdn.tcl))
+$(eval $(call level_flow,gemv_engine,$(PARTITION_LEF) $(PARTITION_SLOW_LIB),flow/scripts/top_size.tcl flow/scripts/top_pins.tcl,flow/scripts/top_macros.tcl flow/scripts/top_regions.tcl,flow/scripts/top_pdn.tcl))
 
 $(PARTITION_LEF): $(BUILD_DIR)/gemv_partition/views/gemv_partition.def
 
@@ -195,3 +196,49 @@ clean-flow:
 	  $(BUILD_DIR)/$(level)/views $(BUILD_DIR)/$(level)/checks)
 
 FORCE:
+
+# Timing views of the placed partition and early sign-off
+
+PARTITION_VIEWS := $(BUILD_DIR)/gemv_partition/views
+PARTITION_LIBS := $(foreach corner,slow fast typical,$(PARTITION_VIEWS)/gemv_partition_$(corner).lib)
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+
+.PHONY: views-partition early-partition early-top
+views-partition: $(PARTITION_LEF) $(PARTITION_LIBS)
+
+# Write one corner's Liberty in a session of its own
+# The session reads only the flow's Liberty of that corner, because with several corners loaded every view gets the slow clock-to-output.
+# $(1) view name, $(2) flow corner
+define partition_view
+$(PARTITION_VIEWS)/gemv_partition_$(1).lib: $(PARTITION_VIEWS)/gemv_partition.def flow/scripts/write_views.tcl
+	@echo "flow: gemv_partition $(1) timing view"
+	@rm -f $$@
+	@$(call flow,gemv_partition) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+	  CORNER=$(2) VIEW_CORNER=$(1) VIEW_ODB=$(call results,gemv_partition)/3_place.odb VIEW_LIB=$$@ \
+	  > $(BUILD_DIR)/gemv_partition/views_$(1).out 2>&1; \
+	grep -q '^views: ' $(BUILD_DIR)/gemv_partition/views_$(1).out && test -s $$@ \
+	  || { tail -20 $(BUILD_DIR)/gemv_partition/views_$(1).out; rm -f $$@; exit 1; }
+endef
+$(eval $(call partition_view,slow,WC))
+$(eval $(call partition_view,fast,BC))
+$(eval $(call partition_view,typical,TC))
+
+# Synthesize the top against the partition's slow view
+$(BUILD_DIR)/gemv_engine/synth/synth.v: $(PARTITION_SLOW_LIB)
+
+# Run the early sign-off of a placed level
+# An early run ends at best in SIGNOFF PARTIAL, which exits 0, so the target fails only when sign-off fails.
+# $(1) level, $(2) target, $(3) views that its configuration reads
+define early_signoff
+$(2): $(BUILD_DIR)/$(1)/views/$(1).def $(3)
+	@echo "signoff: early run of $(1)"
+	@start=$$$$(date +%s); \
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/$(1)/views/$(1).def \
+	  --out $(BUILD_DIR)/signoff_runs/$(2); \
+	status=$$$$?; \
+	echo "signoff: early run of $(1) done in $$$$(( $$$$(date +%s) - start )) s"; \
+	exit $$$$status
+endef
+$(eval $(call early_signoff,gemv_partition,early-partition,))
+$(eval $(call early_signoff,gemv_engine,early-top,$(PARTITION_LEF) $(PARTITION_LIBS)))

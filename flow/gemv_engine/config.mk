@@ -8,8 +8,14 @@ export PARTITION_LEF ?= $(BUILD_DIR)/gemv_partition/views/gemv_partition.lef
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
                          $(PARTITION_LEF)
+# The partition's timing view matches the flow's corner.
+PARTITION_VIEW_WC = slow
+PARTITION_VIEW_TC = typical
+PARTITION_VIEW_BC = fast
+export PARTITION_LIB ?= $(BUILD_DIR)/gemv_partition/views/gemv_partition_$(PARTITION_VIEW_$(CORNER)).lib
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                         $(PARTITION_LIB)
 
 # Floorplan
 export SPINE_WIDTH = 50.0
