@@ -20,6 +20,51 @@ sdc = ["constraints/gemv_engine_mbist.sdc"]
 name = "shift"
 sdc = ["constraints/gemv_engine_shift.sdc"]
 
+# every port is driven by a BUFx4 and loaded with 10 fF, as the constraints set them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# scan data is not used at speed, so the scan ports leave most of the period to the chains' ends
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+# scan shift at 10 ns: a quarter period each way for the tester
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# the functional interfaces keep their budgets during scan shift
+[[timing.port]]
+name = "act_*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.420]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv", "tb/sram_fault_pkg.sv"]

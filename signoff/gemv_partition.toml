@@ -20,11 +20,23 @@ name = "shift"
 sdc = ["constraints/gemv_partition_shift.sdc"]
 
 # partition port budgets: half a period for the top-level wire, half for the edge register
+# every port is driven by a BUFx4 and loaded with 10 fF, as the constraints set them
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.416]
 output_ns = [0.0, 0.416]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# scan shift keeps the same split of its 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
 
 [[macro]]
 name = "fakeram_256x64"
