@@ -15,6 +15,7 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 .PHONY: all ci ci-flow synth-partition synth-top place-partition place-top \
         check-floorplan check-floorplan-cases images clean-flow FORCE
+.DEFAULT_GOAL := all
 all: place-top
 
 # Synthesis
@@ -188,7 +189,6 @@ endef
 $(eval $(call level_image,gemv_partition,600))
 $(eval $(call level_image,gemv_engine,400))
 
-ci: ci-flow
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/results $(BUILD_DIR)/$(level)/logs \
@@ -242,3 +242,5 @@ $(2): $(BUILD_DIR)/$(1)/views/$(1).def $(3)
 endef
 $(eval $(call early_signoff,gemv_partition,early-partition,))
 $(eval $(call early_signoff,gemv_engine,early-top,$(PARTITION_LEF) $(PARTITION_LIBS)))
+
+include ci.mk
