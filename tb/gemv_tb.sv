@@ -273,7 +273,7 @@ module gemv_tb;
     lowest = (top > 11) ? top - 10 : 1;
     if (draw < 4)
       return 16'h0000;
-    if (draw < 7)
+    if (draw < 7 || top < 1)
       value[14:10] = 5'd0;
     else
       value[14:10] = 5'($urandom_range(top, lowest));
@@ -327,11 +327,18 @@ module gemv_tb;
       for (int c = 0; c < CHANNELS; c++)
         tile.weight[r][c] = 4'($urandom_range(15));
 
-    // each token has its own range, so that the token exponents vary
+    // Each token has its own range, so that the token exponents vary. In
+    // half of them a single element holds the largest exponent.
     for (int t = 0; t < tokens; t++) begin
       top = $urandom_range(19, 1);
-      for (int c = 0; c < CHANNELS; c++)
-        tile.act[t][c] = small_value(top);
+      if ($urandom_range(1)) begin
+        for (int c = 0; c < CHANNELS; c++)
+          tile.act[t][c] = small_value(top);
+      end else begin
+        for (int c = 0; c < CHANNELS; c++)
+          tile.act[t][c] = small_value(top - 1);
+        tile.act[t][$urandom_range(255)][14:10] = 5'(top);
+      end
     end
     for (int c = 0; c < CHANNELS; c++)
       used[c] = 1'b0;
@@ -652,7 +659,8 @@ module gemv_tb;
   task automatic run_limits();
     gemv_model_tile tile;
     int mark;
-    logic [7:0] unknown_opcodes[6] = '{8'h00, 8'h04, 8'h07, 8'h41, 8'h81, 8'hFF};
+    logic [7:0] unknown_opcodes[10] = '{8'h00, 8'h04, 8'h07, 8'h41, 8'h42, 8'h43, 8'h81, 8'h82, 8'h83,
+                                        8'hFF};
 
     // reset threshold: infinity and NaN stay in the INT8 path
     progress("T = 1, no flags, infinity and NaN under the reset threshold");
@@ -737,9 +745,10 @@ module gemv_tb;
     send_write(8'h80, 32'h1234);
     send_write(8'h41, 32'h1234);
     foreach (unknown_opcodes[i]) begin
-      u_act.push(command(unknown_opcodes[i], 8'h00, 32'h0), 2'b11, 1'b1);
+      u_act.push(command(unknown_opcodes[i], 8'h00, 32'h1234), 2'b11, 1'b1);
       status.count_act();
     end
+    send_status();
     send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD), 1'b0);
     u_act.push(256'd0, 2'b01, 1'b0);
     status.count_act();
