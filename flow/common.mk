@@ -36,3 +36,34 @@ export MIN_ROUTING_LAYER = M2
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_LAST_GASP = 1
+
+# Clock tree, routing and finishing
+# These stages run as the flow variant "route", from a copy of the placed design.
+ifeq ($(FLOW_VARIANT),route)
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The hooks read the level's constraints again at each stage, because the flow's own copy has no derates and keeps the mean clock arrival of the stage that wrote it.
+export TIMING_SDC_FILE = $(SDC_FILE)
+
+# Clock tree and the repair after it
+# Flat timing across the levels reads hold a few picoseconds worse than the block alone, so the block keeps a margin (ps).
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/repair_after_cts.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl
+export CLOCK_ROUTING_LAYERS = M5-$(MAX_ROUTING_LAYER)
+export ROUTE_HOLD_SLACK_MARGIN = 5
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/route_constraints.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/route_final.tcl
+
+endif
