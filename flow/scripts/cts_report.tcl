@@ -5,11 +5,12 @@ set ::late_derate 1.05
 set ::early_derate 0.95
 
 # Report the insertion and spread of the tree at each corner
-# The latency report gives the earliest early and the latest late arrival at the register clock pins. Both are divided by their derate, so that the figures compare with the budget, which is set before derate.
+# The latency report gives the earliest early and the latest late arrival of the rising edge at the register and SRAM clock pins. Both are divided by their derate, so that the figures compare with the budget, which is set before derate.
 proc report_clock_tree {stage} {
   foreach corner $::env(CORNERS) {
     with_output_to_variable text [list report_clock_latency -scenes $corner -digits 1]
-    if {![regexp {rise -> rise\s+min\s+max\s+\S+\s+\S+\s+source latency\s+(\S+)\s.*?\n\s+(\S+)\s+network latency} $text -> early late]} {
+    set rise [string range $text 0 [string first "fall -> fall" $text]]
+    if {![regexp -line {^\s*([0-9.]+)\s+([0-9.]+)\s+latency\s*$} $rise -> early late]} {
       utl::error FLW 970 "No clock latency found at the $corner corner:\n$text"
     }
     set first [expr {$early / $::early_derate}]
