@@ -133,6 +133,64 @@ route-estimate-partition: $(BUILD_DIR)/gemv_partition/route_estimate.out
 route-estimate-top: $(BUILD_DIR)/gemv_engine/route_estimate.out
 	@grep -E 'gcell|overflow|slack|tns' $<
 
+# Clock tree, routing and GDS of the partition
+# These stages run as the flow variant "route" in a work folder of their own, from a copy of the
+# placed design, so that a new placement never removes their results while they run.
+ROUTE_HOME := $(BUILD_DIR)/partition_route
+ROUTE_RESULTS := $(ROUTE_HOME)/results/asap7/gemv_partition/route
+ROUTE_CPUS ?= 9-14
+ROUTE_THREADS ?= 6
+route_flow = taskset -c $(ROUTE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/gemv_partition/config.mk WORK_HOME=$(ROUTE_HOME) FLOW_VARIANT=route \
+  BUILD_DIR=$(BUILD_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ROUTE_THREADS) \
+  SYNTH_NETLIST_FILES=$(NETLIST_gemv_partition) SDC_FILE=$(FLOW_SDC_gemv_partition)
+
+.PHONY: cts-partition route-partition gds-partition clean-route
+cts-partition: $(ROUTE_RESULTS)/4_1_cts.odb
+route-partition: $(ROUTE_RESULTS)/5_2_route.odb
+gds-partition: $(BUILD_DIR)/gemv_partition/final/final.gds
+
+# Copy the placed design
+$(ROUTE_RESULTS)/3_place.odb: $(call results,gemv_partition)/3_5_place_dp.odb
+	@mkdir -p $(@D)
+	@cmp -s $(call results,gemv_partition)/3_place.odb $@ || cp $(call results,gemv_partition)/3_place.odb $@
+	@cmp -s $(call results,gemv_partition)/3_place.sdc $(@D)/3_place.sdc || cp $(call results,gemv_partition)/3_place.sdc $(@D)/3_place.sdc
+
+# One step after placement
+# $(1) result, $(2) result read, $(3) scripts read, $(4) flow targets
+define route_step
+$(ROUTE_RESULTS)/$(1): $(ROUTE_HOME)/hash/$(1).sha
+	@echo "flow: gemv_partition $(1)"
+	@start=$$$$(date +%s); \
+	$$(route_flow) $(4) > $(ROUTE_HOME)/$(1).out 2>&1 \
+	  || { tail -30 $(ROUTE_HOME)/$(1).out; exit 1; }; \
+	grep -h -E '^(cts|repair|route|final): ' $(ROUTE_HOME)/$(1).out; \
+	echo "flow: gemv_partition $(1) done in $$$$(( $$$$(date +%s) - start )) s"
+
+$(ROUTE_HOME)/hash/$(1).sha: $(2) FORCE
+	$$(call write_hash,$(2) $(3) $(call settings,gemv_partition))
+endef
+
+TREE_SCRIPTS := flow/scripts/cts_report.tcl flow/scripts/route_constraints.tcl
+$(eval $(call route_step,4_1_cts.odb,$(ROUTE_RESULTS)/3_place.odb,$(TREE_SCRIPTS) $(FLOW_SDC_gemv_partition) \
+  flow/scripts/cts_prepare.tcl flow/scripts/repair_after_cts.tcl,do-4_1_cts do-4_cts))
+$(eval $(call route_step,5_1_grt.odb,$(ROUTE_RESULTS)/4_1_cts.odb,$(TREE_SCRIPTS) \
+  flow/scripts/route_prepare.tcl flow/scripts/route_report.tcl,do-5_1_grt))
+$(eval $(call route_step,5_2_route.odb,$(ROUTE_RESULTS)/5_1_grt.odb,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call route_step,6_final.odb,$(ROUTE_RESULTS)/5_2_route.odb,$(TREE_SCRIPTS) flow/scripts/route_final.tcl,\
+  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+$(eval $(call route_step,6_final.gds,$(ROUTE_RESULTS)/6_final.odb,,do-gds))
+
+# Final layout where sign-off reads it
+$(BUILD_DIR)/gemv_partition/final/final.gds: $(ROUTE_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	@cp $(ROUTE_RESULTS)/6_final.def $(@D)/final.def
+	@cp $< $@
+	@echo "flow: gemv_partition final DEF and GDS in $(@D)"
+
+clean-route:
+	rm -rf $(ROUTE_HOME) $(BUILD_DIR)/gemv_partition/final
+
 ci-flow: check-stage-partition check-floorplan-partition check-floorplan-cases
 
 # Floorplan and scan targets of the placed levels
