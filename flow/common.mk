@@ -45,7 +45,7 @@ ifeq ($(FLOW_VARIANT),route)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-# The hooks read the level's constraints again at each stage, because the flow's own copy has no derates and keeps the mean clock arrival of the stage that wrote it.
+# The hooks read the level's constraints again at each stage, because the flow's own copy keeps the port delays of the stage that wrote it, counted from that stage's mean clock arrival.
 export TIMING_SDC_FILE = $(SDC_FILE)
 
 # Clock tree and the repair after it

@@ -1,7 +1,7 @@
 # Constraints against the built clock tree
 
 # Read the constraints again
-# The flow's own copy of the constraints lacks the derates, and its port delays count from the mean clock arrival of an earlier stage.
+# The port delays of the flow's own copy count from the mean clock arrival of an earlier stage, or from the ideal clock before the tree.
 source $::env(FLOW_SCRIPTS)/cts_report.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC_FILE)
