@@ -271,8 +271,11 @@ Flow control
 has room for any beat that can arrive before the register can fall again, so a
 beat never waits for one partition while another could take it, and no beat
 is lost. Each partition's queue holds at least 4 beats and returns a credit to
-the south end of the spine as each beat is written to its SRAM. The DMA must
-not rely on ``fill_tready`` staying high.
+the south end of the spine as each beat reaches the head of the queue, before
+the beat is written to its SRAM. A beat sent on that credit reaches the queue 4
+cycles later at the soonest, and the head is written within 2 cycles, because
+the bank being filled is never read and the FP path reads the gather buffer at
+most every other cycle. The DMA must not rely on ``fill_tready`` staying high.
 
 ``fill_bank_free[b]`` is high from reset, and from the end of the last pass of
 the tile that used bank b, until the cycle after weight beat 0 of the next
@@ -510,7 +513,7 @@ fill_column         in    1      0 weight beat, 1 column beat
 fill_bank           in    1      bank (tile parity)
 fill_word           in    7      weight: w (0 to 127); column: {2'b00, slot, half}
 fill_data           in    256    beat data, as on ``fill_tdata``
-fill_credit         out   1      one pulse for each beat written to an SRAM
+fill_credit         out   1      one pulse for each beat reaching the queue's head
 result_pop          in    1      take one result word
 result_avail        out   1      at least 8 result words are waiting
 result_valid        out   1      result_data holds a popped word
@@ -561,7 +564,7 @@ A weight beat with ``fill_word`` = w writes channel 2w into SRAMs 2b (rows 0 to
 15) and 2b + 1 (rows 16 to 31) of bank b in one cycle, and channel 2w + 1 in the
 next. A column beat is written to ``u_gather`` word 32b + 2 x slot + half in
 one cycle. The queue holds ``FILL_QUEUE`` beats (4) and ``fill_credit`` pulses
-once for each beat written.
+once for each beat, in the first cycle in which the beat is the queue's head.
 
 MBIST bus
 ~~~~~~~~~

@@ -43,6 +43,7 @@ module fill_queue #(
   logic [POINTER-1:0] target;
   logic phase;
   logic pop;
+  logic next_head;
 
   assign count_all = count + {{POINTER{1'b0}}, arrived};
   assign target = advance(write_pointer, arrived);
@@ -63,7 +64,7 @@ module fill_queue #(
       if (weight_write) begin
         phase <= !phase;
       end
-      fill_credit <= pop;
+      fill_credit <= next_head;
     end
   end
 
@@ -119,10 +120,28 @@ module fill_queue #(
 
   assign pop = column_write || (weight_write && phase);
 
+  // Return a beat's credit in the cycle before it becomes the head, not when it
+  // leaves. A beat sent on that credit reaches the queue 5 cycles later at the
+  // soonest, while the head leaves within 2 cycles, since no pass reads a bank
+  // being filled and the FP path reads the gather buffer at most every other cycle.
+  assign next_head = (fill_valid && count_all == (POINTER + 1)'(pop))
+                  || (pop && count_all > (POINTER + 1)'(1));
+
   // credits keep the queue from overflowing
   property no_overflow;
     @(posedge clk) disable iff (reset !== 1'b0) fill_valid |-> (count_all < (POINTER + 1)'(DEPTH));
   endproperty
   assert property (no_overflow);
+
+  // early credits rely on these
+  property weight_head_unblocked;
+    @(posedge clk) disable iff (reset !== 1'b0) (head_valid && !head_column) |-> !(int_read && (int_bank == head_bank));
+  endproperty
+  assert property (weight_head_unblocked);
+
+  property column_head_waits_one;
+    @(posedge clk) disable iff (reset !== 1'b0) gather_read |=> !gather_read;
+  endproperty
+  assert property (column_head_waits_one);
 
 endmodule
