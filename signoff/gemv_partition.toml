@@ -43,6 +43,10 @@ name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv", "tb/sram_fault_pkg.sv"]
 
 [[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv", "tb/sram_fault_pkg.sv"]
+
+[[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv", "tb/sram_fault_pkg.sv"]
 
