@@ -108,6 +108,7 @@
   "model": "model/gemv_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
+    "fakeram7_128x64",
     "fakeram7_64x256"
   ],
   "platform": "asap7",
