@@ -60,3 +60,6 @@ $(BUILD_DIR)/%/synth/synth.v $(BUILD_DIR)/%/synth/synth.sdc: $(SYNTH_SCRIPT) $(w
 	exit $$status
 
 .PHONY: $(addprefix synth-,$(SYNTH_LEVELS))
+
+# Equivalence targets
+include $(TOOLS_DIR)/equiv.mk
