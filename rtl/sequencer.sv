@@ -87,7 +87,7 @@ module sequencer
   logic even_return;
   logic odd_return;
   logic act_zero;
-  logic [2:0] byte_base;
+  logic [1:0] byte_pair;
   logic second;
   logic [15:0] early;
   logic [7:0] late;
@@ -260,15 +260,14 @@ module sequencer
     if (issue) begin
       read_parity <= parity;
       act_zero <= cycle[8] || (!even && !token1_valid);
-      byte_base <= {cycle[2:1], 1'b0};
+      byte_pair <= cycle[2:1];
       outlier_zero <= !slot_phase || (lane_position == 6'd0 && !token1_valid);
       outlier_field <= slot[1:0];
     end
   end
 
   assign read_word = act_read_data[read_parity];
-  assign low_byte = read_word[8*byte_base +: 8];
-  assign high_byte = read_word[8*byte_base+8 +: 8];
+  assign {high_byte, low_byte} = read_word[16*byte_pair +: 16];
   assign outlier_value = outlier_read_data[16*outlier_field +: 16];
 
   // align both tokens' codes to the same cycle
