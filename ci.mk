@@ -31,7 +31,7 @@ ci-signoff-top:
 
 # Every step runs, and the last line counts them for the CI log
 CI_STEPS ?= ci-model ci-unit ci-signoff-top ci-signoff-partition ci-flow \
-  equiv-partition early-partition early-top
+  equiv-partition equiv-bad-case early-partition early-top
 
 ci:
 	@passed=0; failed=0; \
