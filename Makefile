@@ -302,3 +302,22 @@ $(eval $(call early_signoff,gemv_partition,early-partition,))
 $(eval $(call early_signoff,gemv_engine,early-top,$(PARTITION_LEF) $(PARTITION_LIBS)))
 
 include ci.mk
+
+# Placed timing of each mode with the sign-off constraints
+# $(1) level, $(2) target
+TIMING_MODES := func mbist shift
+define placed_timing
+.PHONY: $(2)
+$(2): $(BUILD_DIR)/$(1)/views/$(1).def flow/scripts/mode_timing.tcl
+	@mkdir -p $(BUILD_DIR)/$(1)/timing
+	@for mode in $(TIMING_MODES); do \
+	  echo "timing: $(1) $$$$mode"; \
+	  $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_timing.tcl RUN_LOG_NAME_STEM=timing_$$$$mode \
+	    TIMING_MODE=$$$$mode TIMING_SDC=$(CURDIR)/constraints/$(1)_$$$$mode.sdc \
+	    TIMING_PATHS=$(BUILD_DIR)/$(1)/timing/$$$$mode.paths > $(BUILD_DIR)/$(1)/timing/$$$$mode.out 2>&1; \
+	  grep '^timing: $(1) ' $(BUILD_DIR)/$(1)/timing/$$$$mode.out \
+	    || { tail -20 $(BUILD_DIR)/$(1)/timing/$$$$mode.out; exit 1; }; \
+	done
+endef
+$(eval $(call placed_timing,gemv_partition,timing-partition-placed))
+$(eval $(call placed_timing,gemv_engine,timing-top-placed))
