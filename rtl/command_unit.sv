@@ -156,10 +156,15 @@ module command_unit
     end
   end
 
+  // The increment reaches only the low five bits, and the upper bits take
+  // their carry. The count is full when that carry meets upper bits of all
+  // ones, which is known without waiting for a 16-bit carry chain.
   function automatic logic [15:0] saturate(logic [15:0] count, logic [4:0] increment);
-    logic [16:0] total;
-    total = {1'b0, count} + {12'd0, increment};
-    return total[16] ? 16'hFFFF : total[15:0];
+    logic [5:0] low;
+    logic [10:0] high;
+    low = {1'b0, count[4:0]} + {1'b0, increment};
+    high = count[15:5] + {10'd0, low[5]};
+    return (low[5] && &count[15:5]) ? 16'hFFFF : {high, low[4:0]};
   endfunction
 
   // build the status beat, whose kinds 0x01 to 0x03 fit two bits

@@ -40,7 +40,7 @@ module gemv_engine
 
   // resets
   logic rst_sync_n;
-  logic partition_rst_n;
+  logic [1:0] partition_rst_n;
   logic north_rst_n;
   logic middle_rst_n;
   logic south_rst_n;
@@ -583,7 +583,7 @@ module gemv_engine
   // partitions
   gemv_partition u_part0 (
     .clk           (clk),
-    .rst_n         (partition_rst_n),
+    .rst_n         (partition_rst_n[0]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7:0]),
@@ -623,7 +623,7 @@ module gemv_engine
 
   gemv_partition u_part1 (
     .clk           (clk),
-    .rst_n         (partition_rst_n),
+    .rst_n         (partition_rst_n[0]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:8]),
@@ -663,7 +663,7 @@ module gemv_engine
 
   gemv_partition u_part2 (
     .clk           (clk),
-    .rst_n         (partition_rst_n),
+    .rst_n         (partition_rst_n[0]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[23:16]),
@@ -703,7 +703,7 @@ module gemv_engine
 
   gemv_partition u_part3 (
     .clk           (clk),
-    .rst_n         (partition_rst_n),
+    .rst_n         (partition_rst_n[0]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[31:24]),
@@ -743,7 +743,7 @@ module gemv_engine
 
   gemv_partition u_part4 (
     .clk           (clk),
-    .rst_n         (partition_rst_n),
+    .rst_n         (partition_rst_n[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[39:32]),
@@ -783,7 +783,7 @@ module gemv_engine
 
   gemv_partition u_part5 (
     .clk           (clk),
-    .rst_n         (partition_rst_n),
+    .rst_n         (partition_rst_n[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[47:40]),
@@ -823,7 +823,7 @@ module gemv_engine
 
   gemv_partition u_part6 (
     .clk           (clk),
-    .rst_n         (partition_rst_n),
+    .rst_n         (partition_rst_n[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[55:48]),
@@ -863,7 +863,7 @@ module gemv_engine
 
   gemv_partition u_part7 (
     .clk           (clk),
-    .rst_n         (partition_rst_n),
+    .rst_n         (partition_rst_n[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[63:56]),

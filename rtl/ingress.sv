@@ -139,11 +139,16 @@ module ingress
     beat_last <= act_tlast;
   end
 
+  // Check a header's token count as the beat is taken, which keeps the
+  // compare off the tile start and its wide fan-out.
+  always_ff @(posedge beat_clk) begin
+    misfit <= act_tdata[3:0] == 4'd0 || act_tdata[3:0] > 4'(MAX_TOKENS);
+  end
+
   // decode the first beat of a packet
   assign is_first = beat_user[0];
   assign is_command = beat_user[1];
   assign header_tokens = beat_data[3:0];
-  assign misfit = header_tokens == 4'd0 || header_tokens > 4'(MAX_TOKENS);
 
   assign header_go = phase == FRONT
                   && occupied

@@ -43,9 +43,12 @@ module outlier_select
   logic [15:0] beat_flagged;
   logic [15:0] over;
   logic [15:0] candidates;
+  logic [15:0] candidates_next;
+  logic [3:0] lowest;
   logic search_pending;
-  logic [31:1] presence;
-  logic [31:1] found;
+  logic [31:2] presence;
+  logic [31:2] found;
+  logic [4:0] largest;
   logic [3:0] pick_index;
   logic [15:0] pick;
   logic slots_full;
@@ -76,29 +79,43 @@ module outlier_select
   end
 
   // load the beat's candidates
+  always_comb begin
+    candidates_next = candidates;
+    if (beat_start) begin
+      candidates_next = over & ~beat_flagged;
+    end else if (spill) begin
+      candidates_next = '0;
+    end else if (allocate) begin
+      candidates_next = candidates & ~pick;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidates <= '0;
       search_pending <= 1'b0;
     end else begin
       search_pending <= beat_start;
-      if (beat_start) begin
-        candidates <= over & ~beat_flagged;
-      end else if (spill) begin
-        candidates <= '0;
-      end else if (allocate) begin
-        candidates <= candidates & ~pick;
+      candidates <= candidates_next;
+    end
+  end
+
+  // Pick the lowest candidate from the next candidates and register it, so
+  // that the request channel and the slot loads start from a register.
+  always_comb begin
+    lowest = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (candidates_next[i]) begin
+        lowest = 4'(i);
       end
     end
   end
 
-  // pick the lowest candidate
-  always_comb begin
-    pick_index = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (candidates[i]) begin
-        pick_index = 4'(i);
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_index <= '0;
+    end else begin
+      pick_index <= lowest;
     end
   end
 
@@ -119,11 +136,15 @@ module outlier_select
 
   // Largest exponent field of the token. The search runs in the cycle after
   // the compare, when the beat is still held and no flag of it is set yet.
+  // The candidates then still hold that compare, so an element neither
+  // flagged nor a candidate is one under the threshold, which keeps the
+  // compare itself off the search. A field of 1 is the default and needs no
+  // flag.
   always_comb begin
-    for (int v = 1; v < 32; v++) begin
+    for (int v = 2; v < 32; v++) begin
       found[v] = 1'b0;
       for (int i = 0; i < 16; i++) begin
-        if (!over[i] && !beat_flagged[i] && field[i] == 5'(v)) begin
+        if (!candidates[i] && !beat_flagged[i] && field[i] == 5'(v)) begin
           found[v] = 1'b1;
         end
       end
@@ -139,12 +160,19 @@ module outlier_select
   end
 
   always_comb begin
-    exponent = 5'd1;
+    largest = 5'd1;
     for (int v = 2; v < 32; v++) begin
       if (presence[v]) begin
-        exponent = 5'(v);
+        largest = 5'(v);
       end
     end
+  end
+
+  // Register the encoded exponent. The last search of a token comes at least
+  // two cycles before its last beat is released, and the exponent is read
+  // only in the outlier phase that follows the release.
+  always_ff @(posedge clk) begin
+    exponent <= largest;
   end
 
   // record flagged channels
@@ -234,5 +262,9 @@ module outlier_select
 
   marker_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(end_marker && allocate));
+  pick_lowest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    candidates == '0 || (candidates[pick_index] && (candidates & (pick - 16'd1)) == '0));
+  search_compare: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    search_pending |-> candidates == (over & ~beat_flagged));
 
 endmodule

@@ -31,6 +31,7 @@ module request_queue
   logic [REQUEST_INDEX:0] send;
   logic [REQUEST_INDEX:0] match;
   logic [REQUEST_INDEX:0] match_next;
+  logic [REQUEST_INDEX:0] match_following;
   logic [11:0] entry [REQUEST_DEPTH];
   logic incoming;
   logic unsent;
@@ -106,8 +107,16 @@ module request_queue
     end
   end
 
+  // Read both possible entries ahead of the column compare, which then only
+  // chooses between them.
+  assign match_following = match + 1'b1;
+
   always_ff @(posedge clk) begin
-    match_tag <= entry[match_next[REQUEST_INDEX-1:0]];
+    if (match_taken) begin
+      match_tag <= entry[match_following[REQUEST_INDEX-1:0]];
+    end else begin
+      match_tag <= entry[match[REQUEST_INDEX-1:0]];
+    end
   end
 
   // A request in the port register has not reached the DMA yet.

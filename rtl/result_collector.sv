@@ -53,6 +53,7 @@ module result_collector
   logic first_beat;
   logic last_beat;
   logic status_load;
+  logic words_idle;
   logic tile_sent;
   logic [255:0] status_beat;
 
@@ -142,6 +143,11 @@ module result_collector
   assign status_loaded = status_load;
   assign status_beat = {132'd0, status_word};
 
+  // Words arrive only while popped is not zero, and a status beat loads only
+  // while it is zero, so popped alone selects the data of the result register.
+  // It avoids the deep status_load term on the select of 256 bits.
+  assign words_idle = popped == 3'd0;
+
   // fill the result register, one clock gate a word
   for (genvar k = 0; k < 4; k++) begin : gen_word
     logic word_clk;
@@ -155,7 +161,7 @@ module result_collector
     );
 
     always_ff @(posedge word_clk) begin
-      if (status_load) begin
+      if (words_idle) begin
         stored <= status_beat[64*k +: 64];
       end else begin
         stored <= word_data;
@@ -197,5 +203,8 @@ module result_collector
 
   no_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(word_valid && res_tvalid));
+
+  words_popped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    word_valid |-> !words_idle);
 
 endmodule
