@@ -26,8 +26,17 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_size.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+# Keep cells off the macros by their row halo only. The platform's 10 um
+# would leave 30 um of the spine and none of the SRAM channels to cells.
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
 export SOUTH_END_UNITS = u_fill_port u_request_queue u_reset_sync
+export MIDDLE_SOUTH_UNITS = u_broadcast_station u_mbist_station u_fill_station
+export MIDDLE_NORTH_UNITS = u_result_station u_control_station
+export SPINE_LANE_WIDTH = 10.0
+export MIDDLE_GAP = 4.0
+export NORTH_END_UNITS = u_ingress u_sequencer u_result_collector u_command_unit \
+                         u_mbist_controller u_act_buf0 u_act_buf1 u_outlier_buf
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 # Straps: widths of the LEF's width tables, pitches of 60 M5 tracks (48 nm)
 # and 136 M7 tracks (64 nm)

@@ -40,3 +40,8 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 puts [format "Partition %.3f x %.3f um, die %.3f x %.3f um" $partition_width $partition_height \
   $die_width $die_height]
+
+# Keep the registers on RVT through the floorplan repair
+# The scan swap has twins for the RVT flops only, so a register that the
+# repair moves to LVT or SLVT would stay off the chains.
+set_dont_use [get_lib_cells {DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL}]
