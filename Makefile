@@ -321,3 +321,5 @@ $(2): $(BUILD_DIR)/$(1)/views/$(1).def flow/scripts/mode_timing.tcl
 endef
 $(eval $(call placed_timing,gemv_partition,timing-partition-placed))
 $(eval $(call placed_timing,gemv_engine,timing-top-placed))
+
+include checks.mk
