@@ -1082,7 +1082,11 @@ module gemv_tb;
     progress($sformatf("seed %0d, clock period %0.3f ns, %0d lanes", seed, period_ns, LANES));
 
     // power-on reset
+    // Assertions wait for the reset to act, because a random start state
+    // can break an invariant that the reset restores.
+    $assertoff;
     repeat (20) @(posedge clk);
+    $asserton;
     @(negedge clk);
     rst_n = 1'b1;
     wait_cycles(2);
