@@ -63,3 +63,4 @@ $(BUILD_DIR)/%/synth/synth.v $(BUILD_DIR)/%/synth/synth.sdc: $(SYNTH_SCRIPT) $(w
 
 # Equivalence targets
 include $(TOOLS_DIR)/equiv.mk
+include $(TOOLS_DIR)/sim.mk
