@@ -49,9 +49,12 @@ Testbench runs are named by their ``+test=`` argument.
        ``fill_tdata``, ``fill_tuser`` or ``fill_tvalid``. Queues hold at least
        4 beats and are sized to the measured credit loop.
      - Timing of the top shows no path from the fill inputs to
-       ``fill_tready``. ``+test=r2_fill_burst`` sends 128 back-to-back beats
-       to one partition and loses none. ``+test=r5_tile_cycles`` finishes
-       each refill within about 1,300 cycles.
+       ``fill_tready``. ``+test=r2_fill_burst`` sends each tile's 1,024
+       weight beats and 16 columns back to back with ``fill_tvalid`` never
+       low, loses no beat and holds each refill to 1,300 cycles (1,296
+       measured, with a credit returned as its beat reaches the head of the
+       queue). Back-to-back beats to one partition come only as a column's
+       two beats, since weight beat n goes to partition n mod 8.
    * - R3
      - high
      - Tile A waits for a late column when an MBIST command arrives. Compute

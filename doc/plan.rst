@@ -69,9 +69,39 @@ are instantiated through ``clock_gate`` around ICGx1_ASAP7_75t_R, with
 ``reset_sync``.
 
 The package ``gemv_pkg`` holds ``LANES``, the number of INT8 x INT4 MAC lanes
-in a partition, and the other sizes. ``LANES`` is 32. After the first
-synthesis it may be set to 24, 28 or 40 to bring the total nearest 223,000
-placed cells, and throughput then follows the table in Compute passes.
+in a partition, and the other sizes. It may be 24, 28, 32 or 40, and
+throughput then follows the table in Compute passes. ``LANES`` stays at 32
+after the first synthesis, which brings the total nearest 223,000 placed
+cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Count at ``LANES`` = 32
+     - Partition
+     - Top
+     - Engine
+   * - synthesized cells
+     - 22,181
+     - 13,053
+     - 190,501
+   * - placed cells, taps excluded, before the clock tree
+     - 23,692
+     - 21,076
+     - 210,612
+   * - flops
+     - 6,180
+     - 3,160
+     - 52,600
+
+The clock tree, hold repair and routing repair bring the routed partition
+to 25,625 cells (run P2), which puts the routed engine near 226,000. At 28
+lanes a partition synthesizes to 20,839 cells and 5,743 flops, 1,342 cells
+fewer, which puts the engine near 215,000, further below the target than 32
+lanes puts it above. At 40 lanes a partition needs about 7,055 flops, over
+the 6,400 that its eight chains hold, and a tile with 16 slots takes 2,240
+cycles, over the 2,150 of the throughput goal.
 
 
 Data path and schedule
@@ -456,12 +486,15 @@ ones. The MY copies in the west column are the mirror image.
 Utilization
 -----------
 
-The partition's utilization target is 53%. Its area is
-122 x 124 = 15,128 um², of which the macros take
-4 x 16.72 x 42 + 33.25 x 46.8 = 4,365 um², and the rest (about 10,760 um²
-less the halos) holds the standard cells. The measured figure is re-derived
-from the synthesized cell area of ``gemv_partition`` at ``LANES`` = 32 and
-its floorplan run, and is entered here.
+The partition's utilization target is 53%. The plan's 122 x 124 um assumed
+26,000 cells, of which the macros take
+4 x 16.72 x 42 + 33.25 x 46.8 = 4,365 um². After the first synthesis at
+``LANES`` = 32 (22,181 cells, 6,180 flops) the outline was re-derived from
+the cell area: the width follows from the columns (20 + 33.25 + 2 x 2 +
+16.72 + 25 + 16.72 = 115.69 um of core) and the height from
+(cell area / 0.53 + macro area) / width, which gives a core of
+115.7 x 102.1 um and a die of 117.9 x 104.2 um. Utilization is the standard
+cell area over the core area that the macros leave free, taps excluded.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +505,10 @@ its floorplan run, and is entered here.
      - Measured
    * - partition utilization
      - 53%
-     - not yet measured (first synthesis and floorplan of ``gemv_partition``)
+     - 54.4% (run P1, placement of ``gemv_partition``)
+
+The smaller partition shortens the die to 287.9 x 515.2 um, still about 1.8
+times as tall as it is wide, with channels of 10 um between the partitions.
 
 Routing layers and power grid
 -----------------------------
