@@ -16,3 +16,28 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "cts: [llength $::sram_clock_pins] SRAM clock pins detached"
+
+# Give each output port a buffer of its own
+# Scan stitching joins scan_out to the last flop of its chain, whose output may also feed logic, so the port would drive that logic directly.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [get_lib_cells -of_objects [get_cells [[$iterm getInst] getName]]]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set buffered [expr {[get_property $driver is_buffer] || [get_property $driver is_inverter]}]
+  if {$buffered && [llength [$net getITerms]] == 1} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] \
+    -buffer_name port_buffer -net_name port_net
+  puts "cts: [$bterm getName] given a port buffer, away from [$net getName]"
+}
