@@ -50,6 +50,12 @@ model = ["models/fakeram7_128x64.sv", "tb/sram_fault_pkg.sv"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv", "tb/sram_fault_pkg.sv"]
 
+# pair index bits that the partition does not need
+[[allow]]
+what = "unread_input"
+names = ["bc_first_pair[0]", "bc_first_pair[1]", "bc_first_pair[5]", "bc_first_pair[6]", "bc_first_pair[7]"]
+reason = "the partition reads bits 4 to 2 of bc_first_pair alone: bits 1 and 0 are zero whenever bc_first is set, and the token in bits 7 to 5 reaches it as the exponents bc_exp0 and bc_exp1"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
