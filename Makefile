@@ -188,6 +188,45 @@ $(BUILD_DIR)/gemv_partition/final/final.gds: $(ROUTE_RESULTS)/6_final.gds
 	@cp $< $@
 	@echo "flow: gemv_partition final DEF and GDS in $(@D)"
 
+# Views of the routed partition for the top
+# They replace the placed views under the same names, so that the top is built on the routed partition.
+# Each corner's Liberty is written in a session of its own, from the extracted wires and the built tree.
+.PHONY: views-partition-routed
+views-partition-routed: $(BUILD_DIR)/gemv_partition/views/routed.txt
+
+$(BUILD_DIR)/gemv_partition/views/routed.txt: $(BUILD_DIR)/gemv_partition/final/final.gds flow/scripts/write_views.tcl \
+  $(PARTITION_LEF) $(foreach corner,slow fast typical,$(BUILD_DIR)/gemv_partition/views/gemv_partition_$(corner).lib)
+	@echo "flow: gemv_partition routed views"
+	@VIEW_ODB=$(ROUTE_RESULTS)/6_final.odb VIEW_LEF=$(PARTITION_LEF) \
+	  taskset -c $(ROUTE_CPUS) $(PNR_EXE) -exit flow/scripts/write_views.tcl > $(ROUTE_HOME)/views.out 2>&1 \
+	  && grep -q '^views: abstract' $(ROUTE_HOME)/views.out || { tail -20 $(ROUTE_HOME)/views.out; exit 1; }
+	@for view in slow:WC fast:BC typical:TC; do \
+	  name=$${view%:*}; \
+	  echo "flow: gemv_partition routed $$name timing view"; \
+	  $(route_flow) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$name \
+	    CORNER=$${view#*:} VIEW_CORNER=$$name VIEW_ODB=$(ROUTE_RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(ROUTE_RESULTS)/6_final.spef VIEW_LIB=$(@D)/gemv_partition_$$name.lib.new \
+	    > $(ROUTE_HOME)/views_$$name.out 2>&1; \
+	  grep -q '^views: ' $(ROUTE_HOME)/views_$$name.out && test -s $(@D)/gemv_partition_$$name.lib.new \
+	    || { tail -20 $(ROUTE_HOME)/views_$$name.out; exit 1; }; \
+	  mv $(@D)/gemv_partition_$$name.lib.new $(@D)/gemv_partition_$$name.lib; \
+	done
+	@cp $(ROUTE_RESULTS)/6_final.v $(@D)/gemv_partition.v
+	@cp $(ROUTE_RESULTS)/6_final.gds $(@D)/gemv_partition.gds
+	@cd $(@D) && sha256sum gemv_partition.lef gemv_partition_*.lib gemv_partition.v gemv_partition.gds > routed.txt
+	@echo "flow: gemv_partition routed views in $(@D)"
+
+# Picture of the routed partition
+.PHONY: image-partition-routed
+image-partition-routed: doc/images/gemv_partition_routed.png
+
+doc/images/gemv_partition_routed.png: $(BUILD_DIR)/gemv_partition/final/final.gds flow/scripts/save_image.tcl
+	@echo "image: $@"
+	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(BUILD_DIR)/gemv_partition/final/final.def \
+	  IMAGE_WIDTH=600 IMAGE_FILE=$@ $(IMAGE_EXE) -no_init -exit flow/scripts/save_image.tcl > $(ROUTE_HOME)/image.out 2>&1 \
+	  || { tail -20 $(ROUTE_HOME)/image.out; exit 1; }
+	@if convert -version 2>/dev/null | grep -q ImageMagick; then convert $@ -colors 16 $@; fi
+
 clean-route:
 	rm -rf $(ROUTE_HOME) $(BUILD_DIR)/gemv_partition/final
 
