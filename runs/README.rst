@@ -1,0 +1,85 @@
+Runs
+====
+
+Each row is a run of the flow that decided something, failed ones too, with
+its record beside this file. Slack is in ps at the slow corner (SS) with 5%
+OCV and 25 ps setup uncertainty; hold is at the corner named. Before the
+clock tree, clocks are ideal and wires are estimated from placement.
+Overflow is the count of global-route edges over capacity; DRC is the
+router's count after detailed routing. Area is the standard cell area
+with taps and without fill, as the flow reports it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 9 9 9 9 7 9 8
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - T1
+     - gemv_engine
+     - route estimate
+     - -12.9
+     - -68
+     - n/a
+     - n/a
+     - n/a
+     - 2,583
+     - top_placement.rst
+   * - T2
+     - gemv_engine
+     - placement
+     - -175
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,583
+     - top_placement.rst
+   * - T3
+     - gemv_engine
+     - placement
+     - -92.4
+     - -1,744.9
+     - +4.1
+     - 5
+     - n/a
+     - 2,583
+     - top_placement.rst
+   * - T4
+     - gemv_engine
+     - placement
+     - +24.9
+     - 0
+     - +1.8
+     - 0
+     - n/a
+     - 3,018
+     - top_placement.rst
+   * - P1
+     - gemv_partition
+     - placement
+     - +7.8
+     - 0
+     - -7.8
+     - 0
+     - n/a
+     - 4,106
+     - partition_placement.rst
+   * - P2
+     - gemv_partition
+     - GDS, sign-off
+     - +38.4
+     - 0
+     - +2.4 (fast)
+     - 0
+     - 0
+     - 4,290
+     - partition_route_signoff.rst
