@@ -362,3 +362,88 @@ $(eval $(call placed_timing,gemv_partition,timing-partition-placed))
 $(eval $(call placed_timing,gemv_engine,timing-top-placed))
 
 include checks.mk
+
+# Clock tree, routing and GDS of the top
+# These stages run as the flow variant "route" in a work folder of their own, from a copy of the
+# placed top, on the routed partition's views. The placement stages that CI runs stay as they are.
+TOP_ROUTE_HOME := $(BUILD_DIR)/top_route
+TOP_ROUTE_RESULTS := $(TOP_ROUTE_HOME)/results/asap7/gemv_engine/route
+TOP_ROUTE_CPUS ?= 9-14
+TOP_ROUTE_THREADS ?= 6
+PARTITION_ROUTED_VIEWS := $(PARTITION_LEF) $(PARTITION_LIBS) $(PARTITION_VIEWS)/gemv_partition.gds
+top_route_flow = taskset -c $(TOP_ROUTE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/gemv_engine/config.mk WORK_HOME=$(TOP_ROUTE_HOME) FLOW_VARIANT=route \
+  BUILD_DIR=$(BUILD_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_ROUTE_THREADS) \
+  SYNTH_NETLIST_FILES=$(NETLIST_gemv_engine) SDC_FILE=$(FLOW_SDC_gemv_engine) PARTITION_LEF=$(PARTITION_LEF) \
+  ROUTER_SETTINGS_TCL=$(CURDIR)/tools/route_settings.tcl
+
+.PHONY: cts-top route-top gds-top clean-top-route
+cts-top: $(TOP_ROUTE_RESULTS)/4_1_cts.odb
+route-top: $(TOP_ROUTE_RESULTS)/6_final.odb
+gds-top: $(BUILD_DIR)/gemv_engine/final/final.gds
+
+# Copy the placed top
+$(TOP_ROUTE_RESULTS)/3_place.odb: $(call results,gemv_engine)/3_5_place_dp.odb
+	@mkdir -p $(@D)
+	@cmp -s $(call results,gemv_engine)/3_place.odb $@ || cp $(call results,gemv_engine)/3_place.odb $@
+	@cmp -s $(call results,gemv_engine)/3_place.sdc $(@D)/3_place.sdc || cp $(call results,gemv_engine)/3_place.sdc $(@D)/3_place.sdc
+
+# One step of the top after placement
+# $(1) result, $(2) result read, $(3) scripts and views read, $(4) flow targets
+# The partition's views are hashed but have no rule here, so that the top never starts the partition's flow.
+define top_route_step
+$(TOP_ROUTE_RESULTS)/$(1): $(TOP_ROUTE_HOME)/hash/$(1).sha
+	@echo "flow: gemv_engine $(1)"
+	@start=$$$$(date +%s); \
+	$$(top_route_flow) $(4) > $(TOP_ROUTE_HOME)/$(1).out 2>&1 \
+	  || { tail -30 $(TOP_ROUTE_HOME)/$(1).out; exit 1; }; \
+	grep -h -E '^(cts|repair|route|final): ' $(TOP_ROUTE_HOME)/$(1).out; \
+	echo "flow: gemv_engine $(1) done in $$$$(( $$$$(date +%s) - start )) s"
+
+$(TOP_ROUTE_HOME)/hash/$(1).sha: $(2) FORCE
+	$$(call write_hash,$(2) $(3) $(call settings,gemv_engine))
+endef
+
+TOP_TREE_SCRIPTS := flow/scripts/cts_report.tcl flow/scripts/route_constraints.tcl flow/scripts/top_clock_report.tcl
+$(eval $(call top_route_step,4_1_cts.odb,$(TOP_ROUTE_RESULTS)/3_place.odb,$(TOP_TREE_SCRIPTS) $(PARTITION_ROUTED_VIEWS) \
+  $(FLOW_SDC_gemv_engine) flow/scripts/cts_prepare.tcl flow/scripts/top_cts_prepare.tcl flow/scripts/repair_after_cts.tcl \
+  flow/scripts/top_cts_repair.tcl tools/route_settings.tcl,do-4_1_cts do-4_cts))
+$(eval $(call top_route_step,5_1_grt.odb,$(TOP_ROUTE_RESULTS)/4_1_cts.odb,$(TOP_TREE_SCRIPTS) \
+  flow/scripts/route_prepare.tcl flow/scripts/top_route_prepare.tcl flow/scripts/top_route_report.tcl,do-5_1_grt))
+$(eval $(call top_route_step,5_2_route.odb,$(TOP_ROUTE_RESULTS)/5_1_grt.odb,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call top_route_step,6_final.odb,$(TOP_ROUTE_RESULTS)/5_2_route.odb,$(TOP_TREE_SCRIPTS) flow/scripts/route_final.tcl \
+  flow/scripts/top_route_layers.tcl flow/scripts/top_route_final.tcl,\
+  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+$(eval $(call top_route_step,6_final.gds,$(TOP_ROUTE_RESULTS)/6_final.odb,$(PARTITION_VIEWS)/gemv_partition.gds,do-gds))
+
+# Final layout where sign-off reads it
+$(BUILD_DIR)/gemv_engine/final/final.gds: $(TOP_ROUTE_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	@cp $(TOP_ROUTE_RESULTS)/6_final.def $(@D)/final.def
+	@cp $< $@
+	@echo "flow: gemv_engine final DEF and GDS in $(@D)"
+
+clean-top-route:
+	rm -rf $(TOP_ROUTE_HOME) $(BUILD_DIR)/gemv_engine/final
+
+# Routed timing of each mode at both corners, with the sign-off constraints
+.PHONY: timing-top-routed
+timing-top-routed: $(TOP_ROUTE_RESULTS)/6_final.odb flow/scripts/top_route_modes.tcl
+	@mkdir -p $(TOP_ROUTE_HOME)/timing
+	@for mode in $(TIMING_MODES); do \
+	  $(top_route_flow) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_route_modes.tcl RUN_LOG_NAME_STEM=timing_$$mode \
+	    TIMING_MODE=$$mode TIMING_SDC=$(CURDIR)/constraints/gemv_engine_$$mode.sdc \
+	    TIMING_PATHS=$(TOP_ROUTE_HOME)/timing/$$mode.paths > $(TOP_ROUTE_HOME)/timing/$$mode.out 2>&1; \
+	  grep '^timing: ' $(TOP_ROUTE_HOME)/timing/$$mode.out \
+	    || { tail -20 $(TOP_ROUTE_HOME)/timing/$$mode.out; exit 1; }; \
+	done
+
+# Picture of the routed top
+doc/images/gemv_engine_routed.png: $(BUILD_DIR)/gemv_engine/final/final.gds flow/scripts/save_image.tcl
+	@mkdir -p $(@D)
+	@echo "image: $@"
+	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS) $(PARTITION_LEF)" \
+	  IMAGE_DEF=$(BUILD_DIR)/gemv_engine/final/final.def IMAGE_WIDTH=400 IMAGE_FILE=$@ \
+	  taskset -c $(TOP_ROUTE_CPUS) $(IMAGE_EXE) -no_init -exit flow/scripts/save_image.tcl > $(TOP_ROUTE_HOME)/image.out 2>&1 \
+	  || { tail -20 $(TOP_ROUTE_HOME)/image.out; exit 1; }
+	@if convert -version 2>/dev/null | grep -q ImageMagick; then convert $@ -colors 16 $@; fi

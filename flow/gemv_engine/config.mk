@@ -56,3 +56,49 @@ export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 64
 export SCAN_MAX_LENGTH = 800
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Clock tree, routing and finishing
+# These stages run as the flow variant "route", on the routed partition's views.
+ifeq ($(FLOW_VARIANT),route)
+
+# Corners, each with the partition's view of that corner
+PARTITION_VIEWS = $(dir $(PARTITION_LEF))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PARTITION_VIEWS)gemv_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PARTITION_VIEWS)gemv_partition_fast.lib
+
+# Clock tree
+# The trunk climbs the spine in TRUNK_BUFFERS stages, and each branch to the north and south taps has
+# BRANCH_BUFFERS. BUFx12f gave 11 ps less insertion than BUFx16f, and BUFx24 20 ps more. The taps
+# stand at TAP_REACH_SHARE of the way from the die middle to the mean place of their registers.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_prepare.tcl
+export TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
+export TRUNK_PORT_GAP = 8.0
+export TRUNK_BUFFERS = 2
+export BRANCH_BUFFERS = 2
+export ROW_BRANCH_BUFFERS = 1
+export TAP_REACH_SHARE = 0.8
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+                      BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# Taps whose trees come out early are delayed by buffers of about TAP_BALANCE_STEP ps each at the slow
+# corner, and all of them further where the flat insertion spreads over FLAT_SKEW_AIM (ps).
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_repair.tcl
+export TAP_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
+export TAP_BALANCE_STEP = 20
+export FLAT_SKEW_AIM = 80
+
+# Global route and final reports
+# Hold is padded to twice the tree stage's margin. The input ports' hold counts from the register
+# nearest the mean arrival, and sign-off's pick of it differs from the flow's: with 10 ps here, the flow
+# read the scan_in[67] path at +4 ps and sign-off at -0.1 ps (fast corner).
+export ROUTE_HOLD_SLACK_MARGIN = 20
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_report.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_route_layers.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_route_final.tcl
+
+# GDS
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)gemv_partition.gds
+
+endif
