@@ -28,11 +28,11 @@ against the registers beside it. Each tap's own spread fell to 7 to 33 ps.
 R2: taps of unequal depth
 -------------------------
 
-The tap trees still differed: north 308, south 348 and stations 242 ps mean
-at the slow corner. Buffers after a tap driver now delay each tap to the
-latest one (north 1, stations 5). The port spread came to 26.5 ps (slow)
-and 28.2 ps (fast), inside the 41.7 ps limit but not the ±30 ps aim with
-room. The worst setup path, from ``rst_n`` into the reset synchronizer,
+The tap trees still differed, with means of 308 (north), 348 (south) and
+242 ps (stations) at the slow corner. Buffers after a tap driver now delay
+each tap to the latest one, one on the north tap and five on the stations'.
+The port spread came to 26.5 ps (slow) and 28.2 ps (fast), inside the
+41.7 ps limit but close to the ±30 ps aim. The worst setup path, from ``rst_n`` into the reset synchronizer,
 missed by 20.4 ps. Its input delay counts from the mean clock arrival while
 its 400 ps bound ignores the capture latency, so every picosecond of tree
 insertion is lost on it.
@@ -197,25 +197,25 @@ one:
    * - Check
      - Result
    * - slack
-     - pass in func, mbist and shift at SS, TT and FF: setup +29.1 ps
-       (``rst_n``), hold +3.7 ps (FF, ``scan_in[67]``), clock group setup
-       +38 ps in the flow's own reading
+     - pass in func, mbist and shift at SS, TT and FF, with setup at
+       +29.1 ps (``rst_n``) and hold at +3.7 ps (FF, ``scan_in[67]``)
    * - clocks
-     - pass: port skew 8.3, 7.5 and 8.3 ps at SS, TT and FF (limit
-       41.7 ps, 830 port registers), clock pin slew 24.0 ps at TT (limit 60)
+     - pass, with port skew of 8.3, 7.5 and 8.3 ps at SS, TT and FF (limit
+       41.7 ps, 830 port registers) and clock pin slew of 24.0 ps at TT
+       (limit 60 ps)
    * - electrical, sdc, constrained, exceptions, corners, parasitics
      - pass
    * - placement, grid, routing, macros
-     - pass: no open, short or rule marker on 23,967 signal nets, none above
-       M7
+     - pass, with no open, short or rule marker on 23,967 signal nets and
+       none above M7
    * - power
-     - pass: 337.4 mW at TT, of which 8 x 39.07 mW are the partitions'
+     - pass at 337.4 mW (TT), of which 8 x 39.07 mW are the partitions'
    * - ir
-     - fail: 1.73% on VDD and 1.74% on VSS (limit 1.5%), worst inside
+     - fail at 1.73% on VDD and 1.74% on VSS (limit 1.5%), worst inside
        ``u_part7`` at (228, 405) um, with the supplies fed over all 28 M9
        straps of each net
    * - antenna
-     - not applicable: the kit has no antenna rules
+     - not applicable, as the kit has no antenna rules
 
 Open
 ----
@@ -223,11 +223,11 @@ Open
 * The static drop fails its limit even with every M9 strap as a source, so
   real bump points will read higher. The grid and the bump points are not
   part of these stages.
-* The ``rst_n`` path is bound by the tree's mean insertion: its input delay
-  counts from the mean arrival and its 400 ps bound ignores the capture
-  latency. It holds 29 ps at sign-off now. Lower insertion or a bound that
-  counts from the clock would give it room.
-* The flow's copy of the mean-arrival helper takes the SRAM clock pins as
-  registers, and sign-off does not, so the two can pick different
-  reference registers for the port delays.
+* The ``rst_n`` path is bound by the tree's mean insertion, because its
+  input delay counts from the mean arrival while its 400 ps bound ignores
+  the capture latency. It holds 29 ps at sign-off now. Lower insertion, or
+  a bound that counts from the clock, would give it room.
+* In the flow, the constraints' procedure for the mean arrival counts the
+  SRAM clock pins as registers, and sign-off does not, so the two can pick
+  different reference registers for the port delays.
 * DRC by the kit's deck and LVS were not run on this layout.
