@@ -28,14 +28,14 @@ against the registers beside it. Each tap's own spread fell to 7 to 33 ps.
 R2: taps of unequal depth
 -------------------------
 
-The tap trees still differed, with means of 308 (north), 348 (south) and
-242 ps (stations) at the slow corner. Buffers after a tap driver now delay
-each tap to the latest one, one on the north tap and five on the stations'.
-The port spread came to 26.5 ps (slow) and 28.2 ps (fast), inside the
-41.7 ps limit but close to the ±30 ps aim. The worst setup path, from ``rst_n`` into the reset synchronizer,
-missed by 20.4 ps. Its input delay counts from the mean clock arrival while
-its 400 ps bound ignores the capture latency, so every picosecond of tree
-insertion is lost on it.
+The tap trees still differed, with means of 308 (north), 348 (south) and 242
+ps (stations) at the slow corner. Buffers after a tap driver now delay each
+tap to the latest one, one on the north tap and five on the stations'. The
+port spread came to 26.5 ps (slow) and 28.2 ps (fast), inside the 41.7 ps
+limit but close to the ±30 ps aim. The worst setup path, from ``rst_n`` into
+the reset synchronizer, missed by 20.4 ps. Its input delay counts from the
+mean clock arrival while its 400 ps bound ignores the capture latency, so
+every picosecond of tree insertion is lost on it.
 
 R3: rows fed beside the split
 -----------------------------
@@ -59,13 +59,13 @@ slew to 91 ps.
 R5: crosstalk buffers and overflow after global routing
 -------------------------------------------------------
 
-The repair after global routing inserted 7,541 buffers on 7,282 nets into
-or over the partitions, against crosstalk, which no limit asks for, and the
+The repair after global routing inserted 7,541 buffers on 7,282 nets into or
+over the partitions, against crosstalk, which no limit asks for, and the
 incremental routes left 3 gcell edges over capacity where the south spine
 meets the first partition row. The router's crosstalk cures are now turned
-off before the tree, after which that repair added no buffer, and a full global route after the
-repairs clears the overflow. The final report stopped on M8 and M9 having
-no resistance, which the report's hook now gives them.
+off before the tree, after which that repair added no buffer, and a full
+global route after the repairs clears the overflow. The final report stopped
+on M8 and M9 having no resistance, which the report's hook now gives them.
 
 R6: trunk cell
 --------------
@@ -82,11 +82,11 @@ The extracted layout missed hold at the fast corner on 8 ``fill_`` inputs
 (-6.0 ps), where global routing had read +9 ps. The constraints count the
 port delays from the register nearest the mean arrival, picked when they are
 read. Read before any wire was estimated, they picked an SRAM clock pin that
-routing put 20 ps later than the registers, and the repair padded the
-inputs against that. The constraints are now read after an estimate of the
-placed wires. Sign-off, which picks its own register, then read -0.1 ps on
-``scan_in[67]`` where the flow's worst was +4.4 ps, so hold is now padded to 20 ps
-at global routing (1,088 hold buffers there, 469 at 10 ps).
+routing put 20 ps later than the registers, and the repair padded the inputs
+against that. The constraints are now read after an estimate of the placed
+wires. Sign-off, which picks its own register, then read -0.1 ps on
+``scan_in[67]`` where the flow's worst was +4.4 ps, so hold is now padded to
+20 ps at global routing (1,088 hold buffers there, 469 at 10 ps).
 
 Result
 ------
