@@ -312,6 +312,19 @@ module gemv_tb;
     return value;
   endfunction
 
+  // Token of small values whose largest exponent field is top. In half of
+  // the tokens a single element holds that field.
+  function automatic void fill_token(gemv_model_tile tile, int t, int top);
+    if ($urandom_range(1)) begin
+      for (int c = 0; c < CHANNELS; c++)
+        tile.act[t][c] = small_value(top);
+    end else begin
+      for (int c = 0; c < CHANNELS; c++)
+        tile.act[t][c] = small_value(top - 1);
+      tile.act[t][$urandom_range(255)][14:10] = 5'(top);
+    end
+  endfunction
+
   // Tile of small values with outliers in the given number of channels.
   // With last_token set, the first outlier is in the last token.
   function automatic gemv_model_tile random_tile(int tokens, int flags, bit last_token = 1'b1,
@@ -319,7 +332,6 @@ module gemv_tb;
     gemv_model_tile tile;
     int channel;
     int token;
-    int top;
     bit used[256];
     tile = new();
     tile.tokens = tokens;
@@ -327,19 +339,9 @@ module gemv_tb;
       for (int c = 0; c < CHANNELS; c++)
         tile.weight[r][c] = 4'($urandom_range(15));
 
-    // Each token has its own range, so that the token exponents vary. In
-    // half of them a single element holds the largest exponent.
-    for (int t = 0; t < tokens; t++) begin
-      top = $urandom_range(19, 1);
-      if ($urandom_range(1)) begin
-        for (int c = 0; c < CHANNELS; c++)
-          tile.act[t][c] = small_value(top);
-      end else begin
-        for (int c = 0; c < CHANNELS; c++)
-          tile.act[t][c] = small_value(top - 1);
-        tile.act[t][$urandom_range(255)][14:10] = 5'(top);
-      end
-    end
+    // Each token has its own range, so that the token exponents vary.
+    for (int t = 0; t < tokens; t++)
+      fill_token(tile, t, $urandom_range(19, 1));
     for (int c = 0; c < CHANNELS; c++)
       used[c] = 1'b0;
     for (int i = 0; i < flags; i++) begin
@@ -361,6 +363,31 @@ module gemv_tb;
           tile.act[t][channel] = large_value();
     end
     return tile;
+  endfunction
+
+  // Positive element whose INT8 code is the given value (1 to 127) in a
+  // token whose exponent is 15
+  function automatic logic [15:0] coded_value(int code);
+    int top;
+    int significand;
+    top = 6;
+    while (!code[top])
+      top--;
+    significand = code << (10 - top);
+    return {1'b0, 5'(9 + top), 10'(significand)};
+  endfunction
+
+  // Spread a sum of weight codes over a range of channels, each code 0 to
+  // 7 and all negated when asked.
+  function automatic void spread_weights(gemv_model_tile tile, int row, int first, int count, int total,
+                                         bit negative);
+    int offset;
+    int value;
+    offset = $urandom_range(count - 1);
+    for (int i = 0; i < count; i++) begin
+      value = total / count + ((i < total % count) ? 1 : 0);
+      tile.weight[row][first + (i + offset) % count] = 4'(negative ? -value : value);
+    end
   endfunction
 
   // Scoreboard
@@ -614,6 +641,20 @@ module gemv_tb;
     void'(run_tile(2, 2));
     send_status();
     wait_done("tile after MBIST", 8000);
+
+    // The tile left its weights in bank 1, which no operation of the test
+    // may compare before writing it.
+    fault_index = status.sram_index(5, 3);
+    progress($sformatf("MBIST after the tile, with a stuck bit in u_part5 u_wbank3 (flag %0d)", fault_index));
+    sram_fault_pkg::target_a = "u_part5";
+    sram_fault_pkg::target_b = "u_wbank3";
+    sram_fault_pkg::fault_bit = 40;
+    flags = '0;
+    flags[fault_index] = 1'b1;
+    send_mbist(1'b1, flags);
+    wait_done("MBIST after a tile", 25000);
+    sram_fault_pkg::target_a = "";
+    sram_fault_pkg::target_b = "";
   endtask
 
   task automatic run_mbist_reject();
@@ -659,6 +700,7 @@ module gemv_tb;
   task automatic run_limits();
     gemv_model_tile tile;
     int mark;
+    int large_sums[ROWS];
     logic [7:0] unknown_opcodes[10] = '{8'h00, 8'h04, 8'h07, 8'h41, 8'h42, 8'h43, 8'h81, 8'h82, 8'h83,
                                         8'hFF};
 
@@ -672,6 +714,29 @@ module gemv_tb;
     load_tile(tile);
     send_tile(tile);
     send_status();
+
+    // Under the run threshold no element over field 20 stays in the INT8
+    // path, so these exponents are taken under the reset threshold.
+    progress("T = 8 and T = 3, token exponents 21 to 30 and 1 under the reset threshold");
+    tile = random_tile(8, 0);
+    for (int t = 0; t < 8; t++)
+      fill_token(tile, t, 21 + t);
+    prepare_tile(tile);
+    load_tile(tile);
+    for (int t = 0; t < 8; t++)
+      if (tile.exponent[t] != 21 + t)
+        error($sformatf("scenario not reached: token %0d exponent %0d", t, tile.exponent[t]));
+    send_tile(tile);
+    tile = random_tile(3, 0);
+    fill_token(tile, 0, 29);
+    fill_token(tile, 1, 30);
+    fill_token(tile, 2, 1);
+    prepare_tile(tile);
+    load_tile(tile);
+    for (int t = 0; t < 3; t++)
+      if (tile.exponent[t] != ((t == 2) ? 1 : 29 + t))
+        error($sformatf("scenario not reached: token %0d exponent %0d", t, tile.exponent[t]));
+    send_tile(tile);
 
     progress("T = 8 with 16 flagged channels, one in the last token");
     send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
@@ -723,6 +788,54 @@ module gemv_tb;
     send_tile(tile);
     send_status();
     wait_done("special tokens", 20000);
+
+    // Token 0 has codes of 127 in channels 0 to 235 and of 1 in the rest.
+    // Each row's sum lies over 2^16 with its round bit set, the bit above
+    // it clear, and one set bit below it, which is the FP32 fraction's bit
+    // 7. BF16 then rounds up on that bit alone.
+    progress("T = 2, sums over 2^16 whose BF16 rounding turns on their lowest bits");
+    tile = random_tile(2, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      tile.act[0][c] = coded_value((c < 236) ? 127 : 1);
+    for (int r = 0; r < ROWS; r++) begin
+      if (r % 4 < 2)
+        large_sums[r] = 131072 + 2048 * $urandom_range(30) + 514;
+      else
+        large_sums[r] = 65536 + 1024 * $urandom_range(60) + 257;
+      spread_weights(tile, r, 0, 236, large_sums[r] / 127, r % 2);
+      spread_weights(tile, r, 236, 20, large_sums[r] % 127, r % 2);
+      if (r % 2)
+        large_sums[r] = -large_sums[r];
+    end
+    prepare_tile(tile);
+    load_tile(tile);
+    for (int r = 0; r < ROWS; r++)
+      if (tile.sum[0][r] != large_sums[r] || tile.exponent[0] != 15)
+        error($sformatf("scenario not reached: row %0d sum %0d at exponent %0d, planned %0d at 15", r,
+                        tile.sum[0][r], tile.exponent[0], large_sums[r]));
+    send_tile(tile);
+
+    // Slot products that cancel to 2^-20 (token 0) and 2^-15 (token 1) of
+    // their size, so that each ring sum is normalized by 21 and 16 places
+    progress("T = 2, two slots whose products nearly cancel");
+    tile = random_tile(2, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      tile.act[0][c] = 16'h0000;
+    tile.act[0][40] = 16'h5401;
+    tile.act[0][41] = 16'h5402;
+    tile.act[1][40] = 16'h5420;
+    tile.act[1][41] = 16'h5421;
+    prepare_tile(tile);
+    for (int r = 0; r < ROWS; r++) begin
+      tile.column[0][r] = (r % 2) ? 16'hBC01 : 16'h3C01;
+      tile.column[1][r] = (r % 2) ? 16'h3C00 : 16'hBC00;
+    end
+    load_tile(tile);
+    if (tile.slots != 2 || tile.fp_sum[0][0] != 32'h3880_0000 || tile.fp_sum[1][1] != 32'hBB00_0000)
+      error($sformatf("scenario not reached: %0d slots, sums %h and %h, planned 2^-14 and -2^-9", tile.slots,
+                      tile.fp_sum[0][0], tile.fp_sum[1][1]));
+    send_tile(tile);
+    wait_done("rounding and cancellation", 8000);
 
     // long back-pressure on every side
     progress("fill stalled 600 cycles, req_ready low 400, res_tready low 800");
