@@ -83,6 +83,7 @@
       "tb/dma_model.sv",
       "tb/stream_rules.sv",
       "tb/reset_monitor.sv",
+      "tb/request_timer.sv",
       "tb/gemv_tb.sv"
     ],
     "inc": [],

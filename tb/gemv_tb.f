@@ -5,4 +5,5 @@ tb/result_sink.sv
 tb/dma_model.sv
 tb/stream_rules.sv
 tb/reset_monitor.sv
+tb/request_timer.sv
 tb/gemv_tb.sv

@@ -121,6 +121,17 @@ module gemv_tb;
     .judged         (judged)
   );
 
+  request_timer u_request_timer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .act_tdata  (act_tdata),
+    .act_tuser  (act_tuser),
+    .act_tvalid (act_tvalid),
+    .act_tready (act_tready),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready)
+  );
+
   stream_rules #(.WIDTH(259), .NAME("res")) u_res_rules (
     .clk     (clk),
     .judged  (judged),
@@ -197,7 +208,8 @@ module gemv_tb;
   endfunction
 
   function int total_errors();
-    return errors + u_res.errors + u_dma.errors + u_reset.errors + u_res_rules.errors + u_req_rules.errors;
+    return errors + u_res.errors + u_dma.errors + u_reset.errors + u_res_rules.errors + u_req_rules.errors +
+           u_request_timer.errors;
   endfunction
 
   function string first_failure();
@@ -211,6 +223,8 @@ module gemv_tb;
       return u_reset.first_error;
     if (u_res_rules.first_error != "")
       return u_res_rules.first_error;
+    if (u_request_timer.first_error != "")
+      return u_request_timer.first_error;
     return u_req_rules.first_error;
   endfunction
 
@@ -222,6 +236,7 @@ module gemv_tb;
       $display("%s: %0d result beats, %0d requests and %0d fill beats checked, %0d resets, %0d cycles in reset",
                test, u_res.beats_taken, u_dma.requests_taken, u_dma.beats_taken, u_reset.resets,
                u_reset.checked_cycles);
+      $display("%s: %0d requests timed from their flagging beat", test, u_request_timer.checked);
       $display("BENCH PASS");
     end
     $finish;
