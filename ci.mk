@@ -17,7 +17,7 @@ ci-unit:
 
 # Run the sign-off checks that need only the sources
 # SIGNOFF OPEN and PARTIAL exit 0; a failure outside the pending lists exits 1.
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-signoff-partition:
 	@echo "ci: sign-off $(CI_SIGNOFF_CHECKS) of gemv_partition"
