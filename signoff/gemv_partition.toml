@@ -61,3 +61,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
+
+# the partition's own ports, with passes that start inside a token and span two tokens
+[[extra_bench]]
+top = "partition_tb"
+files = ["model/gemv_model_pkg.sv", "tb/sram_fault_pkg.sv", "tests/partition_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
