@@ -83,3 +83,13 @@ with taps and without fill, as the flow reports it.
      - 0
      - 4,290
      - partition_route_signoff.rst
+   * - T5
+     - gemv_engine
+     - GDS, sign-off timing and layout
+     - +29.1
+     - 0
+     - +3.7 (fast)
+     - 0
+     - 0
+     - 3,112
+     - top_route.rst
