@@ -242,7 +242,7 @@ module gemv_tb;
     $finish;
   endfunction
 
-  // Timing helpers
+  // Waiting tasks
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
