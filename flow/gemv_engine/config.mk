@@ -48,6 +48,21 @@ export M7_STRAP_WIDTH = 0.288
 export M7_STRAP_SPACING = 0.096
 export M7_STRAP_PITCH = 8.704
 export M7_STRAP_OFFSET = 4.352
+# Over the partitions, M7 straps of the widest width in the table at the same
+# pitch, with the M7 spacing for wide wires
+export PARTITION_M7_STRAP_WIDTH = 0.544
+export PARTITION_M7_STRAP_SPACING = 0.072
+export PARTITION_M7_STRAP_PITCH = 8.704
+# M8 and M9 straps of the widest M8 width with the spacing that it needs, two
+# thirds of each layer, pitches of 75 tracks (80 nm)
+export M8_STRAP_WIDTH = 2.0
+export M8_STRAP_SPACING = 1.0
+export M8_STRAP_PITCH = 6.0
+export M8_STRAP_OFFSET = 3.0
+export M9_STRAP_WIDTH = 2.0
+export M9_STRAP_SPACING = 1.0
+export M9_STRAP_PITCH = 6.0
+export M9_STRAP_OFFSET = 3.0
 export MAX_ROUTING_LAYER = M7
 
 # Placement
