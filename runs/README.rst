@@ -93,3 +93,13 @@ with taps and without fill, as the flow reports it.
      - 0
      - 3,112
      - top_route.rst
+   * - T6
+     - gemv_engine
+     - GDS, sign-off timing and static drop at bumps
+     - +16.8
+     - 0
+     - +2.8 (fast)
+     - 0
+     - 0
+     - 3,116
+     - top_route.rst

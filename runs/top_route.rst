@@ -217,12 +217,131 @@ one:
    * - antenna
      - not applicable, as the kit has no antenna rules
 
+Supply grid and bump feed points
+--------------------------------
+
+Sign-off fed the first grid over the whole length of every M9 strap and
+read 1.73% on VDD and 1.74% on VSS, against the top's 1.5%. The drop
+analysis draws a partition's current at the middle of each of its 23 M6
+supply pins of a net. In the east column the nearest M7 straps stood 4.2 and
+4.5 um from that middle, and of the 12.1 mV at ``u_part7`` on VDD, 9.9 mV
+fell along those 4.2 um of M6 pin and 2.2 mV in the vias and straps above
+it. The split comes from the node voltages of the analysis's own resistor
+network, solved outside sign-off. Fed at bumps instead of whole straps, the
+thin M8 and M9 (0.48 um at 10.24 um) added more.
+
+The grid was changed at both causes, and the top's placement, clock tree
+and routing were run again on it, so the figures of this section replace
+those above for the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Straps and cuts
+     - First grid
+     - Final grid
+   * - M7 over the partitions
+     - spine grid's 0.288 um at 8.704 um
+     - partition grid's own 0.544 um at 8.704 um, spacing 0.072 um, a VDD
+       and VSS pair straddling each partition's middle
+   * - M7 over the spine
+     - 0.288 um at 8.704 um
+     - unchanged
+   * - M8 and M9
+     - 0.48 um at 10.24 um, spacing 0.32 um
+     - 2.0 um at 6.0 um, spacing 1.0 um
+   * - V6 and V8 cut pitch
+     - the via generator's (34 and 58 nm apart)
+     - 0.078 and 0.114 um
+
+The supply bumps stand on a 50 um grid for each net, the VSS grid 25 um off
+the VDD grid in x and y, centred on the die: 60 VDD and 45 VSS bumps, each
+on a 16 um pad. Sign-off gets each pad as points 2 um apart on every M9
+strap of its net under the pad (1,280 points for VDD and 936 for VSS), and
+turns each point into a square of the strap's width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Grid and feed
+     - VDD (%)
+     - VSS (%)
+     - Read by
+   * - first grid, all M9 straps
+     - 1.73
+     - 1.74
+     - sign-off
+   * - first grid, one point a bump (60 and 45 points)
+     - 12.49
+     - 8.22
+     - drop analysis
+   * - first grid, 16 um pads
+     - 4.79
+     - 5.14
+     - drop analysis
+   * - M8, M9 and cuts of the final grid, first M7, 16 um pads
+     - 1.66
+     - 1.92
+     - drop analysis
+   * - final grid, 16 um pads
+     - 0.70
+     - 1.02
+     - sign-off
+
+The rows read by the drop analysis come from the analysis that sign-off
+runs, given sign-off's layer resistances and instance powers, on the first
+routed layout with its grid rebuilt. On the final layout sign-off reads 4.93
+mV on VDD at ``u_part3`` (228, 177) um and 7.11 mV on VSS at ``u_part0``
+(60, 62) um. Of the VSS figure about 5.4 mV lies in the M8 and M9 mesh
+between the pads and the partition's middle, whose nearest VSS pads stand 16
+um to the side.
+
+Global placement reads the M7 straps through its congestion estimate, and
+the fill paths from the south spine to ``u_part6`` and ``u_part7`` moved
+with them. The placed setup slack with ideal clocks came to -24.4 ps with
+0.288 um partition straps, -17.6 ps with 0.416 um, -4.5 ps with 0.544 um at
+0.096 um spacing and +8.5 ps at 0.072 um, the M7 spacing rule for wide
+wires, which was kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - First grid
+     - Final grid
+   * - placed setup / hold, func (ps, ``make timing-top-placed``)
+     - +22.6 / +4.7
+     - +8.5 / +4.7
+   * - routed setup, slow / fast (ps, flow)
+     - +35.2 / +162
+     - +24.4 / +155
+   * - routed hold, slow / fast (ps, flow)
+     - +31.7 / +6.2
+     - +36.3 / +4.3
+   * - sign-off setup (SS, ``rst_n``) / hold (FF)
+     - +29.1 / +3.7 ps
+     - +16.8 / +2.8 ps (``fill_tuser[3]``)
+   * - port skew SS / TT / FF (limit 41.7 ps)
+     - 8.3 / 7.5 / 8.3 ps
+     - 10.3 / 5.2 / 5.3 ps
+   * - overflow after global routing
+     - 0 gcell edges
+     - 0 gcell edges, 7.1% of M7 used
+   * - M7 signal wire, router DRC markers
+     - 90,613 um, 0
+     - 83,371 um, 0
+
+``signoff run signoff/gemv_engine.toml --only ir,grid,routing,macros,power``
+passed all five groups, ``--only timing`` passed all eight, and
+``--only placement,antenna`` passed placement (antenna is not applicable).
+``make check-floorplan-top`` passed its six checks.
+
 Open
 ----
 
-* The static drop fails its limit even with every M9 strap as a source, so
-  real bump points will read higher. The grid and the bump points are not
-  part of these stages.
 * The ``rst_n`` path is bound by the tree's mean insertion, because its
   input delay counts from the mean arrival while its 400 ps bound ignores
   the capture latency. It holds 29 ps at sign-off now. Lower insertion, or
