@@ -16,7 +16,9 @@ set_output_delay {*}$outside -max 420 [get_ports {fill_tready fill_bank_free* re
 set_output_delay {*}$outside -min 0 [get_ports {fill_tready fill_bank_free* req_channel* req_valid}]
 
 # Reset, asynchronous at the port
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# rst_n has no budget against the clock arrival, so its delay counts from the clock's edge, not from the mean
+# arrival: referred to that, the bound below lost the whole clock insertion (flat, 370 ps of its 400).
+set_input_delay -clock clk 0 [get_ports rst_n]
 # rst_n enters the two-flop synchronizer beside its pin, so its path is bounded instead of timed to the clock.
 set_max_delay 400 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous input has no hold relation to the clock, and the synchronizer resolves it.
