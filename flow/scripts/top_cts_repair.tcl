@@ -11,14 +11,17 @@ proc tap_mean {group} {
   return [mean_arrival $::tap_registers($group) slow]
 }
 
-# Return the flat spread at the slow corner before derate, and whether a partition holds the latest arrival
+# Return the flat spread at the slow corner, the latest late arrival less the earliest early one, and whether a
+# partition holds the latest arrival
+# The spread counts the derates, as the project's own check of skew does: before derate, an aim of 80 ps came out
+# at 116.6 ps with them on the routed top.
 proc flat_spread {} {
   with_output_to_variable text [list report_clock_latency -scenes slow -digits 3 -include_internal_latency]
   set rise [string range $text 0 [string first "fall -> fall" $text]]
   regexp -line {^\s*([0-9.]+)\s+([0-9.]+)\s+latency\s*$} $rise -> early late
   regexp -line {^\s+[0-9.]+\s+network latency\s+(\S+)\s*$} $rise -> latest
   set partition [string match u_part*/clk $latest]
-  return [list [expr {$late / $::late_derate - $early / $::early_derate}] $partition]
+  return [list [expr {$late - $early}] $partition]
 }
 
 # Delay one tap until its registers come within half a buffer of a target
