@@ -16,7 +16,7 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 .PHONY: all ci ci-flow synth-partition synth-top place-partition place-top \
         check-floorplan check-floorplan-cases images clean-flow FORCE
 .DEFAULT_GOAL := all
-all: place-top
+all: handoff
 
 # Synthesis
 synth-partition: synth-gemv_partition
@@ -447,3 +447,5 @@ doc/images/gemv_engine_routed.png: $(BUILD_DIR)/gemv_engine/final/final.gds flow
 	  taskset -c $(TOP_ROUTE_CPUS) $(IMAGE_EXE) -no_init -exit flow/scripts/save_image.tcl > $(TOP_ROUTE_HOME)/image.out 2>&1 \
 	  || { tail -20 $(TOP_ROUTE_HOME)/image.out; exit 1; }
 	@if convert -version 2>/dev/null | grep -q ImageMagick; then convert $@ -colors 16 $@; fi
+
+include signoff.mk

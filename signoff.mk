@@ -1,0 +1,111 @@
+# Sign-off of every level, and the hand-off views
+
+# make signoff rebuilds both levels to GDS from the sources, runs the sign-off command on the partition
+# and then on the top, each in all three modes, and runs the project's own checks on the routed layouts.
+# Every step runs to its end; the last line counts the steps, and the target fails when one failed.
+# Only the sign-off command's SIGNOFF PASS signs a level off.
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_CPUS ?= 0-7
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
+SIGNOFF_RECORD ?= --record
+
+.PHONY: signoff signoff-partition signoff-top layout handoff
+
+# Both levels to GDS, the partition's routed views in between
+layout:
+	@$(MAKE) --no-print-directory gds-partition
+	@$(MAKE) --no-print-directory views-partition-routed
+	@$(MAKE) --no-print-directory gds-top
+
+# One level's whole sign-off, in its own folder
+# $(1) level, $(2) target
+define whole_signoff
+$(2):
+	@echo "signoff: $(1), every check"
+	@start=$$$$(date +%s); \
+	taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	  --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).out 2>&1; \
+	status=$$$$?; \
+	grep -E '^(PASS|FAIL|OPEN|N/A|SKIP|WAIVED|PENDING) |^SIGNOFF' $(SIGNOFF_DIR)/$(1).out; \
+	echo "signoff: $(1) done in $$$$(( $$$$(date +%s) - start )) s, log in $(SIGNOFF_DIR)/$(1).out"; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/$(1).out && exit $$$$status; \
+	exit 1
+endef
+$(eval $(call whole_signoff,gemv_partition,signoff-partition))
+$(eval $(call whole_signoff,gemv_engine,signoff-top))
+
+$(SIGNOFF_DIR):
+	@mkdir -p $@
+
+signoff-partition signoff-top: | $(SIGNOFF_DIR)
+
+SIGNOFF_STEPS := layout signoff-partition signoff-top checks handoff
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	    echo "signoff: step $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "signoff: step $$step FAILED after $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed steps passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Hand-off views of both levels
+# Each level gives its GDS, abstract LEF, Liberty at the slow, fast and typical corners (each written in a
+# session of its own, from the routed design's extracted wires and built tree), netlist, SPEF, and one SDC a
+# mode, written out by the timer from the mode's constraints on the routed design, so that it stands alone.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_MODES := func mbist shift
+HANDOFF_CORNERS := slow:WC fast:BC typical:TC
+
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+$(HANDOFF_DIR)/manifest.txt: $(BUILD_DIR)/gemv_partition/views/routed.txt $(BUILD_DIR)/gemv_engine/final/final.gds \
+  flow/scripts/write_views.tcl flow/scripts/write_sdc.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(HANDOFF_DIR)/gemv_partition $(HANDOFF_DIR)/gemv_engine
+	@echo "handoff: gemv_partition views"
+	@cp $(PARTITION_VIEWS)/gemv_partition.lef $(PARTITION_VIEWS)/gemv_partition.v $(HANDOFF_DIR)/gemv_partition/
+	@cp $(PARTITION_VIEWS)/gemv_partition.gds $(HANDOFF_DIR)/gemv_partition/gemv_partition.gds
+	@for corner in slow fast typical; do \
+	  cp $(PARTITION_VIEWS)/gemv_partition_$$corner.lib $(HANDOFF_DIR)/gemv_partition/; \
+	done
+	@cp $(ROUTE_RESULTS)/6_final.spef $(HANDOFF_DIR)/gemv_partition/gemv_partition.spef
+	@echo "handoff: gemv_engine GDS, netlist, SPEF and abstract"
+	@cp $(BUILD_DIR)/gemv_engine/final/final.gds $(HANDOFF_DIR)/gemv_engine/gemv_engine.gds
+	@cp $(TOP_ROUTE_RESULTS)/6_final.v $(HANDOFF_DIR)/gemv_engine/gemv_engine.v
+	@cp $(TOP_ROUTE_RESULTS)/6_final.spef $(HANDOFF_DIR)/gemv_engine/gemv_engine.spef
+	@VIEW_ODB=$(TOP_ROUTE_RESULTS)/6_final.odb VIEW_LEF=$(HANDOFF_DIR)/gemv_engine/gemv_engine.lef \
+	  taskset -c $(TOP_ROUTE_CPUS) $(PNR_EXE) -exit flow/scripts/write_views.tcl > $(HANDOFF_DIR)/gemv_engine_lef.out 2>&1 \
+	  && grep -q '^views: abstract' $(HANDOFF_DIR)/gemv_engine_lef.out || { tail -20 $(HANDOFF_DIR)/gemv_engine_lef.out; exit 1; }
+	@for view in $(HANDOFF_CORNERS); do \
+	  name=$${view%:*}; \
+	  echo "handoff: gemv_engine $$name timing view"; \
+	  $(top_route_flow) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=handoff_$$name \
+	    CORNER=$${view#*:} VIEW_CORNER=$$name VIEW_ODB=$(TOP_ROUTE_RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(TOP_ROUTE_RESULTS)/6_final.spef VIEW_LIB=$(HANDOFF_DIR)/gemv_engine/gemv_engine_$$name.lib.new \
+	    > $(HANDOFF_DIR)/gemv_engine_$$name.out 2>&1; \
+	  grep -q '^views: ' $(HANDOFF_DIR)/gemv_engine_$$name.out && test -s $(HANDOFF_DIR)/gemv_engine/gemv_engine_$$name.lib.new \
+	    || { tail -20 $(HANDOFF_DIR)/gemv_engine_$$name.out; exit 1; }; \
+	  mv $(HANDOFF_DIR)/gemv_engine/gemv_engine_$$name.lib.new $(HANDOFF_DIR)/gemv_engine/gemv_engine_$$name.lib; \
+	done
+	@for level in gemv_partition gemv_engine; do \
+	  if [ $$level = gemv_partition ]; then results=$(ROUTE_RESULTS); libs="$(CHECK_LIBS_slow)"; \
+	  else results=$(TOP_ROUTE_RESULTS); libs="$(CHECK_LIBS_slow) $(PARTITION_VIEW_slow)"; fi; \
+	  for mode in $(HANDOFF_MODES); do \
+	    echo "handoff: $$level $$mode constraints"; \
+	    TIMING_LIBS="$$libs" TIMING_ODB=$$results/6_final.odb TIMING_SPEF=$$results/6_final.spef TIMING_SDC=constraints/$${level}_$$mode.sdc \
+	      SDC_OUT=$(HANDOFF_DIR)/$$level/$${level}_$$mode.sdc \
+	      taskset -c $(TOP_ROUTE_CPUS) $(PNR_EXE) -exit flow/scripts/write_sdc.tcl > $(HANDOFF_DIR)/$${level}_$$mode.out 2>&1 \
+	      && grep -q '^handoff: ' $(HANDOFF_DIR)/$${level}_$$mode.out \
+	      || { tail -20 $(HANDOFF_DIR)/$${level}_$$mode.out; exit 1; }; \
+	  done; \
+	done
+	@cd $(HANDOFF_DIR) && find gemv_partition gemv_engine -type f | sort | xargs sha256sum > manifest.txt.new && mv manifest.txt.new manifest.txt
+	@echo "handoff: $$(wc -l < $@) files in $(HANDOFF_DIR), listed with their hashes in manifest.txt"
