@@ -1,7 +1,8 @@
 # Sign-off of every level, and the hand-off views
 
 # make signoff rebuilds both levels to GDS from the sources, runs the sign-off command on the partition
-# and then on the top, each in all three modes, and runs the project's own checks on the routed layouts.
+# and then on the top, each in all three modes, runs the project's own checks on the routed layouts and
+# holds the placed levels to the floorplan targets.
 # Every step runs to its end; the last line counts the steps, and the target fails when one failed.
 # Only the sign-off command's SIGNOFF PASS signs a level off.
 
@@ -40,7 +41,7 @@ $(SIGNOFF_DIR):
 
 signoff-partition signoff-top: | $(SIGNOFF_DIR)
 
-SIGNOFF_STEPS := layout signoff-partition signoff-top checks handoff
+SIGNOFF_STEPS := layout signoff-partition signoff-top checks check-floorplan handoff
 
 signoff:
 	@passed=0; failed=0; \
