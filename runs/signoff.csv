@@ -1,4 +1,23 @@
 name,figure,value
+gemv_engine,bench_mbist_cycles,2593
+gemv_engine,bench_refill_cycles,1296
+gemv_engine,bench_tile_cycles,2049
+gemv_engine,bench_tile_cycles_0,2049
+gemv_engine,bench_tile_cycles_16,2049
+gemv_engine,bench_tile_cycles_4,2049
+gemv_engine,cell_area_um2,2958.5
+gemv_engine,core_area_um2,146599
+gemv_engine,die_area_um2,148329
+gemv_engine,excepted_endpoints,6
+gemv_engine,exceptions,5
+gemv_engine,hold_slack_ns,0.013926
+gemv_engine,max_delays_ns,0.4
+gemv_engine,period_ns,0.833
+gemv_engine,power_mw,337.585
+gemv_engine,setup_slack_ns,0.037324
+gemv_engine,synth_cells,13140
+gemv_engine,timed_endpoints,29580
+gemv_engine,wire_length_um,534712
 gemv_partition,bench_mbist_cycles,2593
 gemv_partition,bench_refill_cycles,1296
 gemv_partition,bench_tile_cycles,2049
