@@ -559,6 +559,19 @@ driving cell. Skew is at most 100 ps, measured flat.
    * - total
      - 571, which leaves 19 of the 590
 
+The shares bound the insertion; skew binds the tree's shape. Measured flat on
+the routed layout, with the late derate on the latest arrival and the early
+derate on the earliest, a spread of 80 ps before derate reads about 115 ps,
+because the derates alone part the partitions' registers, near 360 ps, from
+the top's, near 290 ps, by some 30 ps. The top's tree therefore delays its
+own registers towards the partitions' until the flat spread, derates
+counted, comes within 85 ps. On run T7 that put the top's registers at a
+mean of 328 ps at the slow corner (midway between early and late arrival,
+the port's driving cell included; 303 ps on run T6), over the 280 ps share,
+while the partitions' clock pins stand at 194 ps and their registers at
+339 ps. The latest arrival anywhere is 377.5 ps with derate, within the
+590 ps limit, and the flat skew is 83.3 ps.
+
 The port budgets count from the mean clock arrival at the port registers,
 and sign-off holds those registers within 41.7 ps (5% of 833 ps) of their
 mean at every corner. The north group (``act_``, ``res_``) and the south
@@ -840,5 +853,25 @@ its figure and fails when the target is missed.
 RTL freeze
 ==========
 
-RTL freeze has not been declared yet. When it is, the die outline joins the
-limits of both levels.
+RTL freeze is declared at commit ``482be32`` ("Shorten the top paths that
+the placed design left over a cycle"), the last change to ``rtl/`` and
+``models/``. The whole sign-off of both levels (runs P2 and T7) and the
+project's own checks on their final layouts passed on that RTL and called
+for no change to it. After freeze, an RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason.
+
+The die outlines at freeze, for the specification's limits of both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Die (um)
+     - Core (um)
+   * - ``gemv_partition``
+     - 117.882 x 104.220
+     - 115.722 x 102.060
+   * - ``gemv_engine``
+     - 287.928 x 515.160
+     - 285.768 x 513.000

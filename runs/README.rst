@@ -103,3 +103,13 @@ with taps and without fill, as the flow reports it.
      - 0
      - 3,116
      - top_route.rst
+   * - T7
+     - gemv_engine
+     - GDS, whole sign-off, own checks
+     - +37.3
+     - 0
+     - +13.9 (fast)
+     - 0
+     - 0
+     - 3,157
+     - top_signoff.rst
