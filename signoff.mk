@@ -9,7 +9,9 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CPUS ?= 0-7
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
-SIGNOFF_RECORD ?= --record
+# The record check compares each run's figures with runs/signoff.csv; give SIGNOFF_RECORD=--record to write
+# a new run's figures there instead, which leaves that check not applicable.
+SIGNOFF_RECORD ?=
 
 .PHONY: signoff signoff-partition signoff-top layout handoff
 
