@@ -151,3 +151,17 @@ record were not applicable. The verdict lines are in
 
 The run took 37 minutes on 8 cores, of which DRC was the longest check
 (2,205 s) and the mutants next (1,856 s).
+
+Clean rebuild
+-------------
+
+``make signoff`` was run on a fresh clone of commit ``0ad6e54``, with an
+empty ``build/``. Its six steps passed: layout (both levels to GDS, 184 s),
+the partition's whole sign-off (SIGNOFF PASS, 730 s), the top's (SIGNOFF
+PASS, 2,384 s), the own checks (6 of 6, 104 s), the floorplan check (3 s)
+and the hand-off views (27 s). The final DEF of each level, the top's SPEF
+and both netlists equal those of P2 and T7 byte for byte, and the sign-off
+figures are the same. Sign-off's lock check was not applicable there,
+because the locked files were not beside the clone, and the record check
+only wrote its figures, as that commit still passed ``--record``; the runs
+of P2 and T7 passed both.
