@@ -163,5 +163,6 @@ and the hand-off views (27 s). The final DEF of each level, the top's SPEF
 and both netlists equal those of P2 and T7 byte for byte, and the sign-off
 figures are the same. Sign-off's lock check was not applicable there,
 because the locked files were not beside the clone, and the record check
-only wrote its figures, as that commit still passed ``--record``; the runs
-of P2 and T7 passed both.
+only wrote its figures, as that commit still passed ``--record``. The run
+of P2 passed both checks; the run of T7 passed lock and wrote the top's
+figures to the record for the first time.
