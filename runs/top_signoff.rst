@@ -38,9 +38,9 @@ all 68 chains and the four-state simulation.
 Diagnosis and fixes
 -------------------
 
-``rst_n``: its input delay was referred to the mean clock arrival by the
-constraints' helper, and its 400 ps bound to the synchronizer ignores only
-the capture clock's latency. Timed flat, the mean arrival is that of all
+``rst_n``: its input delay was referred to the mean clock arrival by a
+procedure that the constraints source, and its 400 ps bound to the
+synchronizer ignores only the capture clock's latency. Timed flat, the mean arrival is that of all
 52,686 clock pins, 369.7 ps, so 20 ps of port buffer and 32 ps of setup time
 overran the bound. The top's own sign-off, whose mean is that of the top's
 registers, read it as 29 ps of slack. ``rst_n`` has no budget against the

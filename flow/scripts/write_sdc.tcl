@@ -1,6 +1,6 @@
 # Write one mode's constraints as they stand on the routed design
 
-# The mode's files source one another and a helper that refers the port budgets to the mean clock
+# The mode's files source one another and a procedure that refers the port budgets to the mean clock
 # arrival. Read on the routed design with its tree and extracted wires, they are written out in one
 # file that names the chosen reference pin, for a reader without those files.
 foreach lib $::env(TIMING_LIBS) {
