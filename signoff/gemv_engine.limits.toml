@@ -63,3 +63,9 @@ max = 2150
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+# outline at RTL freeze: eight partition outlines, the spine and 10 um
+# channels, 287.928 x 515.160 um (1.79 times as tall as it is wide)
+[[goal]]
+figure = "die_area_um2"
+max = 148400

@@ -27,3 +27,9 @@ name = "clk"
 modes = ["func", "mbist"]
 period_ns = 0.833
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: 53% standard-cell utilization of the core that the
+# SRAMs leave free, 117.882 x 104.220 um
+[[goal]]
+figure = "die_area_um2"
+max = 12300
