@@ -138,12 +138,14 @@ route-estimate-top: $(BUILD_DIR)/gemv_engine/route_estimate.out
 # placed design, so that a new placement never removes their results while they run.
 ROUTE_HOME := $(BUILD_DIR)/partition_route
 ROUTE_RESULTS := $(ROUTE_HOME)/results/asap7/gemv_partition/route
+PARTITION_FINAL_RESULTS := $(ROUTE_HOME)/results/asap7/gemv_partition/eco
 ROUTE_CPUS ?= 9-14
 ROUTE_THREADS ?= 6
 route_flow = taskset -c $(ROUTE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/gemv_partition/config.mk WORK_HOME=$(ROUTE_HOME) FLOW_VARIANT=route \
   BUILD_DIR=$(BUILD_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ROUTE_THREADS) \
-  SYNTH_NETLIST_FILES=$(NETLIST_gemv_partition) SDC_FILE=$(FLOW_SDC_gemv_partition)
+  SYNTH_NETLIST_FILES=$(NETLIST_gemv_partition) SDC_FILE=$(FLOW_SDC_gemv_partition) \
+  ROUTER_SETTINGS_TCL=$(CURDIR)/tools/partition_route_settings.tcl
 
 .PHONY: cts-partition route-partition gds-partition clean-route
 cts-partition: $(ROUTE_RESULTS)/4_1_cts.odb
@@ -173,7 +175,7 @@ endef
 
 TREE_SCRIPTS := flow/scripts/cts_report.tcl flow/scripts/route_constraints.tcl
 $(eval $(call route_step,4_1_cts.odb,$(ROUTE_RESULTS)/3_place.odb,$(TREE_SCRIPTS) $(FLOW_SDC_gemv_partition) \
-  flow/scripts/cts_prepare.tcl flow/scripts/repair_after_cts.tcl,do-4_1_cts do-4_cts))
+  flow/scripts/cts_prepare.tcl flow/scripts/repair_after_cts.tcl tools/partition_route_settings.tcl,do-4_1_cts do-4_cts))
 $(eval $(call route_step,5_1_grt.odb,$(ROUTE_RESULTS)/4_1_cts.odb,$(TREE_SCRIPTS) \
   flow/scripts/route_prepare.tcl flow/scripts/route_report.tcl,do-5_1_grt))
 $(eval $(call route_step,5_2_route.odb,$(ROUTE_RESULTS)/5_1_grt.odb,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))

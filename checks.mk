@@ -88,7 +88,8 @@ endef
 
 .PHONY: checks check-cases check-slvt check-sram-slack check-clock-tree check-flat-timing \
         check-scan-shift check-four-state check-slvt-case check-sram-slack-case check-clock-tree-case \
-        check-flat-timing-case check-scan-shift-case check-four-state-case
+        check-clock-slew-case check-flat-timing-case check-scan-shift-case check-four-state-case \
+        check-mbist-map-case check-scan-map-case
 
 # SLVT share of each level and of the whole engine
 check-slvt:
@@ -263,6 +264,31 @@ check-clock-tree-case:
 	  TIMING_SPEF= TIMING_TREE=1 CLOCK_SCOPE=flat $(CLOCK_LIMITS) $(CHECK_PNR) scripts/check_clock_tree.tcl)
 	@grep -h '^clock-tree: .* FAIL skew' $(CASE_LOGS)/clock_tree.log
 
+check-clock-slew-case:
+	@echo "clock-tree: the check must reject a clock net that a BUFx2 drives over 60 fF"
+	$(call expect_failure,clock-tree,$(CASE_LOGS)/clock_slew.log,^clock-tree: .* FAIL clock slew,\
+	  $(RUN_SESSION) clock-tree $(CASE_LOGS)/clock_slew_session.log env TIMING_LIBS="$(CHECK_LIBS_slow)" \
+	  TIMING_CORNER=slow TIMING_MODE=case TIMING_LEFS="$(CHECK_TIMING_LEFS)" TIMING_TOP=weak_clock \
+	  TIMING_NETLISTS=$(CASE_DIR)/clock_slew/weak_clock.v TIMING_SDC=$(CASE_DIR)/clock_slew/weak_clock.sdc \
+	  TIMING_SPEF= TIMING_TREE=1 CLOCK_SCOPE=flat $(CLOCK_LIMITS) $(CHECK_PNR) scripts/check_clock_tree.tcl)
+	@! grep -h '^clock-tree: .* FAIL \(insertion\|skew\)' $(CASE_LOGS)/clock_slew.log
+
+check-mbist-map-case:
+	@echo "mbist-map: the map must disagree with a plan whose two weight-bank columns are swapped"
+	@mkdir -p $(CASE_LOGS)/mbist_map
+	@sed -f $(CASE_DIR)/mbist_map/swapped_columns.sed doc/plan.rst > $(CASE_LOGS)/mbist_map/plan.rst
+	$(call expect_failure,mbist-map,$(CASE_LOGS)/mbist_map.log,^mbist-map: FAIL u_part0/u_wbank1 has flag 4,\
+	  $(PYTHON) scripts/write_mbist_map.py --plan $(CASE_LOGS)/mbist_map/plan.rst \
+	  --top-netlist $(CHECK_TOP_FINAL_NETLIST) --partition-netlist $(CHECK_PARTITION_FINAL_NETLIST) \
+	  --top-output $(CASE_LOGS)/mbist_map/top.txt --partition-output $(CASE_LOGS)/mbist_map/partition.txt)
+
+check-scan-map-case:
+	@echo "scan-map: the map must reject a top chain whose partition chain is longer than the partition's map gives"
+	$(call expect_failure,scan-map,$(CASE_LOGS)/scan_map.log,^scan-map: FAIL .*the gemv_partition map gives,\
+	  $(PYTHON) scripts/write_scan_map.py --level stale_top --chains $(CASE_DIR)/scan_map/stale_top.chains \
+	  --database $(CASE_DIR)/scan_map/stale_top.chains --own-chains 1 --max-length $(SCAN_MAX_LENGTH) \
+	  --block-map $(CASE_DIR)/scan_map/stale_partition_scan_map.txt --output $(CASE_LOGS)/scan_map.txt)
+
 check-flat-timing-case:
 	@echo "flat-timing: the check must reject a path of 30 inverters inside a block"
 	$(call expect_failure,flat-timing,$(CASE_LOGS)/flat_timing.log,^flat-timing: .* FAIL setup,\
@@ -299,8 +325,8 @@ check-four-state-case:
 	  $(RUN_SESSION) four-state $(CASE_LOGS)/four_state_session.log \
 	  $(call check_sim,$(CASE_LOGS)/four_state.f,partition_reset))
 
-CASE_TARGETS := check-slvt-case check-sram-slack-case check-clock-tree-case check-flat-timing-case \
-  check-scan-shift-case check-four-state-case
+CASE_TARGETS := check-slvt-case check-sram-slack-case check-clock-tree-case check-clock-slew-case \
+  check-flat-timing-case check-scan-shift-case check-four-state-case check-mbist-map-case check-scan-map-case
 
 check-cases:
 	@passed=0; failed=0; \

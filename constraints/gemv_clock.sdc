@@ -4,6 +4,9 @@ create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Clock-path slew
+set_max_transition -clock_path 80 [get_clocks clk]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -616,6 +616,49 @@ rules and the minimum reset length are in the Interface specification,
 section Clock and reset.
 
 
+Clock-path slew
+---------------
+
+The slew at every pin of the clock network, from the port through trunk
+buffers, tree buffers and clock gates to the flop and SRAM clock pins, is at
+most 80 ps at every corner (``set_max_transition -clock_path`` in the
+constraints of both levels). The limit comes from the kit's cells at the
+slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Clock slew at the slow corner
+     - 40 ps
+     - 80 ps
+     - 160 ps
+   * - SDFHx1 clock to output (1.4 fF)
+     - 90.9
+     - 101.5
+     - 116.5
+   * - SDFHx1 setup, data falling (10 ps data slew)
+     - 10.8
+     - 22.4
+     - 35.6
+
+Each doubling of the clock slew beyond 40 ps costs a register path some 20 ps
+of its 833 ps, and 80 ps is the last point of the Liberty tables below
+sign-off's own bound. That bound is 60 ps at the register clock pins at the
+typical corner, and the tree buffers' output slew is 1.41 times as large at
+the slow corner as at the typical one (BUFx12f, 92 fF), so 60 ps typical
+stands for 85 ps slow. The limit therefore binds each stage's load. A
+BUFx12f reaches 80 ps at about 81 fF at the slow corner, and a stage's slew
+is set by its own load and wire, not by the stages ahead of it. Two stages
+needed a change to keep under it: the top's clock gates, whose ICGx1 drove
+the root buffer of its gated tree 20 um away at 93 ps and are sized to
+ICGx2 (50 ps) before the tree is built, and the buffers that delay a tap,
+which go ahead of the tap's driver so that the driver keeps its load. The
+tree builder is still aimed at the libraries' own pace of 37.5 ps at the
+registers, because with the limit as its aim it built the partition's tree
+with 28.7 ps of skew in place of 19.6 ps.
+
+
 Timing budgets
 ==============
 

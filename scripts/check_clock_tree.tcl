@@ -92,8 +92,8 @@ foreach sdc [glob -nocomplain [file join [file dirname $::env(TIMING_SDC)] *.sdc
 }
 
 # Measure the slew at every input of the clock network
-# The network is traced from the clock port through buffers, inverters and clock gates, since the timer
-# does not mark every buffer input as a clock pin.
+# The network is traced from the clock port through every cell but registers and macros, since the timer
+# does not mark every buffer input as a clock pin. Buffers, inverters, clock gates and any mux are passed.
 set worst 0.0
 set worst_pin ""
 set counted 0
@@ -120,7 +120,9 @@ while {[llength $queue] > 0} {
         set worst_pin $name
       }
     }
-    if {[regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match fakeram* [$master getName]]
+        && ![regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} [$master getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           lappend queue [$output getNet]

@@ -89,6 +89,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 # stand at TAP_REACH_SHARE of the way from the die middle to the mean place of their registers.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_prepare.tcl
 export TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
+# A gated tree's root buffer further than GATE_ROOT_REACH (um) from its gate is moved beside it after the tree.
+export GATE_ROOT_REACH = 5.0
 export TRUNK_PORT_GAP = 8.0
 export TRUNK_BUFFERS = 2
 export BRANCH_BUFFERS = 2

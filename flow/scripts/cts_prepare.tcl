@@ -41,3 +41,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     -buffer_name port_buffer -net_name port_net
   puts "cts: [$bterm getName] given a port buffer, away from [$net getName]"
 }
+
+# Build the tree with the router's own settings
+if {[info exists ::env(ROUTER_SETTINGS_TCL)] && $::env(ROUTER_SETTINGS_TCL) ne ""} {
+  source $::env(ROUTER_SETTINGS_TCL)
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) {*}$::tree_builder_options]
+}

@@ -25,19 +25,91 @@ proc flat_spread {} {
 }
 
 # Delay one tap until its registers come within half a buffer of a target
-# Each buffer goes right after the tap driver and beside it, so that it delays the whole tap tree.
+# Each buffer goes right before the tap driver and beside it, so that it delays the whole tap tree while the
+# driver keeps its load. A small buffer after the driver drove the tap's clock gates at 82 ps.
 proc pad_tap {group target} {
   set block [ord::get_db_block]
+  set driver [[[$block findNet [dict get $::top_taps $group]] getFirstOutput] getInst]
+  set input ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [get_pins [$driver getName]/[[$iterm getMTerm] getName]]
+    }
+  }
   while {$target - [tap_mean $group] >= $::env(TAP_BALANCE_STEP) / 2.0} {
-    set net [dict get $::top_taps $group]
-    set driver [[[$block findNet $net] getFirstOutput] getInst]
-    set pad [insert_buffer -buffer_cell $::env(TAP_BALANCE_BUFFER) -net [get_nets $net] \
-      -location [centre_um [$driver getBBox]] -buffer_name clk_${group}_pad -net_name clk_${group}_pad_net]
-    dict set ::top_taps $group [[[$pad findITerm Y] getNet] getName]
+    insert_buffer -buffer_cell $::env(TAP_BALANCE_BUFFER) -load_pins $input \
+      -location [centre_um [$driver getBBox]] -buffer_name clk_${group}_pad -net_name clk_${group}_pad_net
     dict incr ::tap_pads $group
+    detailed_placement
     estimate_parasitics -placement
   }
 }
+
+# Move each gated tree's root buffer beside its clock gate
+# The tree builder places the root buffer among the gate's registers, up to 20 um from the gate, and an ICGx1 drove
+# that wire at 93 ps at the slow corner, over the clock-path slew limit. Beside the gate, the buffer drives it.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set roots_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    continue
+  }
+  set root [lindex $loads 0]
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$root getLocation] root_x root_y
+  if {abs($gate_x - $root_x) + abs($gate_y - $root_y) > $::env(GATE_ROOT_REACH) * $micron} {
+    $root setLocation [expr {$gate_x + [[$inst getMaster] getWidth]}] $gate_y
+    incr roots_moved
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $roots_moved root buffers of gated trees moved beside their gates"
+
+# Balance the gated trees within their taps
+# With its root buffer moved, a gated tree comes in up to 20 ps before the other registers of its tap, and the tree
+# builder balanced it for the old place. A gate whose registers come in half a pad or more before its tap's mean
+# gets pads right before its clock pin.
+foreach {group net} $::top_taps {
+  set ::tap_registers($group) [clock_net_registers [$block findNet $net]]
+  set tap_target($group) [tap_mean $group]
+  foreach pin $::tap_registers($group) {
+    set tap_of([get_full_name $pin]) $group
+  }
+}
+set gate_pads 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set registers [clock_net_registers $net]
+  if {[llength $registers] == 0 || ![info exists tap_of([get_full_name [lindex $registers 0]])]} {
+    continue
+  }
+  set target $tap_target($tap_of([get_full_name [lindex $registers 0]]))
+  set clock_pin [get_pins [$inst getName]/CLK]
+  while {$target - [mean_arrival $registers slow] >= $::env(TAP_BALANCE_STEP) / 2.0} {
+    insert_buffer -buffer_cell $::env(TAP_BALANCE_BUFFER) -load_pins $clock_pin \
+      -location [centre_um [$inst getBBox]] -buffer_name clk_gate_pad -net_name clk_gate_pad_net
+    incr gate_pads
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+puts "cts: $gate_pads pads before clock gates"
 
 # Balance the taps
 # Each tap's tree is balanced in itself, but the trees differ in depth, so every tap is delayed to the mean of the latest one. Where a partition's registers, with the insertion of its view, then arrive last and further than the flat aim from the top's first, all taps are delayed by the excess.
@@ -48,6 +120,7 @@ foreach {group net} $::top_taps {
 }
 set target [tcl::mathfunc::max {*}[lmap {group net} $::top_taps {tap_mean $group}]]
 for {set round 1} {$round <= 3} {incr round} {
+  set target [tcl::mathfunc::max $target {*}[lmap {group net} $::top_taps {tap_mean $group}]]
   foreach {group net} $::top_taps {
     pad_tap $group $target
   }
@@ -60,6 +133,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set target [expr {$target + $excess}]
 }
+
 detailed_placement
 
 # Join the SRAMs, read the constraints again and repair
