@@ -184,9 +184,9 @@ $(eval $(call route_step,6_final.odb,$(ROUTE_RESULTS)/5_2_route.odb,$(TREE_SCRIP
 $(eval $(call route_step,6_final.gds,$(ROUTE_RESULTS)/6_final.odb,,do-gds))
 
 # Final layout where sign-off reads it
-$(BUILD_DIR)/gemv_partition/final/final.gds: $(ROUTE_RESULTS)/6_final.gds
+$(BUILD_DIR)/gemv_partition/final/final.gds: $(PARTITION_FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
-	@cp $(ROUTE_RESULTS)/6_final.def $(@D)/final.def
+	@cp $(PARTITION_FINAL_RESULTS)/6_final.def $(@D)/final.def
 	@cp $< $@
 	@echo "flow: gemv_partition final DEF and GDS in $(@D)"
 
@@ -199,22 +199,22 @@ views-partition-routed: $(BUILD_DIR)/gemv_partition/views/routed.txt
 $(BUILD_DIR)/gemv_partition/views/routed.txt: $(BUILD_DIR)/gemv_partition/final/final.gds flow/scripts/write_views.tcl \
   $(PARTITION_LEF) $(foreach corner,slow fast typical,$(BUILD_DIR)/gemv_partition/views/gemv_partition_$(corner).lib)
 	@echo "flow: gemv_partition routed views"
-	@VIEW_ODB=$(ROUTE_RESULTS)/6_final.odb VIEW_LEF=$(PARTITION_LEF) \
+	@VIEW_ODB=$(PARTITION_FINAL_RESULTS)/6_final.odb VIEW_LEF=$(PARTITION_LEF) \
 	  taskset -c $(ROUTE_CPUS) $(PNR_EXE) -exit flow/scripts/write_views.tcl > $(ROUTE_HOME)/views.out 2>&1 \
 	  && grep -q '^views: abstract' $(ROUTE_HOME)/views.out || { tail -20 $(ROUTE_HOME)/views.out; exit 1; }
 	@for view in slow:WC fast:BC typical:TC; do \
 	  name=$${view%:*}; \
 	  echo "flow: gemv_partition routed $$name timing view"; \
 	  $(route_flow) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$name \
-	    CORNER=$${view#*:} VIEW_CORNER=$$name VIEW_ODB=$(ROUTE_RESULTS)/6_final.odb \
-	    VIEW_SPEF=$(ROUTE_RESULTS)/6_final.spef VIEW_LIB=$(@D)/gemv_partition_$$name.lib.new \
+	    CORNER=$${view#*:} VIEW_CORNER=$$name VIEW_ODB=$(PARTITION_FINAL_RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(PARTITION_FINAL_RESULTS)/6_final.spef VIEW_LIB=$(@D)/gemv_partition_$$name.lib.new \
 	    > $(ROUTE_HOME)/views_$$name.out 2>&1; \
 	  grep -q '^views: ' $(ROUTE_HOME)/views_$$name.out && test -s $(@D)/gemv_partition_$$name.lib.new \
 	    || { tail -20 $(ROUTE_HOME)/views_$$name.out; exit 1; }; \
 	  mv $(@D)/gemv_partition_$$name.lib.new $(@D)/gemv_partition_$$name.lib; \
 	done
-	@cp $(ROUTE_RESULTS)/6_final.v $(@D)/gemv_partition.v
-	@cp $(ROUTE_RESULTS)/6_final.gds $(@D)/gemv_partition.gds
+	@cp $(PARTITION_FINAL_RESULTS)/6_final.v $(@D)/gemv_partition.v
+	@cp $(PARTITION_FINAL_RESULTS)/6_final.gds $(@D)/gemv_partition.gds
 	@cd $(@D) && sha256sum gemv_partition.lef gemv_partition_*.lib gemv_partition.v gemv_partition.gds > routed.txt
 	@echo "flow: gemv_partition routed views in $(@D)"
 
@@ -370,6 +370,7 @@ include checks.mk
 # placed top, on the routed partition's views. The placement stages that CI runs stay as they are.
 TOP_ROUTE_HOME := $(BUILD_DIR)/top_route
 TOP_ROUTE_RESULTS := $(TOP_ROUTE_HOME)/results/asap7/gemv_engine/route
+TOP_FINAL_RESULTS := $(TOP_ROUTE_HOME)/results/asap7/gemv_engine/eco
 TOP_ROUTE_CPUS ?= 9-14
 TOP_ROUTE_THREADS ?= 6
 PARTITION_ROUTED_VIEWS := $(PARTITION_LEF) $(PARTITION_LIBS) $(PARTITION_VIEWS)/gemv_partition.gds
@@ -419,9 +420,9 @@ $(eval $(call top_route_step,6_final.odb,$(TOP_ROUTE_RESULTS)/5_2_route.odb,$(TO
 $(eval $(call top_route_step,6_final.gds,$(TOP_ROUTE_RESULTS)/6_final.odb,$(PARTITION_VIEWS)/gemv_partition.gds,do-gds))
 
 # Final layout where sign-off reads it
-$(BUILD_DIR)/gemv_engine/final/final.gds: $(TOP_ROUTE_RESULTS)/6_final.gds
+$(BUILD_DIR)/gemv_engine/final/final.gds: $(TOP_FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
-	@cp $(TOP_ROUTE_RESULTS)/6_final.def $(@D)/final.def
+	@cp $(TOP_FINAL_RESULTS)/6_final.def $(@D)/final.def
 	@cp $< $@
 	@echo "flow: gemv_engine final DEF and GDS in $(@D)"
 
@@ -430,10 +431,10 @@ clean-top-route:
 
 # Routed timing of each mode at both corners, with the sign-off constraints
 .PHONY: timing-top-routed
-timing-top-routed: $(TOP_ROUTE_RESULTS)/6_final.odb flow/scripts/top_route_modes.tcl
+timing-top-routed: $(TOP_FINAL_RESULTS)/6_final.odb flow/scripts/top_route_modes.tcl
 	@mkdir -p $(TOP_ROUTE_HOME)/timing
 	@for mode in $(TIMING_MODES); do \
-	  $(top_route_flow) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_route_modes.tcl RUN_LOG_NAME_STEM=timing_$$mode \
+	  $(top_route_flow) run RESULTS_DIR=$(TOP_FINAL_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_route_modes.tcl RUN_LOG_NAME_STEM=timing_$$mode \
 	    TIMING_MODE=$$mode TIMING_SDC=$(CURDIR)/constraints/gemv_engine_$$mode.sdc \
 	    TIMING_PATHS=$(TOP_ROUTE_HOME)/timing/$$mode.paths > $(TOP_ROUTE_HOME)/timing/$$mode.out 2>&1; \
 	  grep '^timing: ' $(TOP_ROUTE_HOME)/timing/$$mode.out \
@@ -450,4 +451,5 @@ doc/images/gemv_engine_routed.png: $(BUILD_DIR)/gemv_engine/final/final.gds flow
 	  || { tail -20 $(TOP_ROUTE_HOME)/image.out; exit 1; }
 	@if convert -version 2>/dev/null | grep -q ImageMagick; then convert $@ -colors 16 $@; fi
 
+include eco.mk
 include signoff.mk

@@ -34,13 +34,15 @@ CHECK_TIMING_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CHECK_LEFS)
 
 # Databases of both levels
 # The checks read the final database of each level, or its placement until it is routed.
-TOP_ROUTE_RESULTS ?= $(BUILD_DIR)/top_route/results/asap7/gemv_engine/route
+TOP_FINAL_RESULTS ?= $(BUILD_DIR)/top_route/results/asap7/gemv_engine/eco
 CHECK_PARTITION_PLACED := $(call results,gemv_partition)/3_place.odb
-CHECK_PARTITION_ROUTED := $(ROUTE_RESULTS)/6_final.odb
-CHECK_PARTITION_SPEF := $(ROUTE_RESULTS)/6_final.spef
+CHECK_PARTITION_ROUTED := $(PARTITION_FINAL_RESULTS)/6_final.odb
+CHECK_PARTITION_SPEF := $(PARTITION_FINAL_RESULTS)/6_final.spef
 CHECK_TOP_PLACED := $(call results,gemv_engine)/3_place.odb
-CHECK_TOP_ROUTED := $(TOP_ROUTE_RESULTS)/6_final.odb
-CHECK_TOP_SPEF := $(TOP_ROUTE_RESULTS)/6_final.spef
+CHECK_TOP_ROUTED := $(TOP_FINAL_RESULTS)/6_final.odb
+CHECK_TOP_SPEF := $(TOP_FINAL_RESULTS)/6_final.spef
+CHECK_PARTITION_FINAL_NETLIST := $(PARTITION_FINAL_RESULTS)/6_final.v
+CHECK_TOP_FINAL_NETLIST := $(TOP_FINAL_RESULTS)/6_final.v
 PARTITION_ROUTED := $(and $(wildcard $(CHECK_PARTITION_ROUTED)),$(wildcard $(CHECK_PARTITION_SPEF)))
 TOP_ROUTED := $(and $(wildcard $(CHECK_TOP_ROUTED)),$(wildcard $(CHECK_TOP_SPEF)))
 CHECK_PARTITION_DB := $(if $(PARTITION_ROUTED),$(CHECK_PARTITION_ROUTED),$(CHECK_PARTITION_PLACED))

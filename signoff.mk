@@ -64,6 +64,8 @@ signoff:
 # Each level gives its GDS, abstract LEF, Liberty at the slow, fast and typical corners (each written in a
 # session of its own, from the routed design's extracted wires and built tree), netlist, SPEF, and one SDC a
 # mode, written out by the timer from the mode's constraints on the routed design, so that it stands alone.
+# The scan map is traced from each level's final database and the MBIST map from its final netlist, and
+# the MBIST map must agree with the plan's table.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_MODES := func mbist shift
 HANDOFF_CORNERS := slow:WC fast:BC typical:TC
@@ -71,7 +73,8 @@ HANDOFF_CORNERS := slow:WC fast:BC typical:TC
 handoff: $(HANDOFF_DIR)/manifest.txt
 
 $(HANDOFF_DIR)/manifest.txt: $(BUILD_DIR)/gemv_partition/views/routed.txt $(BUILD_DIR)/gemv_engine/final/final.gds \
-  flow/scripts/write_views.tcl flow/scripts/write_sdc.tcl $(wildcard constraints/*.sdc)
+  flow/scripts/write_views.tcl flow/scripts/write_sdc.tcl $(wildcard constraints/*.sdc) \
+  scripts/scan_chains.tcl scripts/write_scan_map.py scripts/write_mbist_map.py doc/plan.rst
 	@mkdir -p $(HANDOFF_DIR)/gemv_partition $(HANDOFF_DIR)/gemv_engine
 	@echo "handoff: gemv_partition views"
 	@cp $(PARTITION_VIEWS)/gemv_partition.lef $(PARTITION_VIEWS)/gemv_partition.v $(HANDOFF_DIR)/gemv_partition/
@@ -79,28 +82,28 @@ $(HANDOFF_DIR)/manifest.txt: $(BUILD_DIR)/gemv_partition/views/routed.txt $(BUIL
 	@for corner in slow fast typical; do \
 	  cp $(PARTITION_VIEWS)/gemv_partition_$$corner.lib $(HANDOFF_DIR)/gemv_partition/; \
 	done
-	@cp $(ROUTE_RESULTS)/6_final.spef $(HANDOFF_DIR)/gemv_partition/gemv_partition.spef
+	@cp $(PARTITION_FINAL_RESULTS)/6_final.spef $(HANDOFF_DIR)/gemv_partition/gemv_partition.spef
 	@echo "handoff: gemv_engine GDS, netlist, SPEF and abstract"
 	@cp $(BUILD_DIR)/gemv_engine/final/final.gds $(HANDOFF_DIR)/gemv_engine/gemv_engine.gds
-	@cp $(TOP_ROUTE_RESULTS)/6_final.v $(HANDOFF_DIR)/gemv_engine/gemv_engine.v
-	@cp $(TOP_ROUTE_RESULTS)/6_final.spef $(HANDOFF_DIR)/gemv_engine/gemv_engine.spef
-	@VIEW_ODB=$(TOP_ROUTE_RESULTS)/6_final.odb VIEW_LEF=$(HANDOFF_DIR)/gemv_engine/gemv_engine.lef \
+	@cp $(TOP_FINAL_RESULTS)/6_final.v $(HANDOFF_DIR)/gemv_engine/gemv_engine.v
+	@cp $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF_DIR)/gemv_engine/gemv_engine.spef
+	@VIEW_ODB=$(TOP_FINAL_RESULTS)/6_final.odb VIEW_LEF=$(HANDOFF_DIR)/gemv_engine/gemv_engine.lef \
 	  taskset -c $(TOP_ROUTE_CPUS) $(PNR_EXE) -exit flow/scripts/write_views.tcl > $(HANDOFF_DIR)/gemv_engine_lef.out 2>&1 \
 	  && grep -q '^views: abstract' $(HANDOFF_DIR)/gemv_engine_lef.out || { tail -20 $(HANDOFF_DIR)/gemv_engine_lef.out; exit 1; }
 	@for view in $(HANDOFF_CORNERS); do \
 	  name=$${view%:*}; \
 	  echo "handoff: gemv_engine $$name timing view"; \
 	  $(top_route_flow) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=handoff_$$name \
-	    CORNER=$${view#*:} VIEW_CORNER=$$name VIEW_ODB=$(TOP_ROUTE_RESULTS)/6_final.odb \
-	    VIEW_SPEF=$(TOP_ROUTE_RESULTS)/6_final.spef VIEW_LIB=$(HANDOFF_DIR)/gemv_engine/gemv_engine_$$name.lib.new \
+	    CORNER=$${view#*:} VIEW_CORNER=$$name VIEW_ODB=$(TOP_FINAL_RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef VIEW_LIB=$(HANDOFF_DIR)/gemv_engine/gemv_engine_$$name.lib.new \
 	    > $(HANDOFF_DIR)/gemv_engine_$$name.out 2>&1; \
 	  grep -q '^views: ' $(HANDOFF_DIR)/gemv_engine_$$name.out && test -s $(HANDOFF_DIR)/gemv_engine/gemv_engine_$$name.lib.new \
 	    || { tail -20 $(HANDOFF_DIR)/gemv_engine_$$name.out; exit 1; }; \
 	  mv $(HANDOFF_DIR)/gemv_engine/gemv_engine_$$name.lib.new $(HANDOFF_DIR)/gemv_engine/gemv_engine_$$name.lib; \
 	done
 	@for level in gemv_partition gemv_engine; do \
-	  if [ $$level = gemv_partition ]; then results=$(ROUTE_RESULTS); libs="$(CHECK_LIBS_slow)"; \
-	  else results=$(TOP_ROUTE_RESULTS); libs="$(CHECK_LIBS_slow) $(PARTITION_VIEW_slow)"; fi; \
+	  if [ $$level = gemv_partition ]; then results=$(PARTITION_FINAL_RESULTS); libs="$(CHECK_LIBS_slow)"; \
+	  else results=$(TOP_FINAL_RESULTS); libs="$(CHECK_LIBS_slow) $(PARTITION_VIEW_slow)"; fi; \
 	  for mode in $(HANDOFF_MODES); do \
 	    echo "handoff: $$level $$mode constraints"; \
 	    TIMING_LIBS="$$libs" TIMING_ODB=$$results/6_final.odb TIMING_SPEF=$$results/6_final.spef TIMING_SDC=constraints/$${level}_$$mode.sdc \
@@ -110,5 +113,25 @@ $(HANDOFF_DIR)/manifest.txt: $(BUILD_DIR)/gemv_partition/views/routed.txt $(BUIL
 	      || { tail -20 $(HANDOFF_DIR)/$${level}_$$mode.out; exit 1; }; \
 	  done; \
 	done
+	@mkdir -p $(HANDOFF_DIR)/scan
+	@for level in gemv_partition gemv_engine; do \
+	  if [ $$level = gemv_partition ]; then results=$(PARTITION_FINAL_RESULTS); own=8; below=; \
+	  else results=$(TOP_FINAL_RESULTS); own=4; below=gemv_partition; fi; \
+	  echo "handoff: $$level scan map"; \
+	  CHAIN_ODB=$$results/6_final.odb CHAIN_MAX_LENGTH=$(SCAN_MAX_LENGTH) CHAIN_TABLE=$(HANDOFF_DIR)/scan/$$level.chains \
+	    CHAIN_BLOCK_TABLE=$${below:+$(HANDOFF_DIR)/scan/$$below.chains} \
+	    taskset -c $(TOP_ROUTE_CPUS) $(PNR_EXE) -exit scripts/scan_chains.tcl > $(HANDOFF_DIR)/scan/$$level.out 2>&1 \
+	    && grep -q '^scan-chains: PASS' $(HANDOFF_DIR)/scan/$$level.out \
+	    || { grep '^scan-chains: FAIL' $(HANDOFF_DIR)/scan/$$level.out; tail -5 $(HANDOFF_DIR)/scan/$$level.out; exit 1; }; \
+	  $(PYTHON) scripts/write_scan_map.py --level $$level --chains $(HANDOFF_DIR)/scan/$$level.chains \
+	    --database $$results/6_final.odb --own-chains $$own --max-length $(SCAN_MAX_LENGTH) \
+	    $${below:+--block-map $(HANDOFF_DIR)/$$below/$${below}_scan_map.txt} \
+	    --output $(HANDOFF_DIR)/$$level/$${level}_scan_map.txt || exit 1; \
+	done
+	@echo "handoff: MBIST maps, checked against the plan"
+	@$(PYTHON) scripts/write_mbist_map.py --plan doc/plan.rst \
+	  --top-netlist $(TOP_FINAL_RESULTS)/6_final.v --partition-netlist $(PARTITION_FINAL_RESULTS)/6_final.v \
+	  --top-output $(HANDOFF_DIR)/gemv_engine/gemv_engine_mbist_map.txt \
+	  --partition-output $(HANDOFF_DIR)/gemv_partition/gemv_partition_mbist_map.txt
 	@cd $(HANDOFF_DIR) && find gemv_partition gemv_engine -type f | sort | xargs sha256sum > manifest.txt.new && mv manifest.txt.new manifest.txt
 	@echo "handoff: $$(wc -l < $@) files in $(HANDOFF_DIR), listed with their hashes in manifest.txt"

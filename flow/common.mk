@@ -62,6 +62,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl
 export CLOCK_ROUTING_LAYERS = M5-$(MAX_ROUTING_LAYER)
 export ROUTE_HOLD_SLACK_MARGIN = 5
 
+# Post-route ECO
+# The last hold repair before it reads global-route wires, and detailed routing moved the partition's fast clock
+# arrivals by 6 to 10 ps, which left +2.2 ps. The ECO repairs on the extracted wires, 2 ps over the flow's margin,
+# because sign-off extracts the wires itself and read hold 0.7 ps below the flow there.
+export ECO_HOLD_SLACK_MARGIN = 12
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/route_constraints.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/route_final.tcl
