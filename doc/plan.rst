@@ -855,6 +855,63 @@ them on ``bist_fail[4:0]`` in the same order.
 
 Bit 0 is ``u_act_buf0``, bit 1 ``u_act_buf1`` and bit 2 ``u_outlier_buf``.
 
+Map files
+---------
+
+``make handoff`` writes two map files into each level's hand-off folder:
+``<level>_scan_map.txt``, traced from the level's final database, and
+``<level>_mbist_map.txt``, read from its final netlist. Both are plain text
+with one record a line and fields separated by spaces. Lines that begin with
+``#`` are the header, which names the generating script and the source
+database (with its SHA-256) or netlists, and the column legends. The make
+step fails, and writes no map, when a chain is open, forks, loops, runs over
+800 flops or leaves a scan flop out, when a level holds other than its 8 or 4
+chains of its own, when the top's trace and the partition's map disagree on a
+chain's length, or when an SRAM's flag differs from the table and the
+sentence above.
+
+.. list-table:: Records of the scan map
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Record
+     - Fields
+     - Meaning
+   * - ``chain``
+     - index, scan input port, scan output port, length, inverted
+     - one per chain of the level. Length counts flops. Inverted is 1 when
+       the bit at ``scan_out`` is the complement of the bit shifted in at
+       ``scan_in``.
+   * - ``block``
+     - chain, partition instance, its scan input pin, its scan output pin,
+       inverted
+     - top only, one per chain that runs through a partition. Inverted is
+       the polarity at the partition's ``scan_in`` pin relative to the top's
+       ``scan_in`` port.
+   * - ``flop``
+     - chain, position, instance, inverted
+     - one per flop of the level's own chains, in shift order. Position 1 is
+       the flop next to ``scan_in``, so the bit applied in the first of L
+       shift cycles ends in position L. Inverted is 1 when the flop captures
+       the complement of the bit applied at ``scan_in``.
+
+Instance names are those of the netlist, without Verilog's escape. The
+polarity of a partition flop seen from the top's ``scan_in`` port is its
+``flop`` polarity in the partition's map, exclusive-ORed with the ``block``
+polarity of the top chain.
+
+.. list-table:: Columns of the MBIST maps
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Level
+     - Columns
+   * - ``gemv_engine``
+     - flag (0 to 42, bit of MBIST_FAIL), bit of ``res_tdata`` in the status
+       packet (80 + flag), SRAM wrapper instance, macro
+   * - ``gemv_partition``
+     - bit of ``bist_fail``, SRAM wrapper instance, macro
+
 
 What the project measures
 =========================

@@ -95,6 +95,8 @@ foreach inst [$block getInsts] {
 }
 
 # Trace each chain from its input port
+# The order file lists each chain's flops and blocks in shift order, each with the polarity that
+# reaches its scan input, 1 where the bit is the complement of the one applied at the chain's scan_in.
 set table [open $::env(CHAIN_TABLE) w]
 set order [open $::env(CHAIN_TABLE).order w]
 set chained 0
@@ -139,7 +141,7 @@ foreach index $chains {
         dict set visited [$inst getName] 1
         incr length
         incr own
-        puts $order "$index [$inst getName]"
+        puts $order "$index flop [$inst getName] $inverted"
         set output [$inst findITerm QN]
         if {$output eq "NULL"} {
           set output [$inst findITerm Q]
@@ -163,9 +165,9 @@ foreach index $chains {
         }
         lassign $block_chain($inner) inner_length inner_inverted
         incr length $inner_length
+        puts $order "$index block [$inst getName] $inner $inner_length $inverted"
         set inverted [expr {$inverted ^ $inner_inverted}]
         lappend blocks "[$inst getName]:$inner"
-        puts $order "$index [$inst getName]/scan_in\[$inner\] $inner_length"
         set net [[$inst findITerm "scan_out\[$inner\]"] getNet]
       }
     }
