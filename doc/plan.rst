@@ -565,12 +565,12 @@ derate on the earliest, a spread of 80 ps before derate reads about 115 ps,
 because the derates alone part the partitions' registers, near 360 ps, from
 the top's, near 290 ps, by some 30 ps. The top's tree therefore delays its
 own registers towards the partitions' until the flat spread, derates
-counted, comes within 85 ps. On run T7 that put the top's registers at a
+counted, comes within 85 ps. On run T8 that put the top's registers at a
 mean of 328 ps at the slow corner (midway between early and late arrival,
-the port's driving cell included; 303 ps on run T6), over the 280 ps share,
-while the partitions' clock pins stand at 194 ps and their registers at
-339 ps. The latest arrival anywhere is 377.5 ps with derate, within the
-590 ps limit, and the flat skew is 83.3 ps.
+the port's driving cell included), over the 280 ps share, while the
+partitions' clock pins stand at 185 to 188 ps. The latest arrival anywhere
+is 384.1 ps with derate, within the 590 ps limit, and the flat skew is
+91.6 ps.
 
 The port budgets count from the mean clock arrival at the port registers,
 and sign-off holds those registers within 41.7 ps (5% of 833 ps) of their
@@ -650,13 +650,18 @@ the slow corner as at the typical one (BUFx12f, 92 fF), so 60 ps typical
 stands for 85 ps slow. The limit therefore binds each stage's load. A
 BUFx12f reaches 80 ps at about 81 fF at the slow corner, and a stage's slew
 is set by its own load and wire, not by the stages ahead of it. Two stages
-needed a change to keep under it: the top's clock gates, whose ICGx1 drove
-the root buffer of its gated tree 20 um away at 93 ps and are sized to
-ICGx2 (50 ps) before the tree is built, and the buffers that delay a tap,
-which go ahead of the tap's driver so that the driver keeps its load. The
-tree builder is still aimed at the libraries' own pace of 37.5 ps at the
-registers, because with the limit as its aim it built the partition's tree
-with 28.7 ps of skew in place of 19.6 ps.
+of the top needed a change to keep under it. An ICGx1 clock gate drove the
+root buffer of its gated tree, which the tree builder places among the
+gate's registers up to 20 um away, at 93 ps, so the root buffer is moved
+beside its gate once the tree is built, and a gated tree that then comes in
+early is delayed before its gate. The buffers that delay a tap go ahead of
+the tap's driver, so that the driver keeps its load. Gates sized to ICGx2
+met the limit too, but drove their trees 16 ps sooner and spread the top's
+registers over 57 ps. The tree builder is still aimed at the libraries' own
+pace of 37.5 ps at the registers, because with the limit as its aim it
+built the partition's tree with 28.7 ps of skew in place of 19.6 ps. On
+runs P3 and T8 the worst clock-path slew is 74.7 ps at the slow corner and
+71.2 ps at the fast one, at the trunk's split buffer.
 
 
 Timing budgets
