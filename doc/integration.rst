@@ -11,7 +11,7 @@ the clock, reset and test ports. Ports, packets and registers are defined
 in the Interface specification, and the derivations behind the figures are
 in the design plan.
 
-Figures below come from the current layouts, partition run P2 and top run T7,
+Figures below come from the current layouts, partition run P3 and top run T8,
 and each table names the run or check that gave them.
 
 
@@ -21,9 +21,12 @@ Hand-off views
 ``make handoff`` (a plain ``make`` runs it too) writes the views of both
 levels from the final layouts into ``build/handoff/gemv_engine/`` and
 ``build/handoff/gemv_partition/``, with ``build/handoff/manifest.txt`` listing
-every file with its SHA-256. To place the engine you need its own folder
-only. The partition's folder serves flat analysis, because the engine's
-netlist instantiates ``gemv_partition`` eight times.
+every file with its SHA-256. The final layout of a level is the result of its
+post-route ECO stage, which the flow leaves in
+``build/partition_route/results/asap7/gemv_partition/eco/`` and
+``build/top_route/results/asap7/gemv_engine/eco/``. To place the engine you
+need its own folder only. The partition's folder serves flat analysis,
+because the engine's netlist instantiates ``gemv_partition`` eight times.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +94,7 @@ free at its place, so M5 and M7 alternate irregularly. Every bus runs from
 its highest bit in the west to bit 0 in the east. The floorplan sets the
 order, and the places below are read from the final DEF.
 
-.. list-table:: Pins from west to east (run T7)
+.. list-table:: Pins from west to east (run T8)
    :header-rows: 1
    :widths: 10 44 10 20 16
 
@@ -201,9 +204,10 @@ behind one clock pin (design plan, section Clocking). The figures below are
 taken flat across the top and all eight partitions, from the ``clk`` pin
 driven by the BUFx4 that the constraints put on every input, to every flop
 and SRAM clock pin, with the 5% derates (early on the earliest arrival,
-late on the latest). The typical corner is not measured.
+late on the latest). The clock slew is read at every pin of the clock
+network, buffers included, in every mode. The typical corner is not measured.
 
-.. list-table:: Clock arrival (runs P2 and T7)
+.. list-table:: Clock arrival (runs P3 and T8)
    :header-rows: 1
    :widths: 46 16 16 22
 
@@ -212,35 +216,39 @@ late on the latest). The typical corner is not measured.
      - Fast
      - Source
    * - earliest arrival, early derate
-     - 294.2 ps
-     - 195.2 ps
+     - 292.4 ps
+     - 195.3 ps
      - ``make checks``, clock tree
    * - latest arrival, late derate (limit 590 ps)
-     - 377.5 ps
-     - 256.0 ps
+     - 384.1 ps
+     - 257.9 ps
      - ``make checks``, clock tree
    * - skew, latest late less earliest early (limit 100 ps)
-     - 83.3 ps
-     - 60.7 ps
+     - 91.6 ps
+     - 62.6 ps
      - ``make checks``, clock tree
    * - spread of the late arrivals alone
-     - 33.8 ps
-     - 30.3 ps
+     - 42.5 ps
+     - 32.7 ps
+     - ``make checks``, clock tree
+   * - clock slew, worst pin of the clock network (limit 80 ps)
+     - 74.7 ps
+     - 71.2 ps
      - ``make checks``, clock tree
    * - mean arrival at the top's registers, midway between early and late
-     - 328.3 ps
-     - 218.6 ps
+     - 327.9 ps
+     - 220.7 ps
      - flow's final report
    * - north port registers about that mean
-     - -5.5 to +6.7 ps
-     - -2.7 to +5.3 ps
+     - -3.2 to +6.9 ps
+     - -2.3 to +5.2 ps
      - flow's final report
    * - south port registers about that mean
-     - -7.6 to -2.5 ps
-     - -1.9 to +2.1 ps
+     - -2.2 to +2.0 ps
+     - +2.6 to +7.4 ps
      - flow's final report
    * - port register skew, worst of slow, typical and fast (limit 41.7 ps)
-     - 7.2 ps
+     - 10.0 ps
      -
      - sign-off
 
@@ -249,8 +257,8 @@ registers, and each handed-off SDC names the register that stands for that
 mean (``-reference_pin``). Balance your tree against that mean, not against
 the spread of all sinks. A chip register that exchanges data with an engine
 port should see its clock edge when the engine's port registers do, which is
-the engine's ``clk`` pin plus 328.3 ps at the slow corner and 218.6 ps at the
-fast corner. The spread from 294.2 to 377.5 ps matters only to paths inside
+the engine's ``clk`` pin plus 327.9 ps at the slow corner and 220.7 ps at the
+fast corner. The spread from 292.4 to 384.1 ps matters only to paths inside
 the engine, which are closed.
 
 
@@ -370,20 +378,20 @@ its net under it.
      - Run
    * - ``gemv_partition``, from its M6 pins
      - 1.0%
-     - 0.46%
-     - P2 sign-off
+     - 0.21% VDD, 0.20% VSS
+     - P3 sign-off
    * - ``gemv_engine``, from the bumps to the partitions' pins
      - 1.5%
-     - 0.70% VDD, 1.02% VSS
-     - T7 sign-off
+     - 0.71% VDD, 1.02% VSS
+     - T8 sign-off
    * - engine, both added
      - 2.5%
-     - 1.16% VDD, 1.48% VSS
+     - 0.92% VDD, 1.22% VSS
      - sum of the above
    * - power in the workload, typical corner
      -
-     - 337.6 mW
-     - T7 sign-off
+     - 337.9 mW
+     - T8 sign-off
 
 The shares are the specification's 2.5% on each rail, split as in the design
 plan, section Power. Both analyses take their sources as ideal, so the
@@ -391,8 +399,9 @@ engine's drop counts from the bumps, and a drop in your package, bumps or
 redistribution comes on top of it. Your grid must therefore hold every one
 of the 105 bumps at the supply within the chip's own budget, and every bump
 must be connected, since no analysis was run with a bump missing. The
-workload's 337.6 mW is about 0.48 A at 0.70 V, some 8 mA a VDD bump and
-11 mA a VSS bump on average.
+workload's 337.9 mW is about 0.48 A at 0.70 V, some 8 mA a VDD bump and
+11 mA a VSS bump on average. It counts each partition with the 39.1 mW of
+the partition's own sign-off (P3).
 
 
 DFT
@@ -417,7 +426,7 @@ flops.
    * - ``scan_in[67:0]``, ``scan_out[67:0]``
      - one bit for each chain, chain n on bit n
 
-.. list-table:: Chains, traced on the final databases (runs P2 and T7)
+.. list-table:: Chains, traced on the final databases (runs P3 and T8)
    :header-rows: 1
    :widths: 40 15 20 25
 
@@ -471,7 +480,7 @@ Interface specification, sections Command packet, Status packet and MBIST.
    * - command beat to the status packet's last beat, idle engine
      - 20,000 cycles
      - 2,593 cycles
-     - testbench ``mbist``, T7 sign-off
+     - testbench ``mbist``, T8 sign-off
 
 The DMA must take part. Before you send the command, stop the DMA at a tile
 boundary, so that it has sent the weights and columns of every tile before
@@ -497,8 +506,10 @@ These figures and checks rest on estimates or samples:
   twice the derate (0.90 early, 1.10 late). Paths through them, the power
   and the IR drop are estimates.
 * Sign-off's DRC ran the kit's deck on a sample of windows, 302 of the top
-  die's 1,508 (T7) and 36 of the partition's 132 (P2), and does not judge
-  the 14 rules that stock blocks break.
+  die's 1,508 (T8) and 36 of the partition's 132 (P3), and found no marker
+  outside the rules that stock blocks break, which it does not judge (14 at
+  the top, 12 in the partition). Two further draws of the same size on each
+  level (seeds 2 and 3) found none either.
 * The kit has no LVS deck, so LVS traced the GDS's metal and vias to the
   cells' pins without extracting devices.
 * One set of RC rules serves the slow and the fast corner, so one SPEF
@@ -507,9 +518,17 @@ These figures and checks rest on estimates or samples:
   scan shift was simulated on the placed netlists, and the final databases
   trace to the same chains in the same order.
 
-The weaknesses that bear on integration are the thin hold margins at the
-fast corner, +2.4 ps at the partition's ``bc_act0`` input and +8.5 ps flat
-(P2 and T7), and the top's registers, which the tree delays towards the
-partitions' to meet the flat skew, so that their mean arrival (table under
-Clock) exceeds the plan's 280 ps share. The full list is kept
-in the project's README, section RTL freeze.
+The weaknesses that bear on integration are the thin timing margins and the
+late clock of the top's registers. At the fast corner, hold is +11.1 ps
+inside the partition alone (P3 sign-off, on a scan connection) and +11.8 ps
+flat across both levels, and flat setup at the slow corner is +20.6 ps (own
+checks on P3 and T8). The top's tree delays its registers towards the
+partitions' to meet the flat skew, so that their mean arrival, 327.9 ps at
+the slow corner in the flow's final report of T8, exceeds the plan's 280 ps
+share.
+
+The partition's release sign-off (P3) misses its mutant bar, because the
+design's testbench alone catches 25 of 30 mutants (83.3%) against 85%
+(Testbench document, section Surviving mutants). The top's sign-off (T8)
+fails for that reason alone. The full list is kept in the project's README,
+section Known weaknesses.
