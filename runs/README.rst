@@ -113,3 +113,63 @@ with taps and without fill, as the flow reports it.
      - 0
      - 3,157
      - top_signoff.rst
+   * - X1
+     - gemv_engine
+     - GDS on a trial build, gates sized to ICGx2
+     - +37.8
+     - 0
+     - +4.0 (fast)
+     - 0
+     - 0
+     - n/a
+     - closure.rst
+   * - X2
+     - gemv_engine
+     - GDS on a trial build, tap pads before the driver
+     - +39.3
+     - 0
+     - +12.8 (fast)
+     - 0
+     - 0
+     - n/a
+     - closure.rst
+   * - X3
+     - gemv_engine
+     - GDS with ECO on a trial build, trees aimed at 37.5 ps
+     - +38.3
+     - 0
+     - +16.8 (fast)
+     - 0
+     - 0
+     - n/a
+     - closure.rst
+   * - X4
+     - gemv_engine
+     - GDS with ECO on a trial build, ICGx1 and root buffers moved
+     - +60.6
+     - 0
+     - +15.5 (fast)
+     - 0
+     - 0
+     - n/a
+     - closure.rst
+   * - P3
+     - gemv_partition
+     - GDS with ECO, release sign-off, own checks
+     - +40.6
+     - 0
+     - +11.1 (fast)
+     - 0
+     - 0
+     - 4,367
+     - closure.rst
+   * - T8
+     - gemv_engine
+     - GDS with ECO, release sign-off, own checks
+     - +45.3
+     - 0
+     - +16.1 (fast)
+     - 0
+     - 0
+     - 3,161
+     - closure.rst
