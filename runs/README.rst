@@ -173,3 +173,13 @@ with taps and without fill, as the flow reports it.
      - 0
      - 3,161
      - closure.rst
+   * - R1
+     - both
+     - clean rebuild by ``make signoff``, whole sign-off, own checks
+     - +40.6, +45.3
+     - 0
+     - +11.1, +16.1 (fast)
+     - 0
+     - 0
+     - 4,367, 3,161
+     - release.rst

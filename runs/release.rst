@@ -1,0 +1,54 @@
+Clean rebuild of release 1.0
+============================
+
+``make signoff`` ran on a clean clone of commit ``41cfae9`` made beside the
+project's checkout, so that the locked limits were beside it. Sign-off's
+lock check therefore compared the limits, and its record check compared
+every figure with ``runs/signoff.csv`` and wrote nothing. The clone's
+``build/`` was a new, empty folder. Every step passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Step
+     - Time (s)
+     - Result
+   * - ``layout``
+     - 360
+     - both levels from the RTL to GDS, each through its ECO. The
+       partition's ECO added 157 hold buffers (fast hold +8.7 to +11.8 ps in
+       the flow), and the top's found nothing to repair.
+   * - ``signoff-partition``
+     - 850
+     - SIGNOFF PASS, 29 checks, lock and record passed
+   * - ``signoff-top``
+     - 2,329
+     - SIGNOFF PASS, 30 checks, lock, levels and record passed
+   * - ``checks``
+     - 105
+     - 6 of 6 passed
+   * - ``check-floorplan``
+     - 3
+     - 6 of 6 passed at each level
+   * - ``handoff``
+     - 27
+     - 24 files in ``build/handoff/``, with the scan and MBIST maps
+   * - all six
+     - 3,674
+     - ``signoff: 6 steps passed, 0 failed``
+
+The rebuild gave the layouts of runs P3 and T8 again. Both levels' final
+DEF, SPEF and netlists equal those of the source checkout byte for byte.
+The GDS files differ only in the date stamps of their library and structure
+records. The sign-off figures equal those of the release runs on P3 and T8,
+and the own checks gave the same figures (flat setup +20.6 ps and hold
++11.8 ps, insertion 384.1 ps, skew 91.6 ps, clock slew 74.7 ps, all 43 SRAMs
+over 40 ps, 8.6% SLVT). No figure moved beyond the record's 2%, so
+``runs/signoff.csv`` was not renewed. Excerpts of both whole runs are in
+``runs/signoff_gemv_partition.txt`` and ``runs/signoff_gemv_engine.txt``,
+each with the release run of the same layout.
+
+The release runs (``--release``, ``runs/closure.rst``) were made on P3 and
+T8 in the source checkout, before this rebuild. CI on the same commit
+passed its 10 steps in 1,146 s.
