@@ -45,6 +45,37 @@ signoff-partition signoff-top: | $(SIGNOFF_DIR)
 
 SIGNOFF_STEPS := layout signoff-partition signoff-top checks check-floorplan handoff
 
+# Both levels at the release bars, on the layouts that make layout built
+# Only the design's own bench counts for mutants and coverage there, and an item on the pending list fails.
+# The top's levels check reads the partition's release run, which therefore runs first.
+SIGNOFF_RELEASE_DIR := build/signoff_release
+
+.PHONY: release release-partition release-top
+
+release:
+	@failed=0; \
+	for step in release-partition release-top; do \
+	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
+	done; \
+	echo "release: $$failed of 2 levels not signed off at the release bars"; \
+	test $$failed -eq 0
+
+# One level's release run, in its own folder
+# $(1) level, $(2) target, $(3) further options
+define release_signoff
+$(2):
+	@mkdir -p $(SIGNOFF_RELEASE_DIR)
+	@echo "release: $(1), every check at the release bars"
+	@start=$$$$(date +%s); \
+	taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --release $(3) \
+	  --out $(SIGNOFF_RELEASE_DIR)/$(1) > $(SIGNOFF_RELEASE_DIR)/$(1).out 2>&1; \
+	grep -E '^(PASS|FAIL|OPEN|N/A|SKIP|WAIVED|PENDING) |^SIGNOFF' $(SIGNOFF_RELEASE_DIR)/$(1).out; \
+	echo "release: $(1) done in $$$$(( $$$$(date +%s) - start )) s, log in $(SIGNOFF_RELEASE_DIR)/$(1).out"; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_RELEASE_DIR)/$(1).out
+endef
+$(eval $(call release_signoff,gemv_partition,release-partition,))
+$(eval $(call release_signoff,gemv_engine,release-top,-D partition_signoff=$(SIGNOFF_RELEASE_DIR)/gemv_partition))
+
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
