@@ -529,6 +529,7 @@ share.
 
 The partition's release sign-off (P3) misses its mutant bar, because the
 design's testbench alone catches 25 of 30 mutants (83.3%) against 85%
-(Testbench document, section Surviving mutants). The top's sign-off (T8)
-fails for that reason alone. The full list is kept in the project's README,
-section Known weaknesses.
+(Testbench document, section Surviving mutants). The top's release sign-off
+(T8) fails for that reason alone. Both items stand on the sign-off pending
+list, and the release runs of ``make release`` (R2) fail on them. The full
+list is kept in the project's README, section Known weaknesses.

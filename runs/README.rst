@@ -183,3 +183,13 @@ with taps and without fill, as the flow reports it.
      - 0
      - 4,367, 3,161
      - release.rst
+   * - R2
+     - both
+     - release sign-off by ``make release`` on P3 and T8, with the pending rows
+     - +40.6, +45.3
+     - 0
+     - +11.1, +16.1 (fast)
+     - 0
+     - 0
+     - 4,367, 3,161
+     - closure.rst

@@ -144,12 +144,51 @@ runs looked for a nonzero row offset and saw none, and the sequencer's pass
 schedule was derived (every pass starts at pair 0 and steps by 32). The bar
 can be met only by another draw or an RTL change, and neither is allowed.
 
-The miss is not in ``signoff/pending``. A row there fails every run in which
-nothing fails under it, and outside ``--release`` the partition's extra bench
-counts, so the mutant check passes (29 of 30). With the row, the whole
-sign-off runs of ``make signoff`` and CI's mutant check fail
+Release run R2, with the miss pending
+-------------------------------------
+
+A plain row for the miss in ``signoff/pending`` fails every run in which
+nothing fails under it, and outside ``--release`` the partition's extra
+bench counts, so the mutant check passes (29 of 30). With such a row, the
+whole sign-off runs of ``make signoff`` and CI's mutant check failed
 ("nothing fails under the pending row gemv_partition:mutants:all: remove the
-row", seen on a trial run). The miss is listed in the README instead.
+row", seen on a trial run). A row whose reason begins with ``tool:`` is
+kept with a note instead. The miss therefore stands in ``signoff/pending``
+as two ``tool:`` rows with the figure, cause and three attempts above: the
+partition's ``mutants:all`` item, and the top's ``levels`` item for the
+partition, which reads the partition's release run at a release. The top's
+sign-off configuration names the partition report that ``levels`` reads,
+so that ``make release`` can point it at the partition's release run.
+
+With the rows in place, whole runs of both levels on P3 and T8 gave SIGNOFF
+PASS (29 and 30 checks, figures unchanged), each with one note:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 741 s
+            note: nothing fails under the pending row gemv_partition:mutants:all in signoff 1.6d: remove the row if its fault is mended
+    PASS  levels       1 of 1 items passed, 0 s
+            note: nothing fails under the pending row gemv_engine:levels:gemv_partition in signoff 1.6d: remove the row if its fault is mended
+
+``make release`` then ran both levels at the release bars (run R2). An item
+on the pending list fails at a release, so both rows still fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Level
+     - Release run R2
+   * - gemv_partition
+     - SIGNOFF FAIL, 28 passed, mutants failed (25 of 30, open under the
+       ``tool:`` row), 725 s
+   * - gemv_engine
+     - SIGNOFF FAIL, 29 passed, levels failed (the partition's release run
+       says FAIL, open under the ``tool:`` row), 2,450 s. Every check of
+       the top's own passed, with 27 of 30 and 16 of 20 mutants caught.
+
+The figures of both levels equal those of the release runs on P3 and T8
+above, and the record check passed at both levels.
 
 DRC draws
 ---------
