@@ -193,3 +193,13 @@ with taps and without fill, as the flow reports it.
      - 0
      - 4,367, 3,161
      - closure.rst
+   * - R3
+     - both
+     - clean rebuild of ``2654c6f`` by ``make signoff`` and ``make release``
+     - +40.6, +45.3
+     - 0
+     - +11.1, +16.1 (fast)
+     - 0
+     - 0
+     - 4,367, 3,161
+     - release.rst

@@ -52,3 +52,54 @@ each with the release run of the same layout.
 The release runs (``--release``, ``runs/closure.rst``) were made on P3 and
 T8 in the source checkout, before this rebuild. CI on the same commit
 passed its 10 steps in 1,146 s.
+
+Clean rebuild with the pending rows
+-----------------------------------
+
+After the partition's release mutant miss was put on the pending list
+(``runs/closure.rst``, Release run R2), ``make signoff`` and then
+``make release`` ran again on a clean clone of commit ``2654c6f`` beside the
+locked limits, with an empty ``build/`` (run R3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Step
+     - Time (s)
+     - Result
+   * - ``layout``
+     - 240
+     - both levels to GDS, each through its ECO
+   * - ``signoff-partition``
+     - 743
+     - SIGNOFF PASS, 29 checks, lock and record passed, one note on the
+       ``tool:`` row
+   * - ``signoff-top``
+     - 2,607
+     - SIGNOFF PASS, 30 checks, lock, levels and record passed, one note on
+       the ``tool:`` row
+   * - ``checks``
+     - 125
+     - 6 of 6 passed
+   * - ``check-floorplan``
+     - 4
+     - 6 of 6 passed at each level
+   * - ``handoff``
+     - 28
+     - 24 files in ``build/handoff/``
+   * - all six
+     - 3,747
+     - ``signoff: 6 steps passed, 0 failed``
+
+``make release`` then failed at both levels only on the two pending items,
+as in run R2. The partition's release run took 862 s (SIGNOFF FAIL, 28
+passed, mutants 25 of 30 open under its ``tool:`` row) and the top's 2,684 s
+(SIGNOFF FAIL, 29 passed, ``levels`` open under its ``tool:`` row), with the
+record check passing at both levels.
+
+The final DEF, SPEF and netlists of both levels equal those of P3 and T8
+byte for byte, and the own checks gave the same figures (flat skew 91.6 ps,
+insertion 384.1 ps, clock slew 74.7 ps). CI on the same commit passed its 10
+steps in 976 s.
+
