@@ -36,7 +36,7 @@
     "sync": true
   },
   "bench": {
-    "top": "gemv_tb",
+    "top": "partition_tb",
     "files": [
       "rtl/gemv_pkg.sv",
       "rtl/clock_gate.sv",
@@ -58,51 +58,24 @@
       "rtl/fill_queue.sv",
       "rtl/bist_collar.sv",
       "rtl/gemv_partition.sv",
-      "rtl/reset_sync.sv",
-      "rtl/reset_pipeline.sv",
-      "rtl/memory_ports.sv",
-      "rtl/quantizer.sv",
-      "rtl/outlier_select.sv",
-      "rtl/ingress.sv",
-      "rtl/request_queue.sv",
-      "rtl/fill_port.sv",
-      "rtl/fill_station.sv",
-      "rtl/control_station.sv",
-      "rtl/broadcast_station.sv",
-      "rtl/result_station.sv",
-      "rtl/mbist_station.sv",
-      "rtl/sequencer.sv",
-      "rtl/result_collector.sv",
-      "rtl/command_unit.sv",
-      "rtl/mbist_controller.sv",
-      "rtl/gemv_engine.sv",
       "model/gemv_model_pkg.sv",
       "tb/sram_fault_pkg.sv",
-      "tb/act_source.sv",
-      "tb/result_sink.sv",
-      "tb/dma_model.sv",
-      "tb/stream_rules.sv",
-      "tb/reset_monitor.sv",
-      "tb/request_timer.sv",
-      "tb/gemv_tb.sv"
+      "tests/partition_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
+      "+test=offsets",
+      "+test=specials",
+      "+test=fill",
+      "+test=results",
       "+test=mbist",
-      "+test=mbist_reject",
+      "+test=reset",
       "+test=limits",
-      "+test=r1_eager_dma",
-      "+test=r2_fill_burst",
-      "+test=r3_mbist_late_column",
-      "+test=r4_reset_mid_traffic",
-      "+test=r5_tile_cycles",
-      "+test=r6_row_scale",
-      "+test=resets",
-      "+test=back_to_back"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -573,7 +573,51 @@ While ``bist_active`` is high the partition's SRAM ports are driven from the
 bus. Each operation with ``bist_valid`` applies to every SRAM of the partition
 at ``bist_addr``, if the SRAM has that address. A read compares the data one
 cycle later with the background ``bist_data`` and sets the SRAM's flag on a
-mismatch.
+mismatch. ``u_gather`` has words 0 to 63 alone. The flags hold until
+``bist_clear`` or reset.
+
+Reset
+~~~~~
+
+``rst_n`` may be low for a single cycle. From the second cycle after ``rst_n``
+is first low to the second cycle after it is high again, ``result_valid``,
+``result_avail`` and ``fill_credit`` are low, ``hold_free`` is high and
+``bist_fail`` is 0. A reset drops every pass, beat and result word in flight:
+afterwards the queue, the merge and the result words are empty, and the
+sender holds ``FILL_QUEUE`` credits again. SRAM contents are kept.
+
+Limits
+~~~~~~
+
+What drives a partition keeps these rules, as the top does. The partition's
+own testbench drives each of them at its limit.
+
+=====================  =========================================================
+item                   rule
+=====================  =========================================================
+pass shape             ``bc_first_pair`` and ``bc_pairs`` are multiples of 4,
+                       ``bc_pairs`` from 4 to ``LANES``;
+                       ``bc_first_pair`` mod 32 + ``bc_pairs`` <= 64 and the
+                       pairs lie within the tile's 32T pairs
+pass values            ``bc_slots`` from 0 to 16, the tile's column count;
+                       ``bc_exp0`` and ``bc_exp1`` from 1 to 31; every FP16
+                       value, infinities and NaNs included, in ``bc_out0``,
+                       ``bc_out1`` and the columns
+pass start             a pass on bank b starts at least 4 cycles after the
+                       credit of the last beat of its tile
+bank in use            no beat for bank b (weights or columns) is in the queue
+                       or arrives while a pass on bank b runs
+credits                the sender starts from reset with ``FILL_QUEUE``
+                       credits, spends one on each beat, and spends a credit
+                       that pulses in cycle n no sooner than in cycle n + 4
+results                a burst of 8 pops, not always in consecutive cycles,
+                       starts only while ``result_avail`` is high, and no
+                       sooner than 4 cycles after the last pop of the burst
+                       before; words therefore leave in groups of 8
+MBIST bus              ``bist_active`` rises only while no pass runs, the queue
+                       is empty and ``hold_free`` is high, and passes and beats
+                       wait until it has fallen
+=====================  =========================================================
 
 Scan
 ----

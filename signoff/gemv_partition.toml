@@ -62,8 +62,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
 
-# the partition's own ports, with passes that start inside a token and span two tokens
-[[extra_bench]]
-top = "partition_tb"
-files = ["model/gemv_model_pkg.sv", "tb/sram_fault_pkg.sv", "tests/partition_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+# power over the steady state of the full-rate workload, from the first pass
+# of its second tile to the first pass of its last
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
