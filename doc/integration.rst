@@ -378,20 +378,20 @@ its net under it.
      - Run
    * - ``gemv_partition``, from its M6 pins
      - 1.0%
-     - 0.21% VDD, 0.20% VSS
-     - P3 sign-off
+     - 0.20% VDD, 0.20% VSS
+     - partition sign-off R4
    * - ``gemv_engine``, from the bumps to the partitions' pins
      - 1.5%
-     - 0.71% VDD, 1.02% VSS
-     - T8 sign-off
+     - 0.70% VDD, 1.01% VSS
+     - top sign-off R4
    * - engine, both added
      - 2.5%
-     - 0.92% VDD, 1.22% VSS
+     - 0.90% VDD, 1.21% VSS
      - sum of the above
    * - power in the workload, typical corner
      -
-     - 337.9 mW
-     - T8 sign-off
+     - 336.8 mW
+     - top sign-off R4
 
 The shares are the specification's 2.5% on each rail, split as in the design
 plan, section Power. Both analyses take their sources as ideal, so the
@@ -399,9 +399,10 @@ engine's drop counts from the bumps, and a drop in your package, bumps or
 redistribution comes on top of it. Your grid must therefore hold every one
 of the 105 bumps at the supply within the chip's own budget, and every bump
 must be connected, since no analysis was run with a bump missing. The
-workload's 337.9 mW is about 0.48 A at 0.70 V, some 8 mA a VDD bump and
-11 mA a VSS bump on average. It counts each partition with the 39.1 mW of
-the partition's own sign-off (P3).
+workload's 336.8 mW is about 0.48 A at 0.70 V, some 8 mA a VDD bump and
+11 mA a VSS bump on average. It counts each partition with the 38.97 mW of
+the partition's own sign-off (R4), taken over the steady state of its
+testbench's full-rate workload.
 
 
 DFT
@@ -527,9 +528,7 @@ partitions' to meet the flat skew, so that their mean arrival, 327.9 ps at
 the slow corner in the flow's final report of T8, exceeds the plan's 280 ps
 share.
 
-The partition's release sign-off (P3) misses its mutant bar, because the
-design's testbench alone catches 25 of 30 mutants (83.3%) against 85%
-(Testbench document, section Surviving mutants). The top's release sign-off
-(T8) fails for that reason alone. Both items stand on the sign-off pending
-list, and the release runs of ``make release`` (R2) fail on them. The full
-list is kept in the project's README, section Known weaknesses.
+Both levels of release 1.0 pass sign-off at the release bars (run R4), the
+partition with a testbench of its own (Testbench document, section Partition
+testbench). The full list of weaknesses is kept in the project's README,
+section Known weaknesses.

@@ -203,3 +203,14 @@ with taps and without fill, as the flow reports it.
      - 0
      - 4,367, 3,161
      - release.rst
+   * - R4
+     - both
+     - release 1.0: clean rebuild of ``eb633dc`` by ``make signoff`` and
+       ``make release``, the partition with its own testbench
+     - +40.6, +45.3
+     - 0
+     - +11.1, +16.1 (fast)
+     - 0
+     - 0
+     - 4,367, 3,161
+     - release.rst
