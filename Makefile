@@ -88,8 +88,8 @@ $(BUILD_DIR)/$(1)/views/$(1).def: $(call results,$(1))/3_5_place_dp.odb flow/scr
 	  || { tail -20 $(BUILD_DIR)/$(1)/views.out; exit 1; }
 endef
 
-$(eval $(call level_flow,gemv_partition,,flow/scripts/partition_size.tcl flow/scripts/partition_pins.tcl,flow/scripts/partition_macros.tcl,flow/scripts/partition_pdn.tcl))
-$(eval $(call level_flow,gemv_engine,$(PARTITION_LEF) $(PARTITION_SLOW_LIB),flow/scripts/top_size.tcl flow/scripts/top_pins.tcl,flow/scripts/top_macros.tcl flow/scripts/top_regions.tcl,flow/scripts/top_pdn.tcl))
+$(eval $(call level_flow,gemv_partition,,flow/scripts/partition_size.tcl flow/scripts/partition_pins.tcl,flow/scripts/partition_macros.tcl,flow/scripts/partition_pdn.tcl flow/scripts/spare_cells.tcl))
+$(eval $(call level_flow,gemv_engine,$(PARTITION_LEF) $(PARTITION_SLOW_LIB),flow/scripts/top_size.tcl flow/scripts/top_pins.tcl,flow/scripts/top_macros.tcl flow/scripts/top_regions.tcl,flow/scripts/top_pdn.tcl flow/scripts/spare_cells.tcl))
 
 $(PARTITION_LEF): $(BUILD_DIR)/gemv_partition/views/gemv_partition.def
 

@@ -955,6 +955,146 @@ its figure and fails when the target is missed.
      - none unknown in a short four-state simulation
 
 
+Spare cells
+===========
+
+Release 1.0 has no spare cells, so a metal-only ECO could only rewire the
+cells that the design already uses (Physical flow, section Later functional
+and metal-only ECOs). From release 1.1 both levels carry islands of spare
+cells, placed by the flow and left unused until an ECO takes them.
+
+Count and island
+----------------
+
+Each level gets about 1% of its routed cells (release 1.0, runs P3 and T8,
+without fill, decap and taps), in islands of 16 cells. A partition needs 1%
+of 26,550 = 265.5 cells, or 16.6 islands, so it gets 17 islands and 272
+cells (1.02%) in every copy. The top needs 1% of 22,772 = 227.7 cells, or
+14.2 islands, so it gets 14 islands and 224 cells (0.98%). The engine then
+has 8 x 17 + 14 = 150 islands and 2,400 spare cells.
+
+An island uses the 7.5-track RVT cells (``_ASAP7_75t_R``) at the smallest
+sizes that synthesis may use (the flow bars the ``xp`` and ``x1p`` sizes),
+so that logic mapped for an ECO finds its gates among them. The kit has no
+two-input multiplexer, so ``AO22x1`` with one of the inverters on the select
+stands in. Areas are the LEF sizes in 0.27 um rows, and leakage is the
+typical-corner RVT Liberty's (TT, 0.7 V, 25 C) with every input low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cells
+     - Area (um2)
+     - Leakage (pW)
+   * - ``INVx1`` x 2, ``BUFx2``, ``BUFx4``
+     - 2 x 0.0437 + 0.0729 + 0.1021 = 0.262
+     - 2 x 53.3 + 133.5 + 231.5 = 471.6
+   * - ``NAND2x1`` x 2, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 5 x 0.0875 = 0.437
+     - 2 x 54.0 + 107.4 + 125.1 + 169.3 = 509.8
+   * - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``AO22x1``
+     - 2 x 0.1166 + 0.1750 + 0.1312 = 0.539
+     - 126.0 + 68.8 + 206.1 + 85.5 = 486.4
+   * - ``DFFHQNx1``, ``TIEHIx1``, ``TIELOx1``
+     - 0.2916 + 2 x 0.0437 = 0.379
+     - 260.1 + 0.9 + 1.7 = 262.7
+   * - island: 16 cells side by side in one row, 5.994 um (111 sites)
+     - 1.618
+     - 1,730.5
+
+Spacing
+-------
+
+Islands stand on a grid of zones over the standard-cell rows, each at the
+free run of sites nearest to its grid point. The grid is denser beside the
+logic that most often changes: in a partition the control at the spine
+edge, where the pins and the port registers of ``u_pass``, ``u_fill``,
+``u_results`` and ``u_bist`` stand (Floorplan, section Partition), and at
+the top ``u_ingress``, ``u_command_unit`` and ``u_sequencer`` in the north
+band (Floorplan, section Die and spine). Zones are given in um from the
+core's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Zone
+     - Grid
+     - Islands
+   * - partition, pin strip, x 0 to 18
+     - 1 x 8, 12.76 um apart along the spine edge
+     - 8
+   * - partition, rest of the core, x 18 to 115.72
+     - 3 x 3, 32.6 by 34.0 um; points on a bank or the gather buffer move
+       to the nearest free row
+     - 9
+   * - top spine, south of the die's middle, y 10 to 256.5
+     - 1 x 4 on the spine's centre line, 61.6 um apart
+     - 4
+   * - top spine, north of the middle, y 256.5 to 456.8
+     - 1 x 6 on the centre line, 33.4 um apart
+     - 6
+   * - top north band, x 20 to 266, y 460 to 510
+     - 4 x 1, 61.5 um apart, beside the ingress, the command unit and the
+       sequencer
+     - 4
+
+On release 1.1's layouts (Runs, the row of the first spare-cell layout) the
+farthest cell from an island, in Manhattan distance, is 16.3 um in
+``u_results``, 20.7 um in ``u_fill``, 28.1 um in ``u_pass`` and 34.0 um
+anywhere in the partition; at the top it is 29.1 um in ``u_sequencer``,
+38.5 um in ``u_command_unit``, 58.4 um in ``u_ingress`` and 104 um anywhere,
+the farthest being the port cells at the spine's south end, which change
+only with the pins.
+
+Flow
+----
+
+A hook after the power grid (``POST_PDN_TCL``, ``flow/scripts/spare_cells.tcl``)
+creates the islands from ``SPARE_ISLAND_CELLS`` and ``SPARE_ZONES``. Every
+input is tied to the island's ``TIELOx1``, the outputs stay open, and
+``TIEHIx1`` stands ready as a constant one. The cells are ``FIXED``, and all
+but the flop, with the two tie nets, are marked do-not-touch, so that
+placement, timing repair, the clock tree, fill and the post-route ECO leave
+them as they are. Names are ``<prefix>_<island>_<cell>``, with the prefix
+``spare_part`` or ``spare_top``, two digits and one of ``inv0``, ``inv1``,
+``buf2``, ``buf4``, ``nand0``, ``nand1``, ``nor``, ``and``, ``or``,
+``aoi21``, ``oai21``, ``xor``, ``mux``, ``dff``, ``tiehi`` and ``tielo``, as in
+``u_part3/spare_part_05_nand1``.
+
+The islands come after the scan swap, so each spare flop stays a
+``DFFHQNx1`` on no chain, and the chains do not change. The scan chain
+trace lists the spare flops apart and fails on any other flop off the
+chains, and the scan map (Scan and MBIST maps, section Map files) gives one
+``spare`` record for each.
+
+Spare flops
+-----------
+
+The spare flop's clock pin is on the level's clock net from the start, and
+the clock tree serves it as one more register: at the top it joins the tap
+(north, south or middle) nearest to it, and the taps' places are still
+set by the design's own registers. Its data input is tied low, so it holds
+0 and loads nothing. An ECO that uses it rewires only its data input and
+output in metal, and the clock needs no change. Each spare flop costs one
+clock sink, 0.45 fF of clock pin at the slow corner (Liberty), and the
+clock checks (Clocking, and What the project measures) count it like any
+other register.
+
+Cost
+----
+
+Cells rise by 272 per partition and 224 at the top, 2,400 in the engine.
+Area is 17 x 1.618 = 27.5 um2 per partition, 0.23% of its 11,810.6 um2 core,
+which moves the placed utilization from 54.5% to about 54.9%, within the
+check's 50% to 57% (Physical flow, section Checks), and 14 x 1.618 =
+22.7 um2 at the top, 0.77% of the top's own 2,958.5 um2 of cells. The
+outlines do not change. Leakage at the typical corner is
+17 x 1.73 nW = 29.4 nW a partition, 14 x 1.73 nW = 24.2 nW at the top and
+260 nW in the engine, about a millionth of the engine's power. The figures that moved on the
+first spare-cell layouts are in Runs.
+
 RTL freeze
 ==========
 

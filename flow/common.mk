@@ -24,6 +24,14 @@ export SCAN_FLOP_MAP = DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R \
                        DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R \
                        DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
 
+# Spare cells: one island of 16 cells, as short names and masters (design
+# plan, section Spare cells)
+export SPARE_ISLAND_CELLS = inv0 INVx1_ASAP7_75t_R inv1 INVx1_ASAP7_75t_R \
+  buf2 BUFx2_ASAP7_75t_R buf4 BUFx4_ASAP7_75t_R nand0 NAND2x1_ASAP7_75t_R nand1 NAND2x1_ASAP7_75t_R \
+  nor NOR2x1_ASAP7_75t_R and AND2x2_ASAP7_75t_R or OR2x2_ASAP7_75t_R aoi21 AOI21x1_ASAP7_75t_R \
+  oai21 OAI21x1_ASAP7_75t_R xor XOR2x1_ASAP7_75t_R mux AO22x1_ASAP7_75t_R dff DFFHQNx1_ASAP7_75t_R \
+  tiehi TIEHIx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R
+
 # Floorplan
 export MACRO_HALO = 2.0
 export MACRO_ROWS_HALO_X = $(MACRO_HALO)

@@ -38,6 +38,13 @@ export MIDDLE_GAP = 4.0
 export NORTH_END_UNITS = u_ingress u_sequencer u_result_collector u_command_unit \
                          u_mbist_controller u_act_buf0 u_act_buf1 u_outlier_buf
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+# Spare cells after the power grid: 4 islands on the spine's centre line
+# south of the die's middle, 6 north of it, and 4 across the north band by
+# the ingress, the sequencer and the command unit (x0 y0 x1 y1 columns rows,
+# um from the core's lower left corner)
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+export SPARE_PREFIX = spare_top
+export SPARE_ZONES = 137.88 10 147.88 256.5 1 4  137.88 256.5 147.88 456.8 1 6  20 460 266 510 4 1
 # Straps: widths of the LEF's width tables, pitches of 60 M5 tracks (48 nm)
 # and 136 M7 tracks (64 nm)
 export M5_STRAP_WIDTH = 0.12

@@ -24,6 +24,12 @@ export M6_STRAP_SPACING = 0.096
 export M6_STRAP_PITCH = 4.352
 export M6_STRAP_OFFSET = 2.176
 export MAX_ROUTING_LAYER = M6
+# Spare cells after the power grid: 8 islands in the pin strip beside the
+# control at the spine edge, 9 over the rest of the core (x0 y0 x1 y1 columns
+# rows, um from the core's lower left corner)
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+export SPARE_PREFIX = spare_part
+export SPARE_ZONES = 0 0 18 102.06 1 8  18 0 115.72 102.06 3 3
 
 # Placement
 # Place a little above the least density that the free rows allow.

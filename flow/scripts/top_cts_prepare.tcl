@@ -83,12 +83,19 @@ set south_limit [expr {$row_y(0) + ($row_y(1) - $row_y(0)) / 2}]
 set north_limit [expr {$row_y(3) - ($row_y(3) - $row_y(2)) / 2}]
 set sinks [dict create south {} middle {} north {}]
 set sums [dict create south 0.0 middle 0.0 north 0.0]
+set spare_sinks {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock] || [$iterm isOutputSignal]} {
     continue
   }
   lassign [centre_um [$inst getBBox]] x y
+  # Spare flops stand all along the spine; they join the nearest tap below
+  # and leave the taps' places as the design's registers set them.
+  if {[string match "$::env(SPARE_PREFIX)_*" [$inst getName]]} {
+    lappend spare_sinks [list $iterm $y]
+    continue
+  }
   if {$y < $south_limit} {
     set group south
   } elseif {$y > $north_limit} {
@@ -107,6 +114,17 @@ set south_mean [expr {[dict get $sums south] / [llength [dict get $sinks south]]
 set reach [expr {(($north_mean - $middle_y) + ($middle_y - $south_mean)) / 2 * $::env(TAP_REACH_SHARE)}]
 puts [format "cts: spine at x %.1f, die middle at y %.1f, north and south taps %.1f um from it" \
   $spine_x $middle_y $reach]
+foreach spare $spare_sinks {
+  lassign $spare iterm y
+  set group middle
+  if {$y > $middle_y + $reach / 2} {
+    set group north
+  } elseif {$y < $middle_y - $reach / 2} {
+    set group south
+  }
+  dict lappend sinks $group $iterm
+}
+puts "cts: [llength $spare_sinks] spare flops on the nearest tap"
 
 # Build the trunk from the clock port towards the middle
 # The last trunk net drives two buffers: the split for the top's registers at the die middle, and the root of the row tree midway between the outer partition rows. The partition pins then arrive about 100 ps before the top's registers, and the partitions' own trees of 130 to 175 ps bring their registers close to the top's.
