@@ -79,8 +79,10 @@ set chains [lsort -integer $chains]
 puts "scan-chains: $level has [llength $chains] scan inputs"
 
 # Count the flops, which every chain should hold
+# Spare flops (named spare_...) stay off the chains and are listed apart.
 set all_flops 0
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -90,9 +92,16 @@ foreach inst [$block getInsts] {
     incr all_flops
     if {[$inst findITerm SI] ne "NULL"} {
       incr scan_flops
+    } elseif {[string match spare_* [$inst getName]]} {
+      lappend spare_flops [$inst getName]
     }
   }
 }
+set spare_file [open $::env(CHAIN_TABLE).spare w]
+foreach name [lsort $spare_flops] {
+  puts $spare_file $name
+}
+close $spare_file
 
 # Trace each chain from its input port
 # The order file lists each chain's flops and blocks in shift order, each with the polarity that
@@ -195,9 +204,14 @@ close $table
 close $order
 
 # Report the level
-puts "scan-chains: $level has $all_flops flops, $scan_flops of them scan flops, $chained on its own chains"
+puts "scan-chains: $level has $all_flops flops, $scan_flops of them scan flops, $chained on its own chains,\
+  [llength $spare_flops] spare flops"
 if {$chained != $scan_flops} {
   fault "[expr {$scan_flops - $chained}] scan flops of $level are on no chain"
+}
+set plain [expr {$all_flops - $scan_flops - [llength $spare_flops]}]
+if {$plain > 0} {
+  fault "$plain flops of $level are neither scan flops nor spare flops"
 }
 puts "scan-chains: longest chain $longest flops, at most $max_length allowed"
 

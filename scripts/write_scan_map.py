@@ -63,6 +63,14 @@ def read_order(path, chains):
             chains[index][key].append(record)
 
 
+def read_spares(path):
+    # Spare flops of the level, which stay off every chain
+    if not os.path.isfile(path):
+        return []
+    with open(path) as handle:
+        return [plain_name(line.strip()) for line in handle if line.strip()]
+
+
 def read_block_map(path):
     # Chains of a level below, from the map written for it
     chains = {}
@@ -112,7 +120,7 @@ def check(chains, args, block_level, block_chains):
     return failures
 
 
-def write_map(chains, args, block_level):
+def write_map(chains, args, block_level, spares):
     longest = max(chain["length"] for chain in chains.values())
     lines = [
         f"# Scan chains of {args.level}",
@@ -135,6 +143,9 @@ def write_map(chains, args, block_level):
     for index, chain in sorted(chains.items()):
         for position, (name, inverted) in enumerate(chain["flops"], 1):
             lines.append(f"flop {index} {position} {name} {inverted}")
+    lines += ["#", f"# spare <instance>: {len(spares)} spare flops, clocked and on no chain"]
+    for name in spares:
+        lines.append(f"spare {name}")
     with open(args.output + ".new", "w") as handle:
         handle.write("\n".join(lines) + "\n")
     os.replace(args.output + ".new", args.output)
@@ -173,9 +184,11 @@ def main():
         return 1
 
     # Write the map
-    write_map(chains, args, block_level)
+    spares = read_spares(args.chains + ".spare")
+    write_map(chains, args, block_level, spares)
     inverting = sum(chain["inverted"] for chain in chains.values())
-    print(f"scan-map: {args.level} chains written to {args.output}, {inverting} of {len(chains)} inverting")
+    print(f"scan-map: {args.level} chains written to {args.output}, {inverting} of {len(chains)} inverting, "
+          f"{len(spares)} spare flops listed off the chains")
     print(f"scan-map: PASS {args.level}")
     return 0
 
