@@ -291,6 +291,17 @@ check-scan-map-case:
 	  --database $(CASE_DIR)/scan_map/stale_top.chains --own-chains 1 --max-length $(SCAN_MAX_LENGTH) \
 	  --block-map $(CASE_DIR)/scan_map/stale_partition_scan_map.txt --output $(CASE_LOGS)/scan_map.txt)
 
+check-scan-spare-case:
+	@echo "scan-chains: the trace must reject a plain flop off the chains, and list a spare flop apart"
+	@mkdir -p $(CASE_LOGS)/scan_spare
+	$(call expect_failure,scan-chains,$(CASE_LOGS)/scan_spare.log,^scan-chains: FAIL 1 flops of stray_flop are neither scan flops nor spare flops,\
+	  env CHAIN_LEFS="$(CHECK_TIMING_LEFS)" CHAIN_VERILOG=$(CASE_DIR)/scan_map/stray_flop.v CHAIN_TOP=stray_flop \
+	  CHAIN_MAX_LENGTH=$(SCAN_MAX_LENGTH) CHAIN_TABLE=$(CASE_LOGS)/scan_spare/stray_flop.chains \
+	  $(CHECK_PNR) scripts/scan_chains.tcl)
+	@grep -qx 'spare_00_dff' $(CASE_LOGS)/scan_spare/stray_flop.chains.spare \
+	  || { echo "scan-chains: FAIL the spare flop is not listed apart"; exit 1; }
+	@echo "scan-chains: the spare flop is listed apart"
+
 check-flat-timing-case:
 	@echo "flat-timing: the check must reject a path of 30 inverters inside a block"
 	$(call expect_failure,flat-timing,$(CASE_LOGS)/flat_timing.log,^flat-timing: .* FAIL setup,\
@@ -328,7 +339,8 @@ check-four-state-case:
 	  $(call check_sim,$(CASE_LOGS)/four_state.f,partition_reset))
 
 CASE_TARGETS := check-slvt-case check-sram-slack-case check-clock-tree-case check-clock-slew-case \
-  check-flat-timing-case check-scan-shift-case check-four-state-case check-mbist-map-case check-scan-map-case
+  check-flat-timing-case check-scan-shift-case check-four-state-case check-mbist-map-case check-scan-map-case \
+  check-scan-spare-case
 
 check-cases:
 	@passed=0; failed=0; \
