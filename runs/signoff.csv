@@ -5,31 +5,31 @@ gemv_engine,bench_tile_cycles,2049
 gemv_engine,bench_tile_cycles_0,2049
 gemv_engine,bench_tile_cycles_16,2049
 gemv_engine,bench_tile_cycles_4,2049
-gemv_engine,cell_area_um2,2958.5
+gemv_engine,cell_area_um2,2972.26
 gemv_engine,core_area_um2,146599
 gemv_engine,die_area_um2,148329
 gemv_engine,excepted_endpoints,6
 gemv_engine,exceptions,5
-gemv_engine,hold_slack_ns,0.013926
+gemv_engine,hold_slack_ns,0.012333
 gemv_engine,max_delays_ns,0.4
 gemv_engine,period_ns,0.833
 gemv_engine,power_mw,336.807
-gemv_engine,setup_slack_ns,0.037324
-gemv_engine,synth_cells,13140
+gemv_engine,setup_slack_ns,0.045796
+gemv_engine,synth_cells,12997
 gemv_engine,timed_endpoints,29580
-gemv_engine,wire_length_um,534712
+gemv_engine,wire_length_um,536311
 gemv_partition,bench_steady_end_ns,9393.7
 gemv_partition,bench_steady_start_ns,2569.8
 gemv_partition,bench_tile_cycles,2048
-gemv_partition,cell_area_um2,4315.67
+gemv_partition,cell_area_um2,4258.1
 gemv_partition,core_area_um2,11810.6
 gemv_partition,die_area_um2,12285.7
 gemv_partition,excepted_endpoints,0
 gemv_partition,exceptions,3
-gemv_partition,hold_slack_ns,0.011083
+gemv_partition,hold_slack_ns,0.006924
 gemv_partition,period_ns,0.833
-gemv_partition,power_mw,38.9671
-gemv_partition,setup_slack_ns,0.040572
+gemv_partition,power_mw,38.9998
+gemv_partition,setup_slack_ns,0.034934
 gemv_partition,synth_cells,22128
 gemv_partition,timed_endpoints,39126
-gemv_partition,wire_length_um,168174
+gemv_partition,wire_length_um,162098
