@@ -570,7 +570,9 @@ mean of 328 ps at the slow corner (midway between early and late arrival,
 the port's driving cell included), over the 280 ps share, while the
 partitions' clock pins stand at 185 to 188 ps. The latest arrival anywhere
 is 384.1 ps with derate, within the 590 ps limit, and the flat skew is
-91.6 ps.
+91.6 ps. With the spare cells of release 1.1 the same aim left a flat skew
+of 98.9 ps, so the aim became 75 ps, which gave 95.6 ps, with the north
+band's SRAMs, joined after the balance, arriving last (Spare cells).
 
 The port budgets count from the mean clock arrival at the port registers,
 and sign-off holds those registers within 41.7 ps (5% of 833 ps) of their

@@ -107,11 +107,13 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL 
                       BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 # Taps whose trees come out early are delayed by buffers of about TAP_BALANCE_STEP ps each at the slow
 # corner, and all of them further where the flat insertion spreads over FLAT_SKEW_AIM (ps), derates
-# counted. The aim leaves 15 ps of the 100 ps limit to routing, which added 5 ps to the spread of run T6.
+# counted. The aim leaves 25 ps of the 100 ps limit to routing and to the SRAM clocks joined after the
+# balance: with an aim of 85 the spare-cell layout reached 91.2 ps at the tree and 98.9 ps after routing,
+# and with 75 it reached 76.2 ps and 95.6 ps, the SRAMs of the north band arriving last.
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_repair.tcl
 export TAP_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
 export TAP_BALANCE_STEP = 20
-export FLAT_SKEW_AIM = 85
+export FLAT_SKEW_AIM = 75
 
 # Global route and final reports
 # Hold is padded to twice the tree stage's margin. The input ports' hold counts from the register
