@@ -38,6 +38,13 @@ export MIDDLE_GAP = 4.0
 export NORTH_END_UNITS = u_ingress u_sequencer u_result_collector u_command_unit \
                          u_mbist_controller u_act_buf0 u_act_buf1 u_outlier_buf
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+# Spare cells after the power grid: 4 islands on the spine's centre line
+# south of the die's middle, 6 north of it, and 4 across the north band by
+# the ingress, the sequencer and the command unit (x0 y0 x1 y1 columns rows,
+# um from the core's lower left corner)
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+export SPARE_PREFIX = spare_top
+export SPARE_ZONES = 137.88 10 147.88 256.5 1 4  137.88 256.5 147.88 456.8 1 6  20 460 266 510 4 1
 # Straps: widths of the LEF's width tables, pitches of 60 M5 tracks (48 nm)
 # and 136 M7 tracks (64 nm)
 export M5_STRAP_WIDTH = 0.12
@@ -100,11 +107,13 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL 
                       BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 # Taps whose trees come out early are delayed by buffers of about TAP_BALANCE_STEP ps each at the slow
 # corner, and all of them further where the flat insertion spreads over FLAT_SKEW_AIM (ps), derates
-# counted. The aim leaves 15 ps of the 100 ps limit to routing, which added 5 ps to the spread of run T6.
+# counted. The aim leaves 25 ps of the 100 ps limit to routing and to the SRAM clocks joined after the
+# balance: with an aim of 85 the spare-cell layout reached 91.2 ps at the tree and 98.9 ps after routing,
+# and with 75 it reached 76.2 ps and 95.6 ps, the SRAMs of the north band arriving last.
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_repair.tcl
 export TAP_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
 export TAP_BALANCE_STEP = 20
-export FLAT_SKEW_AIM = 85
+export FLAT_SKEW_AIM = 75
 
 # Global route and final reports
 # Hold is padded to twice the tree stage's margin. The input ports' hold counts from the register
