@@ -49,3 +49,15 @@ $(eval $(call level_eco,gemv_engine,top_route_flow,$(TOP_ROUTE_HOME),$(TOP_ROUTE
 
 eco-partition: $(PARTITION_FINAL_RESULTS)/6_final.gds
 eco-top: $(TOP_FINAL_RESULTS)/6_final.gds
+
+# Interface revision B as a patch of the frozen RTL, for the functional ECO of release 1.2
+# The patch is applied to a copy under build/, and the frozen tree is left as it is.
+ECO_REVISION_B_DIR := $(BUILD_DIR)/eco/revision_b
+
+.PHONY: eco-revision-b-rtl
+eco-revision-b-rtl:
+	@rm -rf $(ECO_REVISION_B_DIR) && mkdir -p $(ECO_REVISION_B_DIR)
+	@cp -r rtl $(ECO_REVISION_B_DIR)/rtl
+	@cd $(ECO_REVISION_B_DIR) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/revision_b.patch
+	@echo "eco: revision B applied to a copy of the RTL in $(ECO_REVISION_B_DIR)/rtl"
+

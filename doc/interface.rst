@@ -162,7 +162,9 @@ Registers
 address  name             width   reset     function
 =======  ===============  ======  ========  ===========================================
 0x00     THRESHOLD        15      0x7FFF    magnitude threshold for outliers (FP16 bits
-                                            14:0); the reset value flags nothing
+                                            14:0); the reset value flags nothing in
+                                            revision A and no finite value in
+                                            revision B (see Revisions)
 0x01     CLEAR_COUNTERS   (none)  (none)    a write clears ``ERR_ACT``, ``ERR_FILL`` and
                                             ``OVERFLOW``
 =======  ===============  ======  ========  ===========================================
@@ -310,7 +312,9 @@ Outlier flags and slots
 An element x is over the threshold when its magnitude bits ``x[14:0]``, read as
 an unsigned number, exceed THRESHOLD. NaN therefore counts as over any
 threshold below its magnitude bits, and infinity as over any threshold below
-0x7C00.
+0x7C00. In revision B an element whose exponent field ``x[14:10]`` is 31
+(infinity or NaN) is over the threshold whatever THRESHOLD holds (see
+Revisions).
 
 Within a tile, elements are visited in token order and, within a token, in
 channel order. A channel is flagged by its first element that is over the
@@ -590,7 +594,7 @@ Limits
 ~~~~~~
 
 What drives a partition keeps these rules, as the top does. The partition's
-own testbench drives each of them at its limit.
+own testbench keeps them, and drives most of them at their limits.
 
 =====================  =========================================================
 item                   rule
@@ -627,3 +631,31 @@ engine is on a scan chain. Chains 8p to 8p + 7 of ``scan_in`` and ``scan_out``
 belong to ``u_part<p>`` and chains 64 to 67 to the top. No chain crosses a
 partition boundary or holds more than 800 flops. ASAP7 scan flops have only an
 inverted output, so a chain may invert data.
+
+Revisions
+---------
+
+==========  ==================  ===============================================
+revision    releases            change
+==========  ==================  ===============================================
+A           1.0, 1.1            the first issue
+B           1.2, not yet made   an element whose exponent field ``x[14:10]``
+                                is 31 is over the threshold whatever THRESHOLD
+                                holds
+==========  ==================  ===============================================
+
+In revision A, with THRESHOLD at 0x7C00 or above (the reset value
+included), an infinity or a NaN stays in the INT8 path. Its exponent field
+of 31 becomes the token's exponent E_t, every finite element of the token
+then quantizes to a code of 0 or near it, and the non-finite element becomes
+a finite code, so the token's results come out finite and wrong, and nothing
+flags them.
+
+In revision B such an element takes a slot if one is free, and the FP path
+carries it as IEEE 754 requires (Numerics, FP path); it is left out of the
+exponent search. With the slots full it is counted in OVERFLOW, as any
+element over the threshold. THRESHOLD keeps its width, reset value and read
+back, and its reset value now flags no finite value. The reference model
+follows revision B when the testbench is given ``+revision=B``, and the RTL
+change is the patch ``eco/revision_b.patch``.
+

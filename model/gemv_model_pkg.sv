@@ -20,8 +20,14 @@ package gemv_model_pkg;
     return x[14:10] == 5'd31 && x[9:0] == 10'd0;
   endfunction
 
+  // Interface revision: 0 for revision A, the RTL's, and 1 for revision B,
+  // in which an element whose exponent field is 31 (infinity or NaN) is over
+  // the threshold whatever THRESHOLD holds (Interface specification,
+  // Revisions). The testbench sets it from +revision=B.
+  bit revision_b = 1'b0;
+
   function automatic bit fp16_over(logic [15:0] x, logic [14:0] threshold);
-    return x[14:0] > threshold;
+    return x[14:0] > threshold || (revision_b && x[14:10] == 5'd31);
   endfunction
 
   // Subnormals and zero share the exponent of the smallest normal.

@@ -712,6 +712,69 @@ module gemv_tb;
     wait_done("MBIST and tile", 12000);
   endtask
 
+  // Infinities and NaNs of both signs at the reset threshold, at 0x7C00,
+  // 0x7BFF and a low one: alone, beside finite outliers and beside the
+  // largest finite value, with slots free and with slots full. Every result
+  // and the OVERFLOW count are checked against the model, which follows
+  // revision A or B of the interface as +revision gives.
+  task automatic run_nonfinite();
+    gemv_model_tile tile;
+    logic [14:0] thresholds[4] = '{15'h7FFF, 15'h7C00, 15'h7BFF, 15'h1000};
+    logic [15:0] nonfinite[6] = '{16'h7C00, 16'hFC00, 16'h7E00, 16'hFE00, 16'h7C01, 16'hFD55};
+    progress($sformatf("infinities and NaNs, interface revision %s", gemv_model_pkg::revision_b ? "B" : "A"));
+    foreach (thresholds[k]) begin
+      send_write(REG_THRESHOLD, 32'(thresholds[k]));
+
+      // alone, among elements far under every threshold
+      progress($sformatf("threshold %h: infinities and NaNs alone", thresholds[k]));
+      tile = random_tile(2, 0);
+      for (int t = 0; t < 2; t++)
+        fill_token(tile, t, 3);
+      tile.act[0][3] = nonfinite[0];
+      tile.act[0][200] = nonfinite[3];
+      tile.act[1][5] = nonfinite[1];
+      tile.act[1][9] = nonfinite[2];
+      prepare_tile(tile);
+      load_tile(tile);
+      send_tile(tile);
+
+      // beside finite outliers and the largest finite value, slots free
+      progress($sformatf("threshold %h: beside finite outliers", thresholds[k]));
+      tile = random_tile(3, 0);
+      for (int t = 0; t < 3; t++)
+        fill_token(tile, t, 3);
+      tile.act[0][20] = 16'h7BFF;
+      tile.act[0][21] = 16'hFBFF;
+      tile.act[0][22] = 16'h5800;
+      tile.act[1][23] = 16'hD9AB;
+      tile.act[1][24] = nonfinite[4];
+      tile.act[2][20] = nonfinite[5];
+      tile.act[2][25] = nonfinite[0];
+      tile.act[2][26] = 16'h4400;
+      prepare_tile(tile);
+      load_tile(tile);
+      send_tile(tile);
+
+      // slots full: 16 channels flagged in token 0 first, by finite values
+      // at the low threshold and by infinities and NaNs above it, then more
+      progress($sformatf("threshold %h: slots full before infinities and NaNs", thresholds[k]));
+      tile = random_tile(2, 0);
+      for (int t = 0; t < 2; t++)
+        fill_token(tile, t, 3);
+      for (int c = 0; c < 16; c++)
+        tile.act[0][c] = (thresholds[k] < 15'h7BFF) ? {1'(c % 2), 5'd24, 10'(c)} : nonfinite[c % 6];
+      tile.act[0][100] = nonfinite[0];
+      tile.act[0][101] = nonfinite[2];
+      tile.act[1][102] = nonfinite[1];
+      tile.act[1][103] = 16'h7BFF;
+      prepare_tile(tile);
+      load_tile(tile);
+      send_tile(tile);
+      send_status();
+      wait_done($sformatf("threshold %h", thresholds[k]), 20000);
+    end
+  endtask
+
   task automatic run_limits();
     gemv_model_tile tile;
     int mark;
@@ -1200,6 +1263,9 @@ module gemv_tb;
     status = new();
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    // the interface revision that the model follows (A unless +revision=B)
+    if ($test$plusargs("revision=B"))
+      gemv_model_pkg::revision_b = 1'b1;
     // a seed of each run's own unless +seed=N is given
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -1233,6 +1299,7 @@ module gemv_tb;
       "r6_row_scale":         deadline = 15000;
       "resets":               deadline = 35000;
       "back_to_back":         deadline = 45000;
+      "nonfinite":            deadline = 60000;
       default:                deadline = 1000;
     endcase
 
@@ -1249,6 +1316,7 @@ module gemv_tb;
       "r6_row_scale":         run_row_scale();
       "resets":               run_resets();
       "back_to_back":         run_back_to_back();
+      "nonfinite":            run_nonfinite();
       default:                error($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -56,7 +56,7 @@ module request_timer (
     found = 0;
     base = 16 * (index % 16);
     for (int i = 0; i < 16; i++) begin
-      if (beat[16 * i +: 15] > threshold && !flagged[base + i] && slots < 16) begin
+      if (gemv_model_pkg::fp16_over(beat[16 * i +: 16], threshold) && !flagged[base + i] && slots < 16) begin
         flagged[base + i] = 1'b1;
         slots++;
         found++;
