@@ -30,7 +30,7 @@ ci-signoff-top:
 	  --out $(SIGNOFF_CI_DIR)/gemv_engine
 
 # Every step runs, and the last line counts them for the CI log
-CI_STEPS ?= ci-model ci-unit bench-random-start ci-signoff-top ci-signoff-partition ci-flow \
+CI_STEPS ?= ci-model ci-unit bench-random-start test-revision-b ci-signoff-top ci-signoff-partition ci-flow \
   equiv-partition equiv-bad-case early-partition early-top
 
 ci:

@@ -11,8 +11,10 @@ the clock, reset and test ports. Ports, packets and registers are defined
 in the Interface specification, and the derivations behind the figures are
 in the design plan.
 
-Figures below come from the current layouts, partition run P3 and top run T8,
-and each table names the run or check that gave them.
+Figures below come from the layouts of release 1.1 (run R5) where the
+spare cells of that release moved them, and otherwise from release 1.0's
+(partition run P3 and top run T8, rebuilt by run R4); each table names the
+run or check that gave them.
 
 
 Hand-off views
@@ -207,7 +209,7 @@ and SRAM clock pin, with the 5% derates (early on the earliest arrival,
 late on the latest). The clock slew is read at every pin of the clock
 network, buffers included, in every mode. The typical corner is not measured.
 
-.. list-table:: Clock arrival (runs P3 and T8)
+.. list-table:: Clock arrival (release 1.1, run R5)
    :header-rows: 1
    :widths: 46 16 16 22
 
@@ -216,39 +218,39 @@ network, buffers included, in every mode. The typical corner is not measured.
      - Fast
      - Source
    * - earliest arrival, early derate
-     - 292.4 ps
-     - 195.3 ps
+     - 300.0 ps
+     - 201.3 ps
      - ``make checks``, clock tree
    * - latest arrival, late derate (limit 590 ps)
-     - 384.1 ps
-     - 257.9 ps
+     - 395.7 ps
+     - 260.4 ps
      - ``make checks``, clock tree
    * - skew, latest late less earliest early (limit 100 ps)
-     - 91.6 ps
-     - 62.6 ps
+     - 95.6 ps
+     - 59.1 ps
      - ``make checks``, clock tree
    * - spread of the late arrivals alone
-     - 42.5 ps
-     - 32.7 ps
+     - 49.1 ps
+     - 31.4 ps
      - ``make checks``, clock tree
    * - clock slew, worst pin of the clock network (limit 80 ps)
-     - 74.7 ps
-     - 71.2 ps
+     - 73.0 ps
+     - 69.7 ps
      - ``make checks``, clock tree
    * - mean arrival at the top's registers, midway between early and late
-     - 327.9 ps
-     - 220.7 ps
+     - 334.1 ps
+     - 224.1 ps
      - flow's final report
    * - north port registers about that mean
-     - -3.2 to +6.9 ps
-     - -2.3 to +5.2 ps
+     - +3.0 to +11.5 ps
+     - +1.2 to +7.8 ps
      - flow's final report
    * - south port registers about that mean
-     - -2.2 to +2.0 ps
-     - +2.6 to +7.4 ps
+     - -9.7 to +0.3 ps
+     - -2.9 to +3.8 ps
      - flow's final report
    * - port register skew, worst of slow, typical and fast (limit 41.7 ps)
-     - 10.0 ps
+     - 11.6 ps
      -
      - sign-off
 
@@ -257,8 +259,8 @@ registers, and each handed-off SDC names the register that stands for that
 mean (``-reference_pin``). Balance your tree against that mean, not against
 the spread of all sinks. A chip register that exchanges data with an engine
 port should see its clock edge when the engine's port registers do, which is
-the engine's ``clk`` pin plus 327.9 ps at the slow corner and 220.7 ps at the
-fast corner. The spread from 292.4 to 384.1 ps matters only to paths inside
+the engine's ``clk`` pin plus 334.1 ps at the slow corner and 224.1 ps at the
+fast corner. The spread from 300.0 to 395.7 ps matters only to paths inside
 the engine, which are closed.
 
 
@@ -378,20 +380,20 @@ its net under it.
      - Run
    * - ``gemv_partition``, from its M6 pins
      - 1.0%
-     - 0.20% VDD, 0.20% VSS
-     - partition sign-off R4
+     - 0.19% VDD, 0.20% VSS
+     - partition sign-off R5
    * - ``gemv_engine``, from the bumps to the partitions' pins
      - 1.5%
      - 0.70% VDD, 1.01% VSS
-     - top sign-off R4
+     - top sign-off R5
    * - engine, both added
      - 2.5%
-     - 0.90% VDD, 1.21% VSS
+     - 0.89% VDD, 1.21% VSS
      - sum of the above
    * - power in the workload, typical corner
      -
-     - 336.8 mW
-     - top sign-off R4
+     - 337.0 mW
+     - top sign-off R5
 
 The shares are the specification's 2.5% on each rail, split as in the design
 plan, section Power. Both analyses take their sources as ideal, so the
@@ -399,9 +401,9 @@ engine's drop counts from the bumps, and a drop in your package, bumps or
 redistribution comes on top of it. Your grid must therefore hold every one
 of the 105 bumps at the supply within the chip's own budget, and every bump
 must be connected, since no analysis was run with a bump missing. The
-workload's 336.8 mW is about 0.48 A at 0.70 V, some 8 mA a VDD bump and
-11 mA a VSS bump on average. It counts each partition with the 38.97 mW of
-the partition's own sign-off (R4), taken over the steady state of its
+workload's 337.0 mW is about 0.48 A at 0.70 V, some 8 mA a VDD bump and
+11 mA a VSS bump on average. It counts each partition with the 39.00 mW of
+the partition's own sign-off (R5), taken over the steady state of its
 testbench's full-rate workload.
 
 
@@ -413,6 +415,14 @@ crosses a partition boundary. Chains 8p to 8p + 7 belong to ``u_part<p>``
 and run from the top's ports to the partition's without inversion
 (Interface specification, section Scan). Chains 64 to 67 hold the top's own
 flops.
+
+From release 1.1 each level also holds spare-cell islands for later
+metal-only ECOs (design plan, section Spare cells): 17 in each partition and
+14 at the top, 16 cells each, named ``spare_part_<nn>_<cell>`` and
+``spare_top_<nn>_<cell>``. Their inputs are tied low and their outputs open.
+Each island's flop, 150 in the engine, is clocked but holds 0 and loads
+nothing; it is on no chain, and the scan map lists it in a ``spare``
+record. Treat the spare flops as constant in test generation.
 
 .. list-table:: Test ports
    :header-rows: 1
@@ -520,13 +530,13 @@ These figures and checks rest on estimates or samples:
   trace to the same chains in the same order.
 
 The weaknesses that bear on integration are the thin timing margins and the
-late clock of the top's registers. At the fast corner, hold is +11.1 ps
-inside the partition alone (P3 sign-off, on a scan connection) and +11.8 ps
-flat across both levels, and flat setup at the slow corner is +20.6 ps (own
-checks on P3 and T8). The top's tree delays its registers towards the
-partitions' to meet the flat skew, so that their mean arrival, 327.9 ps at
-the slow corner in the flow's final report of T8, exceeds the plan's 280 ps
-share.
+late clock of the top's registers. In release 1.1, at the fast corner, hold
+is +6.9 ps inside the partition alone (R5 sign-off) and +12.1 ps flat across
+both levels, flat setup at the slow corner is +28.4 ps, and the flat skew of
+95.6 ps leaves 4.4 ps of its limit (own checks on R5). The top's tree delays
+its registers towards the partitions' to meet the flat skew, so that their
+mean arrival, 334.1 ps at the slow corner in the flow's final report of R5,
+exceeds the plan's 280 ps share.
 
 Both levels of release 1.0 pass sign-off at the release bars (run R4), the
 partition with a testbench of its own (Testbench document, section Partition

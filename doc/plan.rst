@@ -1042,7 +1042,7 @@ core's lower left corner.
        sequencer
      - 4
 
-On release 1.1's layouts (Runs, the row of the first spare-cell layout) the
+On release 1.1's layouts (runs S2 and R5, which are the same) the
 farthest cell from an island, in Manhattan distance, is 16.3 um in
 ``u_results``, 20.7 um in ``u_fill``, 28.1 um in ``u_pass`` and 34.0 um
 anywhere in the partition; at the top it is 29.1 um in ``u_sequencer``,
@@ -1087,15 +1087,19 @@ other register.
 Cost
 ----
 
-Cells rise by 272 per partition and 224 at the top, 2,400 in the engine.
-Area is 17 x 1.618 = 27.5 um2 per partition, 0.23% of its 11,810.6 um2 core,
-which moves the placed utilization from 54.5% to about 54.9%, within the
-check's 50% to 57% (Physical flow, section Checks), and 14 x 1.618 =
-22.7 um2 at the top, 0.77% of the top's own 2,958.5 um2 of cells. The
-outlines do not change. Leakage at the typical corner is
-17 x 1.73 nW = 29.4 nW a partition, 14 x 1.73 nW = 24.2 nW at the top and
-260 nW in the engine, about a millionth of the engine's power. The figures that moved on the
-first spare-cell layouts are in Runs.
+The islands add 272 cells to each partition and 224 to the top, 2,400 to
+the engine. Their area is 17 x 1.618 = 27.5 um2 per partition, 0.23% of its
+11,810.6 um2 core, and 14 x 1.618 = 22.7 um2 at the top, 0.77% of the top's
+own 2,958.5 um2 of cells. The outlines do not change. Leakage at the typical
+corner is 17 x 1.73 nW = 29.4 nW a partition, 14 x 1.73 nW = 24.2 nW at the
+top and 260 nW in the engine, about a millionth of the engine's power.
+
+On the layouts of release 1.1 (run R5) the partition's placed utilization
+is 54.7% against 54.5%, within the check's 50% to 57% (Physical flow,
+section Checks). The repairs and the clock tree came out differently around
+the fixed islands, so the engine's cell count fell from 235,172 to 229,018
+although the islands were added; the release record of the runs compares
+every figure that moved.
 
 RTL freeze
 ==========

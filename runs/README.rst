@@ -214,3 +214,34 @@ with taps and without fill, as the flow reports it.
      - 0
      - 4,367, 3,161
      - release.rst
+   * - S1
+     - both
+     - spare-cell islands, GDS with ECO, own checks, partial sign-off
+     - +34.9, +45.8
+     - 0
+     - +6.9, +12.3 (fast)
+     - 0
+     - 0
+     - 4,258, 2,972 (sign-off)
+     - spare_cells.rst
+   * - S2
+     - both
+     - S1 with the top's tap balance aimed at 75 ps
+     - +34.9, +93.9
+     - 0
+     - +6.9, +8.9 (fast)
+     - 0
+     - 0
+     - 4,258, 3,040 (sign-off)
+     - spare_cells.rst
+   * - R5
+     - both
+     - release 1.1: clean rebuild of ``8c122f1`` by ``make signoff`` and
+       ``make release``, the layouts of S2
+     - +34.9, +93.9
+     - 0
+     - +6.9, +8.9 (fast)
+     - 0
+     - 0
+     - 4,258, 3,040 (sign-off)
+     - release.rst

@@ -1,6 +1,136 @@
 Release runs
 ============
 
+Release 1.1, run R5
+-------------------
+
+Release 1.1 is commit ``8c122f1``: release 1.0 with islands of spare cells
+at both levels (design plan, section Spare cells), the top's tap balance
+aimed at a flat spread of 75 ps, and the RTL unchanged. ``make signoff``
+and then ``make release`` ran on a clean clone of that commit beside the
+locked limits, with an empty ``build/``. The layouts equal those of the
+spare-cell trial S2 (``runs/spare_cells.rst``) byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Step
+     - Time (s)
+     - Result
+   * - ``layout``
+     - 338
+     - both levels from the RTL to GDS with their spare islands, each
+       through its ECO (the partition's added 157 hold buffers; the top's
+       found nothing to repair)
+   * - ``signoff-partition``
+     - 683
+     - SIGNOFF PASS, 29 checks; lock and record passed
+   * - ``signoff-top``
+     - 2,335
+     - SIGNOFF PASS, 30 checks; lock, levels and record passed
+   * - ``checks``
+     - 102
+     - 6 of 6 passed
+   * - ``check-floorplan``
+     - 2
+     - 6 of 6 passed at each level
+   * - ``handoff``
+     - 25
+     - 24 files in ``build/handoff/``; the scan maps list 17 and 14 spare
+       flops off the chains
+   * - all six
+     - 3,485
+     - ``signoff: 6 steps passed, 0 failed``
+   * - ``release-partition``
+     - 627
+     - SIGNOFF PASS at the release bars, 29 checks; mutants 29 of 30 and
+       18 of 20 with the partition testbench alone
+   * - ``release-top``
+     - 2,529
+     - SIGNOFF PASS at the release bars, 30 checks; ``make release``
+       reported ``0 of 2 levels not signed off at the release bars``
+
+Excerpts of the four runs of R5 are in ``runs/signoff_gemv_partition.txt``
+and ``runs/signoff_gemv_engine.txt``. Figures that the spare cells moved,
+release 1.0 (R4) against 1.1 (R5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.0 (R4)
+     - 1.1 (R5)
+     - Change
+   * - cells of the engine, without fill, decap and taps
+     - 235,172
+     - 229,018
+     - -6,154 (-2.6%), with 2,400 spare cells in
+   * - partition: cells, of them spare (own SLVT check)
+     - 26,550
+     - 25,721, 272
+     - -829
+   * - top: cells, of them spare
+     - 22,772
+     - 23,250, 224
+     - +478
+   * - partition placed utilization
+     - 54.5%
+     - 54.7%
+     - +0.2 points
+   * - partition cell area, top cell area (sign-off)
+     - 4,315.7, 2,963.0 um2
+     - 4,258.1, 3,039.9 um2
+     - -1.3%, +2.6%
+   * - power in the workload, partition and engine
+     - 38.97, 336.8 mW
+     - 39.00, 337.0 mW
+     - +0.03, +0.2 mW
+   * - flat skew, slow and fast (limit 100 ps)
+     - 91.6, 62.6 ps
+     - 95.6, 59.1 ps
+     - +4.0, -3.5 ps
+   * - flat insertion, slow and fast
+     - 384.1, 257.9 ps
+     - 395.7, 260.4 ps
+     - +11.6, +2.5 ps
+   * - clock-path slew, slow (limit 80 ps)
+     - 74.7 ps
+     - 73.0 ps
+     - -1.7 ps
+   * - flat setup (slow) and hold (fast)
+     - +20.6, +11.8 ps
+     - +28.4, +12.1 ps
+     - +7.8, +0.3 ps
+   * - partition sign-off setup and hold
+     - +40.6, +11.1 ps
+     - +34.9, +6.9 ps
+     - -5.7, -4.2 ps
+   * - top sign-off setup and hold
+     - +45.3, +16.1 ps
+     - +93.9, +8.9 ps
+     - +48.6, -7.2 ps
+   * - wire length, partition and top
+     - 168,174, 533,550 um
+     - 162,098, 537,100 um
+     - -3.6%, +0.7%
+   * - SLVT share of the engine
+     - 8.6%
+     - 8.3%
+     - -0.3 points
+   * - static IR drop, top, VDD and VSS
+     - 0.70%, 1.01%
+     - 0.70%, 1.01%
+     - none
+
+The partition's layout with its islands holds 998 fewer ``BUFx`` cells
+than release 1.0's (2,773 against 3,771, by a count of the final DEFs), the
+repairs and the clock tree having come out differently around the fixed
+islands; across the eight copies that outweighs the 2,400 spare cells. The top's registers arrive later (334.1 ps mean at the slow
+corner in the flow's final report, against 327.9 ps), because the balance pads its taps once more to
+keep the flat skew under the limit (``runs/spare_cells.rst``).
+
 Release 1.0, run R4
 -------------------
 
@@ -58,8 +188,8 @@ figures as before: flat setup +20.6 ps and hold +11.8 ps, insertion 384.1 ps
 (slow) and 257.9 ps (fast), skew 91.6 ps and 62.6 ps, clock slew 74.7 ps and
 71.2 ps, 8.6% SLVT of 235,172 cells. The partition's power is now that of
 its own workload, 38.97 mW, and the top's 336.8 mW counts each copy with it.
-Excerpts of the four runs are in ``runs/signoff_gemv_partition.txt`` and
-``runs/signoff_gemv_engine.txt``.
+The verdicts of its release runs are in ``runs/signoff_gemv_partition.txt``
+and ``runs/signoff_gemv_engine.txt``, after the excerpts of run R5.
 
 Before this run the partition's figures were recorded by its whole
 sign-off on P3 in the source checkout (SIGNOFF PASS, 28 checks, with the
