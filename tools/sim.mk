@@ -53,3 +53,34 @@ test-revision-b: eco-revision-b-rtl
 	done
 	@echo "sim: revision B fails on the frozen RTL and every run passes on the patched RTL"
 
+
+# The same run on the routed netlists, with the kit's cell models and no delays: it must fail on the top
+# of release 1.1 and pass on that of release 1.2. The kit models the RVT cells; the LVT and SLVT cells,
+# whose logic is the same, take copies of those models under their own names.
+REVISION_B_GATES := $(BUILD_DIR)/eco/revision_b/gates
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := asap7sc7p5t_AO_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020 asap7sc7p5t_OA_RVT_TT_201020 \
+  asap7sc7p5t_SEQ_RVT_TT_220101 asap7sc7p5t_SIMPLE_RVT_TT_201020
+GATE_MODELS := models/fakeram_256x64.sv models/fakeram7_128x64.sv models/fakeram7_64x256.sv
+revision_b_gates = $(SIM_RUN) -nospecify rtl/gemv_pkg.sv -f $(REVISION_B_GATES)/bench.f $(GATE_MODELS) \
+  $(REVISION_B_GATES)/cells_*.v $(1) $(PARTITION_FINAL_RESULTS)/6_final.v --top gemv_tb --seed 1 \
+  +test=nonfinite +revision=B > $(2) 2>&1
+
+.PHONY: check-revision-b-gates
+check-revision-b-gates: $(BUILD_DIR)/top_route/results/asap7/gemv_engine/revision_b/6_final.gds
+	@mkdir -p $(REVISION_B_GATES)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' > $(REVISION_B_GATES)/bench.f
+	@for model in $(CELL_MODELS); do for vt in R L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CELL_MODEL_DIR)/$$model.v > $(REVISION_B_GATES)/cells_$${model}_$$vt.v; \
+	done; done
+	@echo "sim: nonfinite at revision B on the routed top of release 1.1, which must fail"
+	@if $(call revision_b_gates,$(TOP_FINAL_RESULTS)/6_final.v,$(REVISION_B_GATES)/release_1_1.log) \
+	  && tail -1 $(REVISION_B_GATES)/release_1_1.log | grep -qx 'BENCH PASS'; then \
+	  echo "sim: FAIL the top of release 1.1 passed the revision B run"; exit 1; fi
+	@grep -m1 '^ERROR' $(REVISION_B_GATES)/release_1_1.log
+	@echo "sim: nonfinite at revision B on the routed top of release 1.2"
+	@$(call revision_b_gates,$(TOP_RELEASE_RESULTS)/6_final.v,$(REVISION_B_GATES)/release_1_2.log); \
+	  tail -1 $(REVISION_B_GATES)/release_1_2.log | grep -qx 'BENCH PASS' \
+	  || { tail -20 $(REVISION_B_GATES)/release_1_2.log; echo "sim: FAIL nonfinite on the top of release 1.2"; exit 1; }
+	@grep -h '^nonfinite: ' $(REVISION_B_GATES)/release_1_2.log
+	@echo "sim: revision B fails on the routed top of release 1.1 and passes on that of release 1.2"

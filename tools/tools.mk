@@ -61,6 +61,24 @@ $(BUILD_DIR)/%/synth/synth.v $(BUILD_DIR)/%/synth/synth.sdc: $(SYNTH_SCRIPT) $(w
 
 .PHONY: $(addprefix synth-,$(SYNTH_LEVELS))
 
+# Synthesis of the top from the RTL with eco/revision_b.patch, as for the top itself
+ECO_REVISION_B_DIR ?= $(BUILD_DIR)/eco/revision_b
+$(ECO_REVISION_B_DIR)/synth/synth.v: $(ECO_REVISION_B_DIR)/rtl.sha $(SYNTH_SCRIPT) $(wildcard constraints/*.sdc) \
+  $(SYNTH_BLOCK_LIBS_gemv_engine)
+	@mkdir -p $(@D)
+	@rm -rf $(@D)/stages
+	@echo "synth: gemv_engine with revision B, log in $(@D)/synth.log"
+	@SYNTH_TOP=gemv_engine SYNTH_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_REVISION_B_DIR)/design.json"))["files"]))')" \
+	SYNTH_SDC=constraints/gemv_engine.sdc \
+	SYNTH_MACROS="$(SYNTH_MACROS_gemv_engine)" SYNTH_KEEP="$(SYNTH_KEEP_gemv_engine)" \
+	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_gemv_engine)" SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS_gemv_engine)" \
+	taskset -c $(SYNTH_CPUS) $(SYNTH) --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1; \
+	status=$$?; \
+	grep -E '^(synth:|ERROR)' $(@D)/synth.log; \
+	exit $$status
+
 # Equivalence targets
 include $(TOOLS_DIR)/equiv.mk
 include $(TOOLS_DIR)/sim.mk
