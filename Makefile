@@ -340,7 +340,8 @@ $(2): $(BUILD_DIR)/$(1)/views/$(1).def $(3)
 	exit $$$$status
 endef
 $(eval $(call early_signoff,gemv_partition,early-partition,))
-$(eval $(call early_signoff,gemv_engine,early-top,$(PARTITION_LEF) $(PARTITION_LIBS)))
+# The top's configuration reads the design of release 1.2, which the patched copy of the RTL holds
+$(eval $(call early_signoff,gemv_engine,early-top,$(PARTITION_LEF) $(PARTITION_LIBS) $(BUILD_DIR)/eco/revision_b/rtl.sha))
 
 include ci.mk
 
@@ -441,12 +442,12 @@ timing-top-routed: $(TOP_FINAL_RESULTS)/6_final.odb flow/scripts/top_route_modes
 	    || { tail -20 $(TOP_ROUTE_HOME)/timing/$$mode.out; exit 1; }; \
 	done
 
-# Picture of the routed top
-doc/images/gemv_engine_routed.png: $(BUILD_DIR)/gemv_engine/final/final.gds flow/scripts/save_image.tcl
+# Picture of the routed top of the release
+doc/images/gemv_engine_routed.png: $(BUILD_DIR)/gemv_engine/release/final.gds flow/scripts/save_image.tcl
 	@mkdir -p $(@D)
 	@echo "image: $@"
 	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS) $(PARTITION_LEF)" \
-	  IMAGE_DEF=$(BUILD_DIR)/gemv_engine/final/final.def IMAGE_WIDTH=400 IMAGE_FILE=$@ \
+	  IMAGE_DEF=$(BUILD_DIR)/gemv_engine/release/final.def IMAGE_WIDTH=400 IMAGE_FILE=$@ \
 	  taskset -c $(TOP_ROUTE_CPUS) $(IMAGE_EXE) -no_init -exit flow/scripts/save_image.tcl > $(TOP_ROUTE_HOME)/image.out 2>&1 \
 	  || { tail -20 $(TOP_ROUTE_HOME)/image.out; exit 1; }
 	@if convert -version 2>/dev/null | grep -q ImageMagick; then convert $@ -colors 16 $@; fi

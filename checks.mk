@@ -35,14 +35,16 @@ CHECK_TIMING_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CHECK_LEFS)
 # Databases of both levels
 # The checks read the final database of each level, or its placement until it is routed.
 TOP_FINAL_RESULTS ?= $(BUILD_DIR)/top_route/results/asap7/gemv_engine/eco
+# The released top is that of release 1.2: the signed-off top of release 1.1 with the ECO of revision B
+TOP_RELEASE_RESULTS ?= $(BUILD_DIR)/top_route/results/asap7/gemv_engine/revision_b
 CHECK_PARTITION_PLACED := $(call results,gemv_partition)/3_place.odb
 CHECK_PARTITION_ROUTED := $(PARTITION_FINAL_RESULTS)/6_final.odb
 CHECK_PARTITION_SPEF := $(PARTITION_FINAL_RESULTS)/6_final.spef
 CHECK_TOP_PLACED := $(call results,gemv_engine)/3_place.odb
-CHECK_TOP_ROUTED := $(TOP_FINAL_RESULTS)/6_final.odb
-CHECK_TOP_SPEF := $(TOP_FINAL_RESULTS)/6_final.spef
+CHECK_TOP_ROUTED := $(TOP_RELEASE_RESULTS)/6_final.odb
+CHECK_TOP_SPEF := $(TOP_RELEASE_RESULTS)/6_final.spef
 CHECK_PARTITION_FINAL_NETLIST := $(PARTITION_FINAL_RESULTS)/6_final.v
-CHECK_TOP_FINAL_NETLIST := $(TOP_FINAL_RESULTS)/6_final.v
+CHECK_TOP_FINAL_NETLIST := $(TOP_RELEASE_RESULTS)/6_final.v
 PARTITION_ROUTED := $(and $(wildcard $(CHECK_PARTITION_ROUTED)),$(wildcard $(CHECK_PARTITION_SPEF)))
 TOP_ROUTED := $(and $(wildcard $(CHECK_TOP_ROUTED)),$(wildcard $(CHECK_TOP_SPEF)))
 CHECK_PARTITION_DB := $(if $(PARTITION_ROUTED),$(CHECK_PARTITION_ROUTED),$(CHECK_PARTITION_PLACED))
@@ -91,7 +93,7 @@ endef
 .PHONY: checks check-cases check-slvt check-sram-slack check-clock-tree check-flat-timing \
         check-scan-shift check-four-state check-slvt-case check-sram-slack-case check-clock-tree-case \
         check-clock-slew-case check-flat-timing-case check-scan-shift-case check-four-state-case \
-        check-mbist-map-case check-scan-map-case
+        check-mbist-map-case check-scan-map-case check-eco-map-case check-revision-b-gates
 
 # SLVT share of each level and of the whole engine
 check-slvt:
@@ -220,7 +222,8 @@ check-four-state:
 	echo "four-state: PASS both levels"
 
 # Every check, each run to its end
-CHECK_TARGETS := check-slvt check-sram-slack check-clock-tree check-flat-timing check-scan-shift check-four-state
+CHECK_TARGETS := check-slvt check-sram-slack check-clock-tree check-flat-timing check-scan-shift check-four-state \
+  check-revision-b-gates
 
 checks:
 	@passed=0; failed=0; \
@@ -274,6 +277,13 @@ check-clock-slew-case:
 	  TIMING_NETLISTS=$(CASE_DIR)/clock_slew/weak_clock.v TIMING_SDC=$(CASE_DIR)/clock_slew/weak_clock.sdc \
 	  TIMING_SPEF= TIMING_TREE=1 CLOCK_SCOPE=flat $(CLOCK_LIMITS) $(CHECK_PNR) scripts/check_clock_tree.tcl)
 	@! grep -h '^clock-tree: .* FAIL \(insertion\|skew\)' $(CASE_LOGS)/clock_slew.log
+
+check-eco-map-case: $(BUILD_DIR)/eco/revision_b/map/edits.tcl
+	@echo "eco-map: the ECO's check must reject a change that leaves the flag of a channel out"
+	$(call expect_failure,eco-map,$(CASE_LOGS)/eco_map.log,^eco: FAIL the patched netlist still differs,\
+	  $(PYTHON) scripts/eco_revision_b.py --cells new --fault no-flag --old $(TOP_FINAL_RESULTS)/6_final.v \
+	  --def $(TOP_FINAL_RESULTS)/6_final.def --new $(ECO_REVISION_B_DIR)/synth/synth.v \
+	  --liberty $(PLATFORM_DIR)/lib/NLDM --tcl $(CASE_LOGS)/eco_map.tcl --report $(CASE_LOGS)/eco_map.rpt)
 
 check-mbist-map-case:
 	@echo "mbist-map: the map must disagree with a plan whose two weight-bank columns are swapped"
@@ -340,7 +350,7 @@ check-four-state-case:
 
 CASE_TARGETS := check-slvt-case check-sram-slack-case check-clock-tree-case check-clock-slew-case \
   check-flat-timing-case check-scan-shift-case check-four-state-case check-mbist-map-case check-scan-map-case \
-  check-scan-spare-case
+  check-scan-spare-case check-eco-map-case
 
 check-cases:
 	@passed=0; failed=0; \

@@ -24,7 +24,8 @@ ci-signoff-partition:
 	@$(SIGNOFF) run signoff/gemv_partition.toml --only $(CI_SIGNOFF_CHECKS) \
 	  --out $(SIGNOFF_CI_DIR)/gemv_partition
 
-ci-signoff-top:
+# The top's design is that of release 1.2, the patched copy of the RTL
+ci-signoff-top: eco-revision-b-rtl
 	@echo "ci: sign-off $(CI_SIGNOFF_CHECKS) of gemv_engine"
 	@$(SIGNOFF) run signoff/gemv_engine.toml --only $(CI_SIGNOFF_CHECKS) \
 	  --out $(SIGNOFF_CI_DIR)/gemv_engine

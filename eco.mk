@@ -51,13 +51,102 @@ eco-partition: $(PARTITION_FINAL_RESULTS)/6_final.gds
 eco-top: $(TOP_FINAL_RESULTS)/6_final.gds
 
 # Interface revision B as a patch of the frozen RTL, for the functional ECO of release 1.2
-# The patch is applied to a copy under build/, and the frozen tree is left as it is.
+# The patch is applied to a copy under build/, and the frozen tree is left as it is. The copy is made
+# again only when the frozen RTL or the patch changes in content.
 ECO_REVISION_B_DIR := $(BUILD_DIR)/eco/revision_b
+ECO_REVISION_B_RTL := $(ECO_REVISION_B_DIR)/rtl.sha
 
-.PHONY: eco-revision-b-rtl
-eco-revision-b-rtl:
-	@rm -rf $(ECO_REVISION_B_DIR) && mkdir -p $(ECO_REVISION_B_DIR)
+.PHONY: eco-revision-b-rtl eco-revision-b eco-revision-b-spare gds-top-revision-b
+eco-revision-b-rtl: $(ECO_REVISION_B_RTL)
+
+$(ECO_REVISION_B_DIR)/hash/rtl.sha: FORCE
+	$(call write_hash,$(sort $(wildcard rtl/*.sv)) eco/revision_b.patch design.json)
+
+$(ECO_REVISION_B_RTL): $(ECO_REVISION_B_DIR)/hash/rtl.sha
+	@rm -rf $(ECO_REVISION_B_DIR)/rtl && mkdir -p $(ECO_REVISION_B_DIR)
 	@cp -r rtl $(ECO_REVISION_B_DIR)/rtl
 	@cd $(ECO_REVISION_B_DIR) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/revision_b.patch
+	@python3 scripts/eco_design.py --design design.json --rtl $(ECO_REVISION_B_DIR)/rtl \
+	  --plusarg +revision=B --output $(ECO_REVISION_B_DIR)/design.json
+	@cp $< $@
 	@echo "eco: revision B applied to a copy of the RTL in $(ECO_REVISION_B_DIR)/rtl"
 
+# The change mapped onto the signed-off top of release 1.1
+# The base is the top that the flow builds from the frozen RTL. scripts/eco_revision_b.py compares it
+# with the netlist that synthesis makes of the patched RTL, writes the change as gates by the loads that
+# it moves, and checks the patched netlist against the new one by simulation before it writes the edits.
+ECO_REVISION_B_MAP := $(ECO_REVISION_B_DIR)/map
+ECO_REVISION_B_INPUTS := $(TOP_FINAL_RESULTS)/6_final.gds $(ECO_REVISION_B_DIR)/synth/synth.v \
+  scripts/eco_revision_b.py scripts/eco_netlist.py
+
+# $(1) cells: spare or new, $(2) folder
+define revision_b_map
+$(2)/edits.tcl: $(2)/inputs.sha
+	@mkdir -p $(2)
+	@echo "eco: revision B onto $(1) cells"
+	@$(PYTHON) scripts/eco_revision_b.py --cells $(1) --old $(TOP_FINAL_RESULTS)/6_final.v \
+	  --def $(TOP_FINAL_RESULTS)/6_final.def --new $(ECO_REVISION_B_DIR)/synth/synth.v \
+	  --liberty $(PLATFORM_DIR)/lib/NLDM --tcl $$@.new --report $(2)/map.rpt > $(2)/map.out 2>&1 \
+	  || { grep -v 'vectors)$$$$' $(2)/map.out | tail -20; exit 1; }
+	@grep -E '^eco: (PASS|[0-9]+ (gates|new cells)|the patched)' $(2)/map.out
+	@mv $$@.new $$@
+
+$(2)/inputs.sha: $(ECO_REVISION_B_INPUTS) FORCE
+	$$(call write_hash,$(ECO_REVISION_B_INPUTS) $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.def)
+endef
+$(eval $(call revision_b_map,new,$(ECO_REVISION_B_MAP)))
+$(eval $(call revision_b_map,spare,$(ECO_REVISION_B_DIR)/spare_map))
+
+# The ECO stage on the routed top: its own folders in the route variant's work folder
+# $(1) folder name, $(2) edits, $(3) options
+revision_b_folders = RESULTS_DIR=$(TOP_ROUTE_HOME)/results/asap7/gemv_engine/$(1) \
+  LOG_DIR=$(TOP_ROUTE_HOME)/logs/asap7/gemv_engine/$(1) REPORTS_DIR=$(TOP_ROUTE_HOME)/reports/asap7/gemv_engine/$(1) \
+  OBJECTS_DIR=$(TOP_ROUTE_HOME)/objects/asap7/gemv_engine/$(1)
+revision_b_eco = $(top_route_flow) $(call revision_b_folders,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_spare.tcl \
+  RUN_LOG_NAME_STEM=6_eco_$(1) ECO_SOURCE=$(TOP_FINAL_RESULTS) ECO_EDITS=$(2) \
+  ECO_REPORT=$(TOP_ROUTE_HOME)/$(1).rpt ECO_PATHS=$(TOP_ROUTE_HOME)/$(1).paths $(3)
+REVISION_B_SCRIPTS := flow/scripts/eco_spare.tcl flow/scripts/eco_report.tcl flow/scripts/cts_report.tcl \
+  flow/scripts/route_constraints.tcl flow/scripts/top_route_final.tcl flow/scripts/top_route_layers.tcl
+
+# Release 1.2: the change on new cells, placed with every other cell locked, on every layer
+# (flow/README.rst, Later functional and metal-only ECOs, says why not on the spare cells alone),
+# then the flow's final report and GDS in the stage's folders.
+TOP_RELEASE_RESULTS := $(TOP_ROUTE_HOME)/results/asap7/gemv_engine/revision_b
+$(TOP_RELEASE_RESULTS)/6_final.gds: $(TOP_ROUTE_HOME)/hash/revision_b.sha
+	@echo "eco: gemv_engine revision B on every layer, from $(TOP_FINAL_RESULTS)"
+	@start=$$(date +%s); \
+	rm -rf $(TOP_RELEASE_RESULTS) $(TOP_ROUTE_HOME)/reports/asap7/gemv_engine/revision_b && mkdir -p $(TOP_RELEASE_RESULTS); \
+	$(call revision_b_eco,revision_b,$(ECO_REVISION_B_MAP)/edits.tcl,ECO_ALL_LAYERS=1) \
+	  > $(TOP_ROUTE_HOME)/revision_b.out 2>&1 && grep -q '^eco: gemv_engine nets routed' $(TOP_ROUTE_HOME)/revision_b.out \
+	  || { grep -h '^eco: ' $(TOP_ROUTE_HOME)/revision_b.out; tail -30 $(TOP_ROUTE_HOME)/revision_b.out; exit 1; }; \
+	grep -h '^eco: ' $(TOP_ROUTE_HOME)/revision_b.out; \
+	cp $(TOP_FINAL_RESULTS)/6_final.sdc $(TOP_RELEASE_RESULTS)/6_1_fill.sdc && \
+	cp $(TOP_FINAL_RESULTS)/6_final.sdc $(TOP_RELEASE_RESULTS)/6_final.sdc && \
+	$(top_route_flow) $(call revision_b_folders,revision_b) do-6_report do-gds > $(TOP_ROUTE_HOME)/revision_b_final.out 2>&1 \
+	  || { tail -30 $(TOP_ROUTE_HOME)/revision_b_final.out; exit 1; }; \
+	grep -h '^final: ' $(TOP_ROUTE_HOME)/revision_b_final.out; \
+	echo "eco: gemv_engine revision B done in $$(( $$(date +%s) - start )) s, report in $(TOP_ROUTE_HOME)/revision_b.rpt"
+
+$(TOP_ROUTE_HOME)/hash/revision_b.sha: $(ECO_REVISION_B_MAP)/edits.tcl FORCE
+	$(call write_hash,$(ECO_REVISION_B_MAP)/edits.tcl $(foreach file,$(ECO_FILES),$(TOP_FINAL_RESULTS)/$(file)) \
+	  $(REVISION_B_SCRIPTS) $(FLOW_SDC_gemv_engine) $(PARTITION_ROUTED_VIEWS) tools/route_settings.tcl)
+
+# The released top, where sign-off reads it
+$(BUILD_DIR)/gemv_engine/release/final.gds: $(TOP_RELEASE_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	@cp $(TOP_RELEASE_RESULTS)/6_final.def $(@D)/final.def
+	@cp $< $@
+	@echo "eco: gemv_engine release 1.2 DEF and GDS in $(@D)"
+
+eco-revision-b: $(BUILD_DIR)/gemv_engine/release/final.gds
+gds-top-revision-b: eco-revision-b
+
+# The same change on the spare cells alone, as a metal-only ECO: a trial that shows why release 1.2 is
+# not metal-only. Its report and paths are kept in the stage's folder, and the stage fails on the
+# negative slack that it leaves.
+eco-revision-b-spare: $(ECO_REVISION_B_DIR)/spare_map/edits.tcl
+	@rm -rf $(TOP_ROUTE_HOME)/results/asap7/gemv_engine/revision_b_spare
+	@mkdir -p $(TOP_ROUTE_HOME)/results/asap7/gemv_engine/revision_b_spare
+	@$(call revision_b_eco,revision_b_spare,$<,) > $(TOP_ROUTE_HOME)/revision_b_spare.out 2>&1; \
+	grep -h '^eco: \|FLW-09' $(TOP_ROUTE_HOME)/revision_b_spare.out; \
+	echo "eco: report in $(TOP_ROUTE_HOME)/revision_b_spare.rpt, paths in $(TOP_ROUTE_HOME)/revision_b_spare.paths"

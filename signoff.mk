@@ -15,11 +15,12 @@ SIGNOFF_RECORD ?=
 
 .PHONY: signoff signoff-partition signoff-top layout handoff
 
-# Both levels to GDS, the partition's routed views in between
+# Both levels to GDS, the partition's routed views in between, then the top of release 1.2 by its ECO
 layout:
 	@$(MAKE) --no-print-directory gds-partition
 	@$(MAKE) --no-print-directory views-partition-routed
 	@$(MAKE) --no-print-directory gds-top
+	@$(MAKE) --no-print-directory gds-top-revision-b
 
 # One level's whole sign-off, in its own folder
 # $(1) level, $(2) target
@@ -103,7 +104,7 @@ HANDOFF_CORNERS := slow:WC fast:BC typical:TC
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 
-$(HANDOFF_DIR)/manifest.txt: $(BUILD_DIR)/gemv_partition/views/routed.txt $(BUILD_DIR)/gemv_engine/final/final.gds \
+$(HANDOFF_DIR)/manifest.txt: $(BUILD_DIR)/gemv_partition/views/routed.txt $(BUILD_DIR)/gemv_engine/release/final.gds \
   flow/scripts/write_views.tcl flow/scripts/write_sdc.tcl $(wildcard constraints/*.sdc) \
   scripts/scan_chains.tcl scripts/write_scan_map.py scripts/write_mbist_map.py doc/plan.rst
 	@mkdir -p $(HANDOFF_DIR)/gemv_partition $(HANDOFF_DIR)/gemv_engine
@@ -115,18 +116,18 @@ $(HANDOFF_DIR)/manifest.txt: $(BUILD_DIR)/gemv_partition/views/routed.txt $(BUIL
 	done
 	@cp $(PARTITION_FINAL_RESULTS)/6_final.spef $(HANDOFF_DIR)/gemv_partition/gemv_partition.spef
 	@echo "handoff: gemv_engine GDS, netlist, SPEF and abstract"
-	@cp $(BUILD_DIR)/gemv_engine/final/final.gds $(HANDOFF_DIR)/gemv_engine/gemv_engine.gds
-	@cp $(TOP_FINAL_RESULTS)/6_final.v $(HANDOFF_DIR)/gemv_engine/gemv_engine.v
-	@cp $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF_DIR)/gemv_engine/gemv_engine.spef
-	@VIEW_ODB=$(TOP_FINAL_RESULTS)/6_final.odb VIEW_LEF=$(HANDOFF_DIR)/gemv_engine/gemv_engine.lef \
+	@cp $(BUILD_DIR)/gemv_engine/release/final.gds $(HANDOFF_DIR)/gemv_engine/gemv_engine.gds
+	@cp $(TOP_RELEASE_RESULTS)/6_final.v $(HANDOFF_DIR)/gemv_engine/gemv_engine.v
+	@cp $(TOP_RELEASE_RESULTS)/6_final.spef $(HANDOFF_DIR)/gemv_engine/gemv_engine.spef
+	@VIEW_ODB=$(TOP_RELEASE_RESULTS)/6_final.odb VIEW_LEF=$(HANDOFF_DIR)/gemv_engine/gemv_engine.lef \
 	  taskset -c $(TOP_ROUTE_CPUS) $(PNR_EXE) -exit flow/scripts/write_views.tcl > $(HANDOFF_DIR)/gemv_engine_lef.out 2>&1 \
 	  && grep -q '^views: abstract' $(HANDOFF_DIR)/gemv_engine_lef.out || { tail -20 $(HANDOFF_DIR)/gemv_engine_lef.out; exit 1; }
 	@for view in $(HANDOFF_CORNERS); do \
 	  name=$${view%:*}; \
 	  echo "handoff: gemv_engine $$name timing view"; \
 	  $(top_route_flow) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=handoff_$$name \
-	    CORNER=$${view#*:} VIEW_CORNER=$$name VIEW_ODB=$(TOP_FINAL_RESULTS)/6_final.odb \
-	    VIEW_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef VIEW_LIB=$(HANDOFF_DIR)/gemv_engine/gemv_engine_$$name.lib.new \
+	    CORNER=$${view#*:} VIEW_CORNER=$$name VIEW_ODB=$(TOP_RELEASE_RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(TOP_RELEASE_RESULTS)/6_final.spef VIEW_LIB=$(HANDOFF_DIR)/gemv_engine/gemv_engine_$$name.lib.new \
 	    > $(HANDOFF_DIR)/gemv_engine_$$name.out 2>&1; \
 	  grep -q '^views: ' $(HANDOFF_DIR)/gemv_engine_$$name.out && test -s $(HANDOFF_DIR)/gemv_engine/gemv_engine_$$name.lib.new \
 	    || { tail -20 $(HANDOFF_DIR)/gemv_engine_$$name.out; exit 1; }; \
@@ -134,7 +135,7 @@ $(HANDOFF_DIR)/manifest.txt: $(BUILD_DIR)/gemv_partition/views/routed.txt $(BUIL
 	done
 	@for level in gemv_partition gemv_engine; do \
 	  if [ $$level = gemv_partition ]; then results=$(PARTITION_FINAL_RESULTS); libs="$(CHECK_LIBS_slow)"; \
-	  else results=$(TOP_FINAL_RESULTS); libs="$(CHECK_LIBS_slow) $(PARTITION_VIEW_slow)"; fi; \
+	  else results=$(TOP_RELEASE_RESULTS); libs="$(CHECK_LIBS_slow) $(PARTITION_VIEW_slow)"; fi; \
 	  for mode in $(HANDOFF_MODES); do \
 	    echo "handoff: $$level $$mode constraints"; \
 	    TIMING_LIBS="$$libs" TIMING_ODB=$$results/6_final.odb TIMING_SPEF=$$results/6_final.spef TIMING_SDC=constraints/$${level}_$$mode.sdc \
@@ -147,7 +148,7 @@ $(HANDOFF_DIR)/manifest.txt: $(BUILD_DIR)/gemv_partition/views/routed.txt $(BUIL
 	@mkdir -p $(HANDOFF_DIR)/scan
 	@for level in gemv_partition gemv_engine; do \
 	  if [ $$level = gemv_partition ]; then results=$(PARTITION_FINAL_RESULTS); own=8; below=; \
-	  else results=$(TOP_FINAL_RESULTS); own=4; below=gemv_partition; fi; \
+	  else results=$(TOP_RELEASE_RESULTS); own=4; below=gemv_partition; fi; \
 	  echo "handoff: $$level scan map"; \
 	  CHAIN_ODB=$$results/6_final.odb CHAIN_MAX_LENGTH=$(SCAN_MAX_LENGTH) CHAIN_TABLE=$(HANDOFF_DIR)/scan/$$level.chains \
 	    CHAIN_BLOCK_TABLE=$${below:+$(HANDOFF_DIR)/scan/$$below.chains} \
@@ -161,7 +162,7 @@ $(HANDOFF_DIR)/manifest.txt: $(BUILD_DIR)/gemv_partition/views/routed.txt $(BUIL
 	done
 	@echo "handoff: MBIST maps, checked against the plan"
 	@$(PYTHON) scripts/write_mbist_map.py --plan doc/plan.rst \
-	  --top-netlist $(TOP_FINAL_RESULTS)/6_final.v --partition-netlist $(PARTITION_FINAL_RESULTS)/6_final.v \
+	  --top-netlist $(TOP_RELEASE_RESULTS)/6_final.v --partition-netlist $(PARTITION_FINAL_RESULTS)/6_final.v \
 	  --top-output $(HANDOFF_DIR)/gemv_engine/gemv_engine_mbist_map.txt \
 	  --partition-output $(HANDOFF_DIR)/gemv_partition/gemv_partition_mbist_map.txt
 	@cd $(HANDOFF_DIR) && find gemv_partition gemv_engine -type f | sort | xargs sha256sum > manifest.txt.new && mv manifest.txt.new manifest.txt
