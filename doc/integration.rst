@@ -11,8 +11,17 @@ the clock, reset and test ports. Ports, packets and registers are defined
 in the Interface specification, and the derivations behind the figures are
 in the design plan.
 
-Figures below come from the layouts of release 1.1 (run R5) where the
-spare cells of that release moved them, and otherwise from release 1.0's
+This guide describes release 1.2. Release 1.0 was the first signed-off
+block, release 1.1 added islands of spare cells at both levels, and release
+1.2 is release 1.1 with revision B of the Interface specification (an
+infinity or a NaN always takes the FP path), added by a functional ECO of 49
+cells on the top; the partitions, pins, outline and clocks are those of
+release 1.1. The README's Releases table gives each release's commit, change
+and runs.
+
+Figures below come from the top of release 1.2 (top sign-off T9) where its
+ECO moved them, from the layouts of release 1.1 (run R5) where the spare
+cells of that release moved them, and otherwise from release 1.0's
 (partition run P3 and top run T8, rebuilt by run R4); each table names the
 run or check that gave them.
 
@@ -23,10 +32,12 @@ Hand-off views
 ``make handoff`` (a plain ``make`` runs it too) writes the views of both
 levels from the final layouts into ``build/handoff/gemv_engine/`` and
 ``build/handoff/gemv_partition/``, with ``build/handoff/manifest.txt`` listing
-every file with its SHA-256. The final layout of a level is the result of its
-post-route ECO stage, which the flow leaves in
-``build/partition_route/results/asap7/gemv_partition/eco/`` and
-``build/top_route/results/asap7/gemv_engine/eco/``. To place the engine you
+every file with its SHA-256. The final layout of the partition is the result
+of its post-route ECO stage, which the flow leaves in
+``build/partition_route/results/asap7/gemv_partition/eco/``; that of the top
+is the result of release 1.2's ECO on the top of release 1.1, in
+``build/top_route/results/asap7/gemv_engine/revision_b/`` (the top of
+release 1.1 stays in ``.../gemv_engine/eco/``). To place the engine you
 need its own folder only. The partition's folder serves flat analysis,
 because the engine's netlist instantiates ``gemv_partition`` eight times.
 
@@ -422,7 +433,10 @@ metal-only ECOs (design plan, section Spare cells): 17 in each partition and
 ``spare_top_<nn>_<cell>``. Their inputs are tied low and their outputs open.
 Each island's flop, 150 in the engine, is clocked but holds 0 and loads
 nothing; it is on no chain, and the scan map lists it in a ``spare``
-record. Treat the spare flops as constant in test generation.
+record. Treat the spare flops as constant in test generation. Release 1.2
+uses no spare cell. Its 49 new cells at the top (``eco_rb_*_cell``) are
+combinational and on no chain; the scan chains and maps are those of
+release 1.1.
 
 .. list-table:: Test ports
    :header-rows: 1
@@ -530,7 +544,8 @@ These figures and checks rest on estimates or samples:
   trace to the same chains in the same order.
 
 The weaknesses that bear on integration are the thin timing margins and the
-late clock of the top's registers. In release 1.1, at the fast corner, hold
+late clock of the top's registers. The top's own setup is +72.0 ps and its
+hold +9.5 ps in release 1.2 (T9). In release 1.1, at the fast corner, hold
 is +6.9 ps inside the partition alone (R5 sign-off) and +12.1 ps flat across
 both levels, flat setup at the slow corner is +28.4 ps, and the flat skew of
 95.6 ps leaves 4.4 ps of its limit (own checks on R5). The top's tree delays
@@ -538,7 +553,7 @@ its registers towards the partitions' to meet the flat skew, so that their
 mean arrival, 334.1 ps at the slow corner in the flow's final report of R5,
 exceeds the plan's 280 ps share.
 
-Both levels of release 1.0 pass sign-off at the release bars (run R4), the
-partition with a testbench of its own (Testbench document, section Partition
+Both levels of release 1.0 pass sign-off at the release bars (run R4), and
+so do those of release 1.1 (R5), the partition with a testbench of its own (Testbench document, section Partition
 testbench). The full list of weaknesses is kept in the project's README,
 section Known weaknesses.

@@ -639,7 +639,7 @@ Revisions
 revision    releases            change
 ==========  ==================  ===============================================
 A           1.0, 1.1            the first issue
-B           1.2, not yet made   an element whose exponent field ``x[14:10]``
+B           1.2                 an element whose exponent field ``x[14:10]``
                                 is 31 is over the threshold whatever THRESHOLD
                                 holds
 ==========  ==================  ===============================================
@@ -657,5 +657,6 @@ exponent search. With the slots full it is counted in OVERFLOW, as any
 element over the threshold. THRESHOLD keeps its width, reset value and read
 back, and its reset value now flags no finite value. The reference model
 follows revision B when the testbench is given ``+revision=B``, and the RTL
-change is the patch ``eco/revision_b.patch``.
+change is the patch ``eco/revision_b.patch``, which release 1.2 carries as
+an ECO on the layout of release 1.1.
 

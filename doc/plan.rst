@@ -1101,6 +1101,22 @@ the fixed islands, so the engine's cell count fell from 235,172 to 229,018
 although the islands were added; the release record of the runs compares
 every figure that moved.
 
+What release 1.2 showed
+-----------------------
+
+The first functional change after release 1.1, interface revision B, could
+not be carried by the top's islands (Physical flow, section Later
+functional and metal-only ECOs; run E1). It adds a term for each of the 16
+elements of a beat in ``u_ingress.u_select``, four to six gates each, next
+to loads at the north band. Only four islands lie within 85 um of those
+loads, with 52 logic cells and one AO22, AND2 and OR2 each, and the rest of
+the gates went to the spine's islands 115 to 300 um away, where x1 and x2
+spares drove the wires unbuffered: the slow corner missed by 622.5 ps.
+Release 1.2 therefore adds 49 new cells on every layer. The islands stay
+for smaller changes, of a few gates near an island. A change as wide as
+this one in ``u_ingress`` would need denser islands in the north band; the
+trial did not try the islands' buffers as repeaters on its long nets.
+
 RTL freeze
 ==========
 

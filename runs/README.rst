@@ -245,3 +245,35 @@ with taps and without fill, as the flow reports it.
      - 0
      - 4,258, 3,040 (sign-off)
      - release.rst
+   * - E1
+     - gemv_engine
+     - revision B on the spare cells alone, metal-only ECO on R5's top
+       (flow's report)
+     - -622.5
+     - n/a
+     - +12.4 (fast)
+     - n/a
+     - 0
+     - n/a
+     - revision_b.rst
+   * - E2
+     - gemv_engine
+     - revision B on 49 new cells, ECO on every layer on R5's top (flow's
+       report)
+     - +62.2
+     - 0
+     - +12.4 (fast)
+     - n/a
+     - 0
+     - n/a
+     - revision_b.rst
+   * - T9
+     - gemv_engine
+     - whole sign-off of E2, the top of release 1.2, with ``--record``
+     - +72.0
+     - 0
+     - +9.5 (fast)
+     - 0
+     - 0
+     - 3,044 (sign-off)
+     - revision_b.rst

@@ -5,19 +5,19 @@ gemv_engine,bench_tile_cycles,2049
 gemv_engine,bench_tile_cycles_0,2049
 gemv_engine,bench_tile_cycles_16,2049
 gemv_engine,bench_tile_cycles_4,2049
-gemv_engine,cell_area_um2,3039.94
+gemv_engine,cell_area_um2,3043.95
 gemv_engine,core_area_um2,146599
 gemv_engine,die_area_um2,148329
 gemv_engine,excepted_endpoints,6
 gemv_engine,exceptions,5
-gemv_engine,hold_slack_ns,0.008885
+gemv_engine,hold_slack_ns,0.009452
 gemv_engine,max_delays_ns,0.4
 gemv_engine,period_ns,0.833
-gemv_engine,power_mw,336.807
-gemv_engine,setup_slack_ns,0.093911
-gemv_engine,synth_cells,12997
+gemv_engine,power_mw,337.038
+gemv_engine,setup_slack_ns,0.071972
+gemv_engine,synth_cells,12954
 gemv_engine,timed_endpoints,29580
-gemv_engine,wire_length_um,537100
+gemv_engine,wire_length_um,537836
 gemv_partition,bench_steady_end_ns,9393.7
 gemv_partition,bench_steady_start_ns,2569.8
 gemv_partition,bench_tile_cycles,2048
