@@ -553,7 +553,8 @@ its registers towards the partitions' to meet the flat skew, so that their
 mean arrival, 334.1 ps at the slow corner in the flow's final report of R5,
 exceeds the plan's 280 ps share.
 
-Both levels of release 1.0 pass sign-off at the release bars (run R4), and
-so do those of release 1.1 (R5), the partition with a testbench of its own (Testbench document, section Partition
+Both levels of release 1.2 pass sign-off at the release bars on a clean
+rebuild of its commit (run R6), as release 1.1's did (R5) and release 1.0's
+(R4), the partition with a testbench of its own (Testbench document, section Partition
 testbench). The full list of weaknesses is kept in the project's README,
 section Known weaknesses.

@@ -277,3 +277,14 @@ with taps and without fill, as the flow reports it.
      - 0
      - 3,044 (sign-off)
      - revision_b.rst
+   * - R6
+     - both
+     - release 1.2: clean rebuild of ``388bd9f`` by ``make signoff`` and
+       ``make release``, the layouts of R5 and then E2
+     - +34.9, +72.0
+     - 0
+     - +6.9, +9.5 (fast)
+     - 0
+     - 0
+     - 4,258, 3,044 (sign-off)
+     - release.rst

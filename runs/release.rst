@@ -1,6 +1,107 @@
 Release runs
 ============
 
+Release 1.2, run R6
+-------------------
+
+Release 1.2 is commit ``388bd9f``: release 1.1 with interface revision B
+(``eco/revision_b.patch``) added to the routed top by a functional ECO on
+every layer (``runs/revision_b.rst``, runs E1 and E2). ``make signoff`` and
+then ``make release`` ran on a clean clone of that commit beside the locked
+limits, with an empty ``build/``. The clone built the top of release 1.1
+from the frozen RTL first, with a DEF equal byte for byte to R5's, then the
+patched copy, its synthesis and the ECO; the top's DEF equals that of E2
+(and T9) byte for byte, and its GDS equals it record for record apart from
+the date fields of the library and structure records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Step
+     - Time (s)
+     - Result
+   * - ``layout``
+     - 334
+     - both levels from the RTL to GDS as in R5, then the ECO of revision B
+       on the top (49 cells added, 126 nets routed again, slow setup +83.8
+       to +62.2 ps in the flow's report)
+   * - ``signoff-partition``
+     - 678
+     - SIGNOFF PASS, 29 checks; lock and record passed
+   * - ``signoff-top``
+     - 2,367
+     - SIGNOFF PASS, 31 checks; lock, frozen, levels and record passed
+   * - ``checks``
+     - 119
+     - 7 of 7 passed, revision B's gate-level run among them
+   * - ``check-floorplan``
+     - 4
+     - 6 of 6 passed at each level
+   * - ``handoff``
+     - 26
+     - 24 files in ``build/handoff/``, the top's from release 1.2
+   * - all six
+     - 3,528
+     - ``signoff: 6 steps passed, 0 failed``
+   * - ``release-partition``
+     - 736
+     - SIGNOFF PASS at the release bars, 29 checks; mutants 29 of 30 and
+       18 of 20 with the partition testbench alone
+   * - ``release-top``
+     - 2,504
+     - SIGNOFF PASS at the release bars, 31 checks; mutants 27 of 30 and
+       16 of 20; ``make release`` reported ``0 of 2 levels not signed off at
+       the release bars`` after 3,241 s
+
+Excerpts of the four runs of R6 are in ``runs/signoff_gemv_partition.txt``
+and ``runs/signoff_gemv_engine.txt``. The top's figures that release 1.2
+moved, against release 1.1 (R5), by the sign-off report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - R5 (1.1)
+     - R6 (1.2)
+     - Change
+   * - setup, worst (ps)
+     - +93.9
+     - +72.0
+     - -21.9
+   * - hold, worst (ps)
+     - +8.9
+     - +9.5
+     - +0.6
+   * - cell area (um2)
+     - 3,039.9
+     - 3,044.0
+     - +4.0
+   * - top cells, routed, without fill, decap and taps
+     - 23,250
+     - 23,299
+     - +49
+   * - wire length (um)
+     - 537,100
+     - 537,836
+     - +736
+   * - synthesis cells
+     - 12,997
+     - 12,954
+     - -43 (the patched RTL's netlist)
+   * - power in the workload (mW)
+     - 337.0
+     - 337.0
+     - under 0.1
+   * - ``frozen``: added, removed, resized, moved; nets routed again
+     - n/a
+     - 49, 0, 0, 0; 138
+     -
+
+Flat timing, clock insertion, skew and slew, IR drop, SRAM slack and the
+partition's figures are those of R5.
+
 Release 1.1, run R5
 -------------------
 
