@@ -54,6 +54,25 @@ test-revision-b: eco-revision-b-rtl
 	@echo "sim: revision B fails on the frozen RTL and every run passes on the patched RTL"
 
 
+# A grade's bench runs that its sign-off bench leaves out, at the grade's period on the grade's RTL
+GRADE_LOGS := $(BUILD_DIR)/bench_runs
+
+.PHONY: test-grade
+test-grade: $(GRADE_RTL)
+	$(if $(GRADE),,$(error make: test-grade needs GRADE))
+	@mkdir -p $(GRADE_LOGS)
+	@python3 -c 'import json; d = json.load(open("$(BUILD_DIR)/designs/$(TOP_LEVEL).json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  > $(GRADE_LOGS)/bench.f
+	@for run in $(patsubst +test=%,%,$(GRADE_DROP_RUNS)); do \
+	  echo "sim: $$run at revision B and $(GRADE_PERIOD_NS) ns on the grade's RTL"; \
+	  $(SIM_RUN) -f $(GRADE_LOGS)/bench.f $(SIM_MODELS) --top gemv_tb --seed 1 +test=$$run +revision=B \
+	    +period_ns=$(GRADE_PERIOD_NS) > $(GRADE_LOGS)/$$run.log 2>&1; \
+	  tail -1 $(GRADE_LOGS)/$$run.log | grep -qx 'BENCH PASS' \
+	    || { tail -20 $(GRADE_LOGS)/$$run.log; echo "sim: FAIL $$run at the grade's period"; exit 1; }; \
+	  grep -m1 'clock period' $(GRADE_LOGS)/$$run.log; \
+	done
+	@echo "sim: the runs outside the grade's sign-off bench pass at its period"
+
 # The same run on the routed netlists, with the kit's cell models and no delays: it must fail on the top
 # of release 1.1 and pass on that of release 1.2. The kit models the RVT cells; the LVT and SLVT cells,
 # whose logic is the same, take copies of those models under their own names.

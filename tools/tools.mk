@@ -24,9 +24,9 @@ SIM_VERILATE ?= $(SIM) verilate
 EQUIV ?= eqcheck
 EQUIV_THREADS ?= 8
 
-# Sources of each level
-# The package goes first, as the sources import it.
-RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),rtl/gemv_pkg.sv $(filter-out rtl/gemv_pkg.sv,$(wildcard rtl/*.sv)))
+# Sources of each level, in the order of the design description (the package first, as the sources import
+# it): those of the frozen RTL, or of a grade's patched copy (GRADE_RTL, written by the project's make file)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_FILES_gemv_partition ?= $(RTL_FILES)
 SYNTH_FILES_gemv_engine ?= $(RTL_FILES)
 
@@ -45,13 +45,14 @@ SYNTH_LEVELS := gemv_partition gemv_engine
 $(addprefix synth-,$(SYNTH_LEVELS)): synth-%: $(BUILD_DIR)/%/synth/synth.v
 	@cat $(BUILD_DIR)/$*/synth/synth_counts.txt
 
-$(BUILD_DIR)/%/synth/synth.v $(BUILD_DIR)/%/synth/synth.sdc: $(SYNTH_SCRIPT) $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc)
+$(BUILD_DIR)/%/synth/synth.v $(BUILD_DIR)/%/synth/synth.sdc: $(SYNTH_SCRIPT) $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) \
+  $(GRADE_RTL)
 	@mkdir -p $(@D)
 	@rm -rf $(@D)/stages
 	@echo "synth: $* on cores $(SYNTH_CPUS), $(SYNTH_THREADS) threads, log in $(@D)/synth.log"
 	@SYNTH_TOP=$* SYNTH_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_FILES="$(SYNTH_FILES_$*)" SYNTH_SDC=constraints/$*.sdc \
+	SYNTH_FILES="$(SYNTH_FILES_$*)" SYNTH_SDC=constraints/$*$(GRADE_SUFFIX).sdc \
 	SYNTH_MACROS="$(SYNTH_MACROS_$*)" SYNTH_KEEP="$(SYNTH_KEEP_$*)" \
 	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS_$*)" \
 	taskset -c $(SYNTH_CPUS) $(SYNTH) --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1; \
