@@ -1,6 +1,34 @@
 # Psammite-GEMV build
 
-BUILD_DIR := $(CURDIR)/build
+# Grades
+# Without GRADE every target builds release 1.2 (1.2 GHz) in build/. With GRADE=1g3 the same targets build
+# the 1.3 GHz grade in build/1g3: the levels gemv_partition_1g3 and gemv_engine_1g3, from a patched copy of
+# the RTL with interface revision B, the grade's own design descriptions, constraints (constraints/LEVEL_*.sdc),
+# flow settings (flow/LEVEL/config.mk) and sign-off configurations (signoff/LEVEL.toml). Their work folders
+# keep the names gemv_partition and gemv_engine, the modules that they build.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BUILD_DIR := $(CURDIR)/build$(if $(GRADE),/$(GRADE))
+PARTITION_LEVEL := gemv_partition$(GRADE_SUFFIX)
+TOP_LEVEL := gemv_engine$(GRADE_SUFFIX)
+
+# Sources: the frozen RTL, or the grade's patched copy of it
+FROZEN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(if $(GRADE),$(patsubst rtl/%,$(BUILD_DIR)/rtl/%,$(FROZEN_RTL_FILES)),$(FROZEN_RTL_FILES))
+GRADE_RTL := $(if $(GRADE),$(BUILD_DIR)/rtl.sha)
+# The released top: release 1.2's ECO of release 1.1, or a grade's top as built
+TOP_RELEASE_DIR := $(BUILD_DIR)/gemv_engine/$(if $(GRADE),final,release)
+
+# The 1.3 GHz grade: 769 ps in the functional and MBIST modes. Its sign-off bench (at most 12 runs) takes
+# the nonfinite run in place of r4_reset_mid_traffic, whose reset in mid-packet the resets run also makes;
+# r4_reset_mid_traffic still runs at the grade's period in CI (test-grade).
+ifeq ($(GRADE),1g3)
+GRADE_PERIOD_NS := 0.769
+GRADE_DROP_RUNS := +test=r4_reset_mid_traffic
+GRADE_ADD_RUNS := +test=nonfinite
+else ifneq ($(GRADE),)
+$(error make: unknown grade $(GRADE); the grades are 1g3)
+endif
 export FLOW_HOME ?= /opt/orfs/flow
 -include tools/tools.mk
 
@@ -32,11 +60,11 @@ PARTITION_SLOW_LIB := $(BUILD_DIR)/gemv_partition/views/gemv_partition_slow.lib
 
 # Run one step of the flow for a level
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)$(GRADE_SUFFIX)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) \
   BUILD_DIR=$(BUILD_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST_FILES=$(NETLIST_$(1)) SDC_FILE=$(FLOW_SDC_$(1)) PARTITION_LEF=$(PARTITION_LEF)
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
-settings = flow/common.mk flow/$(1)/config.mk
+settings = flow/common.mk flow/$(1)/config.mk $(if $(GRADE),flow/$(1)$(GRADE_SUFFIX)/config.mk)
 
 # Write a hash of the inputs, touching the file only when it changes
 # A step is redone when the content of what it reads changes, not its date.
@@ -142,7 +170,7 @@ PARTITION_FINAL_RESULTS := $(ROUTE_HOME)/results/asap7/gemv_partition/eco
 ROUTE_CPUS ?= 9-14
 ROUTE_THREADS ?= 6
 route_flow = taskset -c $(ROUTE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/gemv_partition/config.mk WORK_HOME=$(ROUTE_HOME) FLOW_VARIANT=route \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(PARTITION_LEVEL)/config.mk WORK_HOME=$(ROUTE_HOME) FLOW_VARIANT=route \
   BUILD_DIR=$(BUILD_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ROUTE_THREADS) \
   SYNTH_NETLIST_FILES=$(NETLIST_gemv_partition) SDC_FILE=$(FLOW_SDC_gemv_partition) \
   ROUTER_SETTINGS_TCL=$(CURDIR)/tools/partition_route_settings.tcl
@@ -220,9 +248,9 @@ $(BUILD_DIR)/gemv_partition/views/routed.txt: $(BUILD_DIR)/gemv_partition/final/
 
 # Picture of the routed partition
 .PHONY: image-partition-routed
-image-partition-routed: doc/images/gemv_partition_routed.png
+image-partition-routed: doc/images/$(PARTITION_LEVEL)_routed.png
 
-doc/images/gemv_partition_routed.png: $(BUILD_DIR)/gemv_partition/final/final.gds flow/scripts/save_image.tcl
+doc/images/$(PARTITION_LEVEL)_routed.png: $(BUILD_DIR)/gemv_partition/final/final.gds flow/scripts/save_image.tcl
 	@echo "image: $@"
 	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(BUILD_DIR)/gemv_partition/final/final.def \
 	  IMAGE_WIDTH=600 IMAGE_FILE=$@ $(IMAGE_EXE) -no_init -exit flow/scripts/save_image.tcl > $(ROUTE_HOME)/image.out 2>&1 \
@@ -270,13 +298,13 @@ check-floorplan-cases: $(BUILD_DIR)/gemv_partition/views/gemv_partition.def
 
 # Pictures of the placed levels
 IMAGE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CHECK_LEFS)
-images: doc/images/gemv_partition_placed.png doc/images/gemv_engine_placed.png
+images: doc/images/$(PARTITION_LEVEL)_placed.png doc/images/$(TOP_LEVEL)_placed.png
 
 # $(1) level, $(2) picture width in pixels
 # Cells show only from about 5 pixels a micron, so the partition is drawn wide and
 # then kept small by reducing it to 16 colours where ImageMagick is at hand.
 define level_image
-doc/images/$(1)_placed.png: $(BUILD_DIR)/$(1)/views/$(1).def flow/scripts/save_image.tcl
+doc/images/$(1)$(GRADE_SUFFIX)_placed.png: $(BUILD_DIR)/$(1)/views/$(1).def flow/scripts/save_image.tcl
 	@mkdir -p $$(@D)
 	@echo "image: $$@"
 	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS) $(if $(filter gemv_engine,$(1)),$(PARTITION_LEF))" \
@@ -333,15 +361,16 @@ define early_signoff
 $(2): $(BUILD_DIR)/$(1)/views/$(1).def $(3)
 	@echo "signoff: early run of $(1)"
 	@start=$$$$(date +%s); \
-	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/$(1)/views/$(1).def \
+	$(SIGNOFF) run signoff/$(1)$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/$(1)/views/$(1).def \
 	  --out $(BUILD_DIR)/signoff_runs/$(2); \
 	status=$$$$?; \
 	echo "signoff: early run of $(1) done in $$$$(( $$$$(date +%s) - start )) s"; \
 	exit $$$$status
 endef
 $(eval $(call early_signoff,gemv_partition,early-partition,))
-# The top's configuration reads the design of release 1.2, which the patched copy of the RTL holds
-$(eval $(call early_signoff,gemv_engine,early-top,$(PARTITION_LEF) $(PARTITION_LIBS) $(BUILD_DIR)/eco/revision_b/rtl.sha))
+# The top's configuration reads the design of release 1.2, or the grade's, which the patched copy of the RTL holds
+$(eval $(call early_signoff,gemv_engine,early-top,$(PARTITION_LEF) $(PARTITION_LIBS) \
+  $(if $(GRADE),$(GRADE_RTL),$(BUILD_DIR)/eco/revision_b/rtl.sha)))
 
 include ci.mk
 
@@ -355,7 +384,7 @@ $(2): $(BUILD_DIR)/$(1)/views/$(1).def flow/scripts/mode_timing.tcl
 	@for mode in $(TIMING_MODES); do \
 	  echo "timing: $(1) $$$$mode"; \
 	  $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_timing.tcl RUN_LOG_NAME_STEM=timing_$$$$mode \
-	    TIMING_MODE=$$$$mode TIMING_SDC=$(CURDIR)/constraints/$(1)_$$$$mode.sdc \
+	    TIMING_MODE=$$$$mode TIMING_SDC=$(CURDIR)/constraints/$(1)$(GRADE_SUFFIX)_$$$$mode.sdc \
 	    TIMING_PATHS=$(BUILD_DIR)/$(1)/timing/$$$$mode.paths > $(BUILD_DIR)/$(1)/timing/$$$$mode.out 2>&1; \
 	  grep '^timing: $(1) ' $(BUILD_DIR)/$(1)/timing/$$$$mode.out \
 	    || { tail -20 $(BUILD_DIR)/$(1)/timing/$$$$mode.out; exit 1; }; \
@@ -376,7 +405,7 @@ TOP_ROUTE_CPUS ?= 9-14
 TOP_ROUTE_THREADS ?= 6
 PARTITION_ROUTED_VIEWS := $(PARTITION_LEF) $(PARTITION_LIBS) $(PARTITION_VIEWS)/gemv_partition.gds
 top_route_flow = taskset -c $(TOP_ROUTE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/gemv_engine/config.mk WORK_HOME=$(TOP_ROUTE_HOME) FLOW_VARIANT=route \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(TOP_LEVEL)/config.mk WORK_HOME=$(TOP_ROUTE_HOME) FLOW_VARIANT=route \
   BUILD_DIR=$(BUILD_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_ROUTE_THREADS) \
   SYNTH_NETLIST_FILES=$(NETLIST_gemv_engine) SDC_FILE=$(FLOW_SDC_gemv_engine) PARTITION_LEF=$(PARTITION_LEF) \
   ROUTER_SETTINGS_TCL=$(CURDIR)/tools/route_settings.tcl
@@ -436,18 +465,18 @@ timing-top-routed: $(TOP_FINAL_RESULTS)/6_final.odb flow/scripts/top_route_modes
 	@mkdir -p $(TOP_ROUTE_HOME)/timing
 	@for mode in $(TIMING_MODES); do \
 	  $(top_route_flow) run RESULTS_DIR=$(TOP_FINAL_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_route_modes.tcl RUN_LOG_NAME_STEM=timing_$$mode \
-	    TIMING_MODE=$$mode TIMING_SDC=$(CURDIR)/constraints/gemv_engine_$$mode.sdc \
+	    TIMING_MODE=$$mode TIMING_SDC=$(CURDIR)/constraints/$(TOP_LEVEL)_$$mode.sdc \
 	    TIMING_PATHS=$(TOP_ROUTE_HOME)/timing/$$mode.paths > $(TOP_ROUTE_HOME)/timing/$$mode.out 2>&1; \
 	  grep '^timing: ' $(TOP_ROUTE_HOME)/timing/$$mode.out \
 	    || { tail -20 $(TOP_ROUTE_HOME)/timing/$$mode.out; exit 1; }; \
 	done
 
 # Picture of the routed top of the release
-doc/images/gemv_engine_routed.png: $(BUILD_DIR)/gemv_engine/release/final.gds flow/scripts/save_image.tcl
+doc/images/$(TOP_LEVEL)_routed.png: $(TOP_RELEASE_DIR)/final.gds flow/scripts/save_image.tcl
 	@mkdir -p $(@D)
 	@echo "image: $@"
 	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS) $(PARTITION_LEF)" \
-	  IMAGE_DEF=$(BUILD_DIR)/gemv_engine/release/final.def IMAGE_WIDTH=400 IMAGE_FILE=$@ \
+	  IMAGE_DEF=$(TOP_RELEASE_DIR)/final.def IMAGE_WIDTH=400 IMAGE_FILE=$@ \
 	  taskset -c $(TOP_ROUTE_CPUS) $(IMAGE_EXE) -no_init -exit flow/scripts/save_image.tcl > $(TOP_ROUTE_HOME)/image.out 2>&1 \
 	  || { tail -20 $(TOP_ROUTE_HOME)/image.out; exit 1; }
 	@if convert -version 2>/dev/null | grep -q ImageMagick; then convert $@ -colors 16 $@; fi

@@ -36,7 +36,8 @@ CHECK_TIMING_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CHECK_LEFS)
 # The checks read the final database of each level, or its placement until it is routed.
 TOP_FINAL_RESULTS ?= $(BUILD_DIR)/top_route/results/asap7/gemv_engine/eco
 # The released top is that of release 1.2: the signed-off top of release 1.1 with the ECO of revision B
-TOP_RELEASE_RESULTS ?= $(BUILD_DIR)/top_route/results/asap7/gemv_engine/revision_b
+# A grade's top is built whole from its own RTL, so its final results are its release.
+TOP_RELEASE_RESULTS ?= $(if $(GRADE),$(TOP_FINAL_RESULTS),$(BUILD_DIR)/top_route/results/asap7/gemv_engine/revision_b)
 CHECK_PARTITION_PLACED := $(call results,gemv_partition)/3_place.odb
 CHECK_PARTITION_ROUTED := $(PARTITION_FINAL_RESULTS)/6_final.odb
 CHECK_PARTITION_SPEF := $(PARTITION_FINAL_RESULTS)/6_final.spef
@@ -74,7 +75,7 @@ FLAT_SPEF := top $(if $(TOP_ROUTED),$(CHECK_TOP_SPEF),estimate:$(CHECK_TOP_ESTIM
   $(foreach index,0 1 2 3 4 5 6 7,u_part$(index) $(if $(PARTITION_ROUTED),$(CHECK_PARTITION_SPEF),missing))
 FLAT_TIMING := TIMING_LEFS="$(CHECK_TIMING_LEFS)" TIMING_TOP=gemv_engine \
   TIMING_NETLISTS="$(CHECK_NETLISTS)/gemv_engine.v $(CHECK_NETLISTS)/gemv_partition.v" \
-  TIMING_SPEF="$(FLAT_SPEF)" TIMING_TREE=$(if $(TOP_ROUTED),1,0)
+  TIMING_SPEF="$(FLAT_SPEF)" TIMING_TREE=$(if $(TOP_ROUTED),1,0) TIMING_PORT_REFERENCE=top
 
 # Run a timing script in each mode at both corners, counting the failed sessions
 # $(1) tag, $(2) script, $(3) log folder, $(4) level of the constraints, $(5) variables of the session
@@ -84,7 +85,7 @@ for corner in slow fast; do \
   for mode in $(CHECK_MODES); do \
     echo "$(1): $$mode mode at the $$corner corner"; \
     $(RUN_SESSION) $(1) $(3)/$${mode}_$$corner.log env TIMING_LIBS="$$libs" TIMING_CORNER=$$corner \
-      TIMING_MODE=$$mode TIMING_SDC=constraints/$(4)_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) $(5) \
+      TIMING_MODE=$$mode TIMING_SDC=constraints/$(4)$(GRADE_SUFFIX)_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) $(5) \
       $(CHECK_PNR) $(2) || failed=$$((failed + 1)); \
   done; \
 done
@@ -93,7 +94,8 @@ endef
 .PHONY: checks check-cases check-slvt check-sram-slack check-clock-tree check-flat-timing \
         check-scan-shift check-four-state check-slvt-case check-sram-slack-case check-clock-tree-case \
         check-clock-slew-case check-flat-timing-case check-scan-shift-case check-four-state-case \
-        check-mbist-map-case check-scan-map-case check-eco-map-case check-revision-b-gates
+        check-mbist-map-case check-scan-map-case check-eco-map-case check-revision-b-gates check-spare-reach \
+        check-spare-reach-case
 
 # SLVT share of each level and of the whole engine
 check-slvt:
@@ -111,7 +113,7 @@ check-sram-slack:
 	if [ -n "$(PARTITION_ROUTED)" ]; then \
 	  echo "sram-slack: gemv_partition from $(CHECK_PARTITION_ROUTED), its 5 SRAMs stand for the 40 of the eight copies"; \
 	  $(RUN_SESSION) sram-slack $(CHECKS_DIR)/sram_slack/gemv_partition.log env TIMING_LIBS="$(CHECK_LIBS_slow)" \
-	    TIMING_CORNER=slow TIMING_MODE=func TIMING_SDC=constraints/gemv_partition_func.sdc $(PARTITION_TIMING) \
+	    TIMING_CORNER=slow TIMING_MODE=func TIMING_SDC=constraints/$(PARTITION_LEVEL)_func.sdc $(PARTITION_TIMING) \
 	    SRAM_SLACK_MIN=$(SRAM_SLACK_MIN) SRAM_PATHS=$(CHECKS_DIR)/sram_slack/gemv_partition.paths \
 	    $(CHECK_PNR) scripts/check_sram_slack.tcl || failed=$$((failed + 1)); \
 	else \
@@ -121,14 +123,14 @@ check-sram-slack:
 	  echo "sram-slack: gemv_engine from $(CHECK_TOP_ROUTED)"; \
 	  $(RUN_SESSION) sram-slack $(CHECKS_DIR)/sram_slack/gemv_engine.log env \
 	    TIMING_LIBS="$(CHECK_LIBS_slow) $(PARTITION_VIEW_slow)" TIMING_CORNER=slow TIMING_MODE=func \
-	    TIMING_SDC=constraints/gemv_engine_func.sdc TIMING_ODB=$(CHECK_TOP_ROUTED) TIMING_SPEF="top $(CHECK_TOP_SPEF)" \
+	    TIMING_SDC=constraints/$(TOP_LEVEL)_func.sdc TIMING_ODB=$(CHECK_TOP_ROUTED) TIMING_SPEF="top $(CHECK_TOP_SPEF)" \
 	    TIMING_TREE=1 SRAM_SLACK_MIN=$(SRAM_SLACK_MIN) SRAM_PATHS=$(CHECKS_DIR)/sram_slack/gemv_engine.paths \
 	    $(CHECK_PNR) scripts/check_sram_slack.tcl || failed=$$((failed + 1)); \
 	else \
 	  echo "sram-slack: gemv_engine is not routed, so its SRAMs are estimated from $(CHECK_TOP_PLACED)"; \
 	  $(RUN_SESSION) sram-slack $(CHECKS_DIR)/sram_slack/gemv_engine.log env \
 	    TIMING_LIBS="$(CHECK_LIBS_slow) $(PARTITION_VIEW_slow)" TIMING_CORNER=slow TIMING_MODE=func \
-	    TIMING_SDC=constraints/gemv_engine_func.sdc TIMING_ODB=$(CHECK_TOP_PLACED) TIMING_SPEF="top placement" \
+	    TIMING_SDC=constraints/$(TOP_LEVEL)_func.sdc TIMING_ODB=$(CHECK_TOP_PLACED) TIMING_SPEF="top placement" \
 	    TIMING_TREE=0 SRAM_ESTIMATE=1 SRAM_SLACK_MIN=$(SRAM_SLACK_MIN) \
 	    SRAM_PATHS=$(CHECKS_DIR)/sram_slack/gemv_engine.paths PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(CHECK_PNR) scripts/check_sram_slack.tcl; \
@@ -160,7 +162,12 @@ check-clock-tree:
 	echo "clock-tree: PASS every mode at both corners"
 
 CLOCK_LIMITS = CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-  CLOCK_SHARE=$(CLOCK_PARTITION_SHARE) CLOCK_LATE_DERATE=$(CLOCK_LATE_DERATE)
+  CLOCK_SHARE=$(CLOCK_PARTITION_SHARE) CLOCK_LATE_DERATE=$(CLOCK_LATE_DERATE) $(GRADE_CLOCK_PLAN)
+
+# The clock plan of the 1.3 GHz grade: the trunk's share to the partition clock pins before derate, and the
+# stated mean arrival of the top's registers at the slow corner, which the integration guide gives the DMA
+# and the vector unit
+GRADE_CLOCK_PLAN := $(if $(GRADE),CLOCK_TRUNK_SHARE=280 CLOCK_TOP_MEAN=335 CLOCK_TOP_TOLERANCE=15)
 
 # Flat setup and hold across both levels in every mode at both corners
 check-flat-timing:
@@ -208,7 +215,7 @@ check-scan-shift:
 
 # Control outputs after reset, from an unknown state
 FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
-FOUR_STATE_FILES := $(RTL_FILES) tb/sram_fault_pkg.sv models/ICGx1_ASAP7_75t_R.sv $(wildcard models/fakeram*.sv)
+FOUR_STATE_FILES = $(RTL_FILES) tb/sram_fault_pkg.sv models/ICGx1_ASAP7_75t_R.sv $(wildcard models/fakeram*.sv)
 
 check-four-state:
 	@mkdir -p $(FOUR_STATE_DIR)
@@ -221,9 +228,21 @@ check-four-state:
 	if [ $$failed -ne 0 ]; then echo "four-state: FAIL $$failed of 2 levels"; exit 1; fi; \
 	echo "four-state: PASS both levels"
 
+# Distance from every top-level unit to the nearest island of spare cells, on the released top
+# The plan's reach is 85 um, within which a change of a few gates routes without repeaters (plan, Spare cells).
+SPARE_REACH_MAX := 85
+SPARE_REACH_UNITS := u_ingress u_command_unit u_sequencer u_result_collector u_fill_port u_request_queue
+
+check-spare-reach:
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(TOP_RELEASE_DIR)/final.def || { echo "spare-reach: FAIL no released top $(TOP_RELEASE_DIR)/final.def"; exit 1; }
+	@$(PYTHON) scripts/spare_reach.py $(TOP_RELEASE_DIR)/final.def --max-reach $(SPARE_REACH_MAX) \
+	  $(addprefix --require ,$(SPARE_REACH_UNITS)) --output $(CHECKS_DIR)/spare_reach.txt
+
 # Every check, each run to its end
+# Release 1.2 also runs revision B's test on the routed tops of releases 1.1 and 1.2.
 CHECK_TARGETS := check-slvt check-sram-slack check-clock-tree check-flat-timing check-scan-shift check-four-state \
-  check-revision-b-gates
+  check-spare-reach $(if $(GRADE),,check-revision-b-gates)
 
 checks:
 	@passed=0; failed=0; \
@@ -348,9 +367,16 @@ check-four-state-case:
 	  $(RUN_SESSION) four-state $(CASE_LOGS)/four_state_session.log \
 	  $(call check_sim,$(CASE_LOGS)/four_state.f,partition_reset))
 
+check-spare-reach-case:
+	@echo "spare-reach: the check must reject a top whose ingress is 300 um from the nearest island"
+	$(call expect_failure,spare-reach,$(CASE_LOGS)/spare_reach.log,^spare-reach: FAIL u_ingress is,\
+	  $(PYTHON) scripts/spare_reach.py $(CASE_DIR)/spare_reach/far_island.def --max-reach $(SPARE_REACH_MAX) \
+	  --require u_ingress)
+	@! grep -h '^spare-reach: FAIL u_fill_port' $(CASE_LOGS)/spare_reach.log
+
 CASE_TARGETS := check-slvt-case check-sram-slack-case check-clock-tree-case check-clock-slew-case \
   check-flat-timing-case check-scan-shift-case check-four-state-case check-mbist-map-case check-scan-map-case \
-  check-scan-spare-case check-eco-map-case
+  check-scan-spare-case check-eco-map-case check-spare-reach-case
 
 check-cases:
 	@passed=0; failed=0; \

@@ -19,20 +19,28 @@ ci-unit:
 # SIGNOFF OPEN and PARTIAL exit 0; a failure outside the pending lists exits 1.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci-signoff-partition:
-	@echo "ci: sign-off $(CI_SIGNOFF_CHECKS) of gemv_partition"
-	@$(SIGNOFF) run signoff/gemv_partition.toml --only $(CI_SIGNOFF_CHECKS) \
-	  --out $(SIGNOFF_CI_DIR)/gemv_partition
+ci-signoff-partition: $(GRADE_RTL)
+	@echo "ci: sign-off $(CI_SIGNOFF_CHECKS) of $(PARTITION_LEVEL)"
+	@$(SIGNOFF) run signoff/$(PARTITION_LEVEL).toml --only $(CI_SIGNOFF_CHECKS) \
+	  --out $(SIGNOFF_CI_DIR)/$(PARTITION_LEVEL)
 
-# The top's design is that of release 1.2, the patched copy of the RTL
-ci-signoff-top: eco-revision-b-rtl
-	@echo "ci: sign-off $(CI_SIGNOFF_CHECKS) of gemv_engine"
-	@$(SIGNOFF) run signoff/gemv_engine.toml --only $(CI_SIGNOFF_CHECKS) \
-	  --out $(SIGNOFF_CI_DIR)/gemv_engine
+# The top's design is that of release 1.2 or the grade's, each a patched copy of the RTL
+ci-signoff-top: $(if $(GRADE),$(GRADE_RTL),eco-revision-b-rtl)
+	@echo "ci: sign-off $(CI_SIGNOFF_CHECKS) of $(TOP_LEVEL)"
+	@$(SIGNOFF) run signoff/$(TOP_LEVEL).toml --only $(CI_SIGNOFF_CHECKS) \
+	  --out $(SIGNOFF_CI_DIR)/$(TOP_LEVEL)
+
+# The 1.3 GHz grade's checks that need only the sources: both levels' sign-off checks above on the grade's
+# design descriptions, at its period, and the bench runs that its sign-off bench leaves out
+.PHONY: ci-grade
+ci-grade:
+	@$(MAKE) --no-print-directory GRADE=1g3 ci-signoff-top
+	@$(MAKE) --no-print-directory GRADE=1g3 ci-signoff-partition
+	@$(MAKE) --no-print-directory GRADE=1g3 test-grade
 
 # Every step runs, and the last line counts them for the CI log
 CI_STEPS ?= ci-model ci-unit bench-random-start test-revision-b ci-signoff-top ci-signoff-partition ci-flow \
-  equiv-partition equiv-bad-case early-partition early-top
+  equiv-partition equiv-bad-case early-partition early-top ci-grade check-spare-reach-case
 
 ci:
 	@passed=0; failed=0; \

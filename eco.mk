@@ -50,6 +50,37 @@ $(eval $(call level_eco,gemv_engine,top_route_flow,$(TOP_ROUTE_HOME),$(TOP_ROUTE
 eco-partition: $(PARTITION_FINAL_RESULTS)/6_final.gds
 eco-top: $(TOP_FINAL_RESULTS)/6_final.gds
 
+ifneq ($(GRADE),)
+# A grade's sources: the frozen RTL with interface revision B, copied and patched under the grade's build
+# folder, and the grade's design descriptions of both levels beside them (designs/), which give the grade's
+# clock period as period and target and every bench run at revision B. The copy is made again only when the
+# frozen RTL, the patch or a description that it is written from changes in content.
+GRADE_DESIGNS := $(BUILD_DIR)/designs
+$(BUILD_DIR)/hash/rtl.sha: FORCE
+	$(call write_hash,$(sort $(wildcard rtl/*.sv)) eco/revision_b.patch design.json designs/gemv_partition.json \
+	  scripts/eco_design.py)
+
+$(GRADE_RTL): $(BUILD_DIR)/hash/rtl.sha
+	@rm -rf $(BUILD_DIR)/rtl $(GRADE_DESIGNS) && mkdir -p $(GRADE_DESIGNS)
+	@cp -r rtl $(BUILD_DIR)/rtl
+	@cd $(BUILD_DIR) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/revision_b.patch
+	@python3 scripts/eco_design.py --design design.json --rtl $(BUILD_DIR)/rtl --plusarg +revision=B \
+	  --period $(GRADE_PERIOD_NS) --flow-config flow/$(TOP_LEVEL)/config.mk --flow-sdc constraints/$(TOP_LEVEL)_func.sdc \
+	  $(addprefix --drop-run ,$(GRADE_DROP_RUNS)) $(addprefix --add-run ,$(GRADE_ADD_RUNS)) \
+	  --output $(GRADE_DESIGNS)/$(TOP_LEVEL).json
+	@python3 scripts/eco_design.py --design designs/gemv_partition.json --rtl $(BUILD_DIR)/rtl --plusarg +revision=B \
+	  --period $(GRADE_PERIOD_NS) --flow-config flow/$(PARTITION_LEVEL)/config.mk \
+	  --flow-sdc constraints/$(PARTITION_LEVEL)_func.sdc --output $(GRADE_DESIGNS)/$(PARTITION_LEVEL).json
+	@cp $< $@
+	@echo "grade: revision B applied to a copy of the RTL in $(BUILD_DIR)/rtl, design descriptions in $(GRADE_DESIGNS)"
+
+.PHONY: grade-rtl
+grade-rtl: $(GRADE_RTL)
+
+# The grade's top is built whole from its own RTL, so its final results are its release.
+TOP_RELEASE_RESULTS := $(TOP_FINAL_RESULTS)
+
+else
 # Interface revision B as a patch of the frozen RTL, for the functional ECO of release 1.2
 # The patch is applied to a copy under build/, and the frozen tree is left as it is. The copy is made
 # again only when the frozen RTL or the patch changes in content.
@@ -150,3 +181,5 @@ eco-revision-b-spare: $(ECO_REVISION_B_DIR)/spare_map/edits.tcl
 	@$(call revision_b_eco,revision_b_spare,$<,) > $(TOP_ROUTE_HOME)/revision_b_spare.out 2>&1; \
 	grep -h '^eco: \|FLW-09' $(TOP_ROUTE_HOME)/revision_b_spare.out; \
 	echo "eco: report in $(TOP_ROUTE_HOME)/revision_b_spare.rpt, paths in $(TOP_ROUTE_HOME)/revision_b_spare.paths"
+
+endif

@@ -16,11 +16,12 @@ SIGNOFF_RECORD ?=
 .PHONY: signoff signoff-partition signoff-top layout handoff
 
 # Both levels to GDS, the partition's routed views in between, then the top of release 1.2 by its ECO
+# (a grade's top is built whole from its own RTL, and has no ECO)
 layout:
 	@$(MAKE) --no-print-directory gds-partition
 	@$(MAKE) --no-print-directory views-partition-routed
 	@$(MAKE) --no-print-directory gds-top
-	@$(MAKE) --no-print-directory gds-top-revision-b
+	$(if $(GRADE),,@$(MAKE) --no-print-directory gds-top-revision-b)
 
 # One level's whole sign-off, in its own folder
 # $(1) level, $(2) target
@@ -36,20 +37,42 @@ $(2):
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/$(1).out && exit $$$$status; \
 	exit 1
 endef
-$(eval $(call whole_signoff,gemv_partition,signoff-partition))
-$(eval $(call whole_signoff,gemv_engine,signoff-top))
+$(eval $(call whole_signoff,$(PARTITION_LEVEL),signoff-partition))
+$(eval $(call whole_signoff,$(TOP_LEVEL),signoff-top))
 
 $(SIGNOFF_DIR):
 	@mkdir -p $@
 
 signoff-partition signoff-top: | $(SIGNOFF_DIR)
 
-SIGNOFF_STEPS := layout signoff-partition signoff-top checks check-floorplan handoff
+SIGNOFF_STEPS := layout signoff-partition signoff-top checks check-floorplan handoff $(if $(GRADE),,check-release-1-2-def)
+
+# Release 1.2's DEFs of run R6 (runs/release.rst), which a rebuild of release 1.2 must equal byte for byte
+# The 1.3 GHz grade shares constraints, scripts and flow settings with release 1.2, so every change to them is
+# checked by this comparison.
+RELEASE_1_2_DEFS := gemv_partition/final/final.def:fcbc3335a3a676a4a5580464d4e355726e92db6a25c3c65d203bccb024efc16e \
+  gemv_engine/final/final.def:b7425b4ef73d571e7b1af9a1a8755d635cb30559d329d605485b9b68bf92aa7a \
+  gemv_engine/release/final.def:ce52f2880d9933f64bdda39174b7492e86c8518627f42ba16ac8458e8aa40fa2
+
+.PHONY: check-release-1-2-def
+check-release-1-2-def:
+	$(if $(GRADE),$(error make: check-release-1-2-def compares release 1.2, so it takes no GRADE))
+	@failed=0; \
+	for entry in $(RELEASE_1_2_DEFS); do \
+	  file=$(BUILD_DIR)/$${entry%%:*}; \
+	  if [ ! -f $$file ]; then echo "release-1.2: FAIL no $$file"; failed=$$((failed + 1)); continue; fi; \
+	  if [ "$$(sha256sum $$file | cut -d' ' -f1)" = "$${entry##*:}" ]; then \
+	    echo "release-1.2: PASS $${entry%%:*} equals run R6's"; \
+	  else \
+	    echo "release-1.2: FAIL $${entry%%:*} differs from run R6's"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 # Both levels at the release bars, on the layouts that make layout built
 # Only the design's own bench counts for mutants and coverage there, and an item on the pending list fails.
 # The top's levels check reads the partition's release run, which therefore runs first.
-SIGNOFF_RELEASE_DIR := build/signoff_release
+SIGNOFF_RELEASE_DIR := $(BUILD_DIR)/signoff_release
 
 .PHONY: release release-partition release-top
 
@@ -74,8 +97,8 @@ $(2):
 	echo "release: $(1) done in $$$$(( $$$$(date +%s) - start )) s, log in $(SIGNOFF_RELEASE_DIR)/$(1).out"; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_RELEASE_DIR)/$(1).out
 endef
-$(eval $(call release_signoff,gemv_partition,release-partition,))
-$(eval $(call release_signoff,gemv_engine,release-top,-D partition_signoff=$(SIGNOFF_RELEASE_DIR)/gemv_partition))
+$(eval $(call release_signoff,$(PARTITION_LEVEL),release-partition,))
+$(eval $(call release_signoff,$(TOP_LEVEL),release-top,-D partition_signoff=$(SIGNOFF_RELEASE_DIR)/$(PARTITION_LEVEL)))
 
 signoff:
 	@passed=0; failed=0; \
@@ -104,7 +127,7 @@ HANDOFF_CORNERS := slow:WC fast:BC typical:TC
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 
-$(HANDOFF_DIR)/manifest.txt: $(BUILD_DIR)/gemv_partition/views/routed.txt $(BUILD_DIR)/gemv_engine/release/final.gds \
+$(HANDOFF_DIR)/manifest.txt: $(BUILD_DIR)/gemv_partition/views/routed.txt $(TOP_RELEASE_DIR)/final.gds \
   flow/scripts/write_views.tcl flow/scripts/write_sdc.tcl $(wildcard constraints/*.sdc) \
   scripts/scan_chains.tcl scripts/write_scan_map.py scripts/write_mbist_map.py doc/plan.rst
 	@mkdir -p $(HANDOFF_DIR)/gemv_partition $(HANDOFF_DIR)/gemv_engine
@@ -116,7 +139,7 @@ $(HANDOFF_DIR)/manifest.txt: $(BUILD_DIR)/gemv_partition/views/routed.txt $(BUIL
 	done
 	@cp $(PARTITION_FINAL_RESULTS)/6_final.spef $(HANDOFF_DIR)/gemv_partition/gemv_partition.spef
 	@echo "handoff: gemv_engine GDS, netlist, SPEF and abstract"
-	@cp $(BUILD_DIR)/gemv_engine/release/final.gds $(HANDOFF_DIR)/gemv_engine/gemv_engine.gds
+	@cp $(TOP_RELEASE_DIR)/final.gds $(HANDOFF_DIR)/gemv_engine/gemv_engine.gds
 	@cp $(TOP_RELEASE_RESULTS)/6_final.v $(HANDOFF_DIR)/gemv_engine/gemv_engine.v
 	@cp $(TOP_RELEASE_RESULTS)/6_final.spef $(HANDOFF_DIR)/gemv_engine/gemv_engine.spef
 	@VIEW_ODB=$(TOP_RELEASE_RESULTS)/6_final.odb VIEW_LEF=$(HANDOFF_DIR)/gemv_engine/gemv_engine.lef \
@@ -138,7 +161,7 @@ $(HANDOFF_DIR)/manifest.txt: $(BUILD_DIR)/gemv_partition/views/routed.txt $(BUIL
 	  else results=$(TOP_RELEASE_RESULTS); libs="$(CHECK_LIBS_slow) $(PARTITION_VIEW_slow)"; fi; \
 	  for mode in $(HANDOFF_MODES); do \
 	    echo "handoff: $$level $$mode constraints"; \
-	    TIMING_LIBS="$$libs" TIMING_ODB=$$results/6_final.odb TIMING_SPEF=$$results/6_final.spef TIMING_SDC=constraints/$${level}_$$mode.sdc \
+	    TIMING_LIBS="$$libs" TIMING_ODB=$$results/6_final.odb TIMING_SPEF=$$results/6_final.spef TIMING_SDC=constraints/$${level}$(GRADE_SUFFIX)_$$mode.sdc \
 	      SDC_OUT=$(HANDOFF_DIR)/$$level/$${level}_$$mode.sdc \
 	      taskset -c $(TOP_ROUTE_CPUS) $(PNR_EXE) -exit flow/scripts/write_sdc.tcl > $(HANDOFF_DIR)/$${level}_$$mode.out 2>&1 \
 	      && grep -q '^handoff: ' $(HANDOFF_DIR)/$${level}_$$mode.out \

@@ -3,6 +3,13 @@
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# A flat timing session across the levels names the register of the top nearest the mean of the top's own
+# registers, because the mean over every sink there is that of the partitions' registers, not the clock
+# reference that the neighbours are given.
+if {[info exists ::port_reference_pin]} {
+  set outside [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
+}
+
 # Vector unit, north edge
 set_input_delay {*}$outside -max 300 [get_ports {act_tdata* act_tuser* act_tlast act_tvalid res_tready}]
 set_input_delay {*}$outside -min 0 [get_ports {act_tdata* act_tuser* act_tlast act_tvalid res_tready}]

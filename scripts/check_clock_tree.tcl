@@ -72,6 +72,42 @@ if {$::env(CLOCK_SCOPE) eq "flat"} {
   judge [expr {$share <= $::env(CLOCK_SHARE)}] \
     [format "partition share %.1f ps before derate, at most %s ps" $share $::env(CLOCK_SHARE)]
 }
+
+# Judge the clock plan of a grade: the trunk's share to the partition clock pins before derate, and the mean
+# arrival of the top's own registers, midway between early and late, against its stated figure
+if {$::env(CLOCK_SCOPE) eq "flat" && [info exists ::env(CLOCK_TRUNK_SHARE)]} {
+  set trunk 0.0
+  set pins {}
+  foreach cell [get_cells -quiet u_part*] {
+    lappend pins [get_pins [get_full_name $cell]/clk]
+  }
+  foreach pin $pins {
+    set trunk [expr {max($trunk, [get_property $pin arrival_max_rise] / $late_derate)}]
+  }
+  judge [expr {[llength $pins] == 8 && $trunk <= $::env(CLOCK_TRUNK_SHARE)}] \
+    [format "trunk share %.1f ps before derate at the latest of %d partition clock pins, at most %s ps" \
+      $trunk [llength $pins] $::env(CLOCK_TRUNK_SHARE)]
+}
+if {$::env(CLOCK_SCOPE) eq "flat" && [info exists ::env(CLOCK_TOP_MEAN)]} {
+  set sum 0.0
+  set own 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[string match u_part* [get_full_name $pin]]} {
+      continue
+    }
+    set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    incr own
+  }
+  set mean [expr {$sum / max($own, 1)}]
+  if {$corner eq "slow"} {
+    judge [expr {$own > 0 && abs($mean - $::env(CLOCK_TOP_MEAN)) <= $::env(CLOCK_TOP_TOLERANCE)}] \
+      [format "mean arrival of the top's %d registers %.1f ps, stated %s ps within %s ps" \
+        $own $mean $::env(CLOCK_TOP_MEAN) $::env(CLOCK_TOP_TOLERANCE)]
+  } else {
+    puts [format "%s mean arrival of the top's %d registers %.1f ps (stated at the slow corner only)" $tag $own $mean]
+  }
+}
+
 judge [expr {$skew <= $::env(CLOCK_SKEW_LIMIT)}] \
   [format "skew %.1f ps (late arrivals alone %.1f ps), at most %s ps" $skew $late_spread $::env(CLOCK_SKEW_LIMIT)]
 

@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 """Write the design description of a patched copy of the RTL.
 
-The copy lists the same sources as the frozen design.json, taken from the
-patched folder, and gives every bench run one more plusarg (the interface
-revision that the model is to follow). All else stays as it is.
+The copy lists the same sources as the given description, taken from the
+patched folder (in the bench's files too), and gives every bench run more
+plusargs (the interface revision that the model is to follow). A grade of the
+design also sets its own clock period and target, its flow settings and
+constraints, and may take a run out of the bench or add one. All else stays
+as it is.
 """
 
 import argparse
@@ -11,11 +14,24 @@ import json
 import os
 
 
+def patched_path(path, rtl):
+    """The patched copy of a file of rtl/."""
+    patched = os.path.join(rtl, path[len("rtl/"):])
+    if not os.path.exists(patched):
+        raise SystemExit(f"eco: the patched copy lacks {patched}")
+    return os.path.relpath(patched)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--design", required=True)
     parser.add_argument("--rtl", required=True, help="folder of the patched copy of rtl/")
     parser.add_argument("--plusarg", action="append", default=[])
+    parser.add_argument("--period", type=float, help="clock period and target in ns")
+    parser.add_argument("--flow-config", help="the flow settings of the grade")
+    parser.add_argument("--flow-sdc", help="the functional constraints of the grade")
+    parser.add_argument("--drop-run", action="append", default=[], help="a bench run to leave out, as given")
+    parser.add_argument("--add-run", action="append", default=[], help="a bench run to add, before the plusargs")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     design = json.load(open(args.design))
@@ -23,12 +39,25 @@ def main():
     for path in design["files"]:
         if not path.startswith("rtl/"):
             raise SystemExit(f"eco: {path} is not in rtl/")
-        patched = os.path.join(args.rtl, path[len("rtl/"):])
-        if not os.path.exists(patched):
-            raise SystemExit(f"eco: the patched copy lacks {patched}")
-        files.append(os.path.relpath(patched))
+        files.append(patched_path(path, args.rtl))
     design["files"] = files
-    design["bench"]["plusargs"] = [" ".join([run] + args.plusarg) for run in design["bench"]["plusargs"]]
+    bench = design["bench"]
+    bench["files"] = [patched_path(path, args.rtl) if path.startswith("rtl/") else path for path in bench["files"]]
+    if args.period is not None:
+        for clock in design["clocks"]:
+            clock["period_ns"] = args.period
+            clock["target_ns"] = args.period
+    if args.flow_config:
+        design["flow"]["config"] = args.flow_config
+    if args.flow_sdc:
+        design["flow"]["sdc"] = [args.flow_sdc]
+    runs = list(bench["plusargs"])
+    for run in args.drop_run:
+        if run not in runs:
+            raise SystemExit(f"eco: the bench has no run {run}")
+        runs.remove(run)
+    runs += args.add_run
+    bench["plusargs"] = [" ".join([run] + args.plusarg) for run in runs]
     with open(args.output, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")

@@ -24,6 +24,32 @@ set design [[ord::get_db_block] getName]
 # Without one the clock is ideal, as before the tree.
 set tree_built [expr {[info exists ::env(TIMING_TREE)] && $::env(TIMING_TREE)}]
 set ::clock_tree_built $tree_built
+
+# Find the top's port reference in a flat session
+# It is the register of the top nearest the mean arrival of the top's own registers, the partitions' left out,
+# as the top's sign-off picks it. A bare clock on the built tree gives the arrivals, and is removed again.
+if {$tree_built && [info exists ::env(TIMING_PORT_REFERENCE)] && $::env(TIMING_PORT_REFERENCE) eq "top"} {
+  create_clock -name port_reference -period 1000 [get_ports clk]
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[string match u_part* [get_full_name $pin]]} {
+      continue
+    }
+    lappend arrivals [list [get_full_name $pin] \
+      [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]]
+  }
+  if {[llength $arrivals] == 0} {
+    error "timing: no register of the top to take the port reference from"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set ::port_reference_pin [lindex [lsort -real -index 1 [lmap entry $arrivals {
+    list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]
+  }]] 0 0]
+  delete_clock [get_clocks port_reference]
+  puts [format "timing: ports count from %s, nearest the mean arrival %.1f ps of the top's %d registers (wires not read yet)" \
+    $::port_reference_pin $mean [llength $arrivals]]
+}
 read_sdc $::env(TIMING_SDC)
 if {$tree_built} {
   set_propagated_clock [all_clocks]

@@ -45,9 +45,13 @@ set channel $::env(BANK_CHANNEL_WIDTH)
 set core_width [expr {$strip + $gather_width + 2 * $halo + 2 * $bank_width + $channel}]
 
 # Derive the height from the utilization target
-# Utilization is standard cell area over the core area that macros leave free.
+# Utilization is standard cell area over the core area that macros leave free. A grade that keeps another
+# layout's outline gives its core height (CORE_HEIGHT, um) instead.
 set target $::env(CORE_UTILIZATION_TARGET)
 set core_height [expr {($cell_area / $target + $macro_area) / $core_width}]
+if {[info exists ::env(CORE_HEIGHT)]} {
+  set core_height $::env(CORE_HEIGHT)
+}
 set least_height [expr {2 * $bank_height + 2 * $halo}]
 if {$core_height < $least_height} {
   utl::warn FLW 902 [format "Cell area needs %.1f um of height, the banks need %.1f." $core_height $least_height]

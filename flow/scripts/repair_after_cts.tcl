@@ -45,6 +45,7 @@ proc box_centre {box} {
 
 # Give each SRAM clock pin a leaf of its own on the register tree
 # The new buffer is driven from the net above the nearest register leaf and copies that leaf's buffer, so that the SRAM is clocked with the registers around it. Hanging the pin on a leaf directly would add its 25 fF, and up to 40 um of wire, to that leaf.
+# Where the level's settings name an SRAM clock buffer, that buffer is used instead.
 set micron [$block getDbUnitsPerMicron]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name root_name
@@ -72,12 +73,16 @@ foreach entry $::sram_clock_pins {
     }
   }
   $pin connect $parent
-  insert_buffer -buffer_cell [[$nearest getMaster] getName] \
+  set buffer [[$nearest getMaster] getName]
+  if {[info exists ::env(SRAM_CLOCK_BUFFER)]} {
+    set buffer $::env(SRAM_CLOCK_BUFFER)
+  }
+  insert_buffer -buffer_cell $buffer \
     -load_pins [get_pins $inst_name/clk] \
     -location [list [expr {double($pin_x) / $micron}] [expr {double($pin_y) / $micron}]] \
     -buffer_name sram_clkbuf -net_name sram_clknet
   puts [format "cts: %s clk on a %s from %s, beside leaf %s %.1f um away" $inst_name \
-    [[$nearest getMaster] getName] [$parent getName] [$nearest getName] [expr {double($best) / $micron}]]
+    $buffer [$parent getName] [$nearest getName] [expr {double($best) / $micron}]]
 }
 
 # Read the constraints against the built tree

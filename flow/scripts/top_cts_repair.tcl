@@ -119,7 +119,24 @@ foreach {group net} $::top_taps {
   dict set ::tap_pads $group 0
 }
 set target [tcl::mathfunc::max {*}[lmap {group net} $::top_taps {tap_mean $group}]]
-for {set round 1} {$round <= 3} {incr round} {
+
+# Where the settings state the top registers' mean arrival (TOP_REGISTER_MEAN, ps at the slow corner), every tap is
+# delayed to it and no further, because the DMA and the vector unit take that mean as their clock reference.
+# The flat aim is then left to the partitions and SRAMs, whose sinks are pulled in instead.
+if {[info exists ::env(TOP_REGISTER_MEAN)]} {
+  if {$target > $::env(TOP_REGISTER_MEAN) + $::env(TAP_BALANCE_STEP) / 2.0} {
+    utl::warn FLW 972 [format "The latest tap arrives at %.1f ps, after the stated mean of %s ps." \
+      $target $::env(TOP_REGISTER_MEAN)]
+  }
+  set target [tcl::mathfunc::max $target $::env(TOP_REGISTER_MEAN)]
+  foreach {group net} $::top_taps {
+    pad_tap $group $target
+  }
+  lassign [flat_spread] spread partition_last
+  puts [format "cts: taps balanced to the stated %.1f ps at the slow corner, pads %s, flat spread %.1f ps" \
+    $target $::tap_pads $spread]
+}
+for {set round 1} {$round <= 3 && ![info exists ::env(TOP_REGISTER_MEAN)]} {incr round} {
   set target [tcl::mathfunc::max $target {*}[lmap {group net} $::top_taps {tap_mean $group}]]
   foreach {group net} $::top_taps {
     pad_tap $group $target
