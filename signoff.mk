@@ -69,6 +69,14 @@ check-release-1-2-def:
 	done; \
 	test $$failed -eq 0
 
+# The 1.3 GHz grade: both levels built and signed off, and both at the release bars
+.PHONY: signoff-1g3 release-1g3
+signoff-1g3:
+	@$(MAKE) --no-print-directory GRADE=1g3 signoff
+
+release-1g3:
+	@$(MAKE) --no-print-directory GRADE=1g3 release
+
 # Both levels at the release bars, on the layouts that make layout built
 # Only the design's own bench counts for mutants and coverage there, and an item on the pending list fails.
 # The top's levels check reads the partition's release run, which therefore runs first.

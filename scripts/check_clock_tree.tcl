@@ -78,8 +78,10 @@ if {$::env(CLOCK_SCOPE) eq "flat"} {
 if {$::env(CLOCK_SCOPE) eq "flat" && [info exists ::env(CLOCK_TRUNK_SHARE)]} {
   set trunk 0.0
   set pins {}
-  foreach cell [get_cells -quiet u_part*] {
-    lappend pins [get_pins [get_full_name $cell]/clk]
+  foreach pin [get_pins -quiet u_part*/clk] {
+    if {[regexp {^u_part\d+/clk$} [get_full_name $pin]]} {
+      lappend pins $pin
+    }
   }
   foreach pin $pins {
     set trunk [expr {max($trunk, [get_property $pin arrival_max_rise] / $late_derate)}]
