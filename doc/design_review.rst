@@ -7,7 +7,8 @@ began, by working concrete cases through it and recomputing its budgets.
 Each fault below was shown with a failing case, and the plan was corrected
 as the fix column states. Rows R1 to R9 come from the first check and rows S1
 to S3 from a second one. A later change to the architecture is checked in the
-same way and added here.
+same way and added here: rows G1 to G5 are the 1.3 GHz grade's (design plan,
+section The 1.3 GHz grade).
 
 Testbench runs are named by their ``+test=`` argument.
 
@@ -180,3 +181,75 @@ Testbench runs are named by their ``+test=`` argument.
        like any other element, which in this case saturates it to +-127.
      - ``+test=limits`` (17 flagged channels) and the model's hand-worked
        case in tests/cases/.
+   * - G1
+     - high
+     - Moved by 64 ps, release 1.2's figures leave the gather buffer's read
+       data 3 ps of the 40 ps that an SRAM path must keep at 0.769 ns. The
+       plan's fallback, a register stage on the 256-bit read data, needs 256
+       flops, but a partition already has 6,180 of its 6,400 scan flops
+       (chains of 769 to 773), so its chains would go over 800.
+     - An RTL change may spend at most 220 flops a partition and 40 at the
+       top, moves logic across existing registers or registers data after
+       its selection, and adds no stage to the fill credit loop. It is made
+       only where a placed or routed report of the grade shows a path that
+       the physical means cannot close.
+     - The grade's placed and routed reports (runs U1 and U4 in
+       ``runs/grade_1g3.rst``) show no SRAM path that needs it, and no RTL
+       change was made. ``make GRADE=1g3 checks``: the SRAM-slack check (at
+       least 40 ps) and the scan-chain trace on the grade's final layouts.
+   * - G2
+     - high
+     - The plan kept a trunk share of 280 ps, while release 1.2 delays the
+       top's registers to a mean of 334.1 ps to meet the flat skew. Aiming
+       the skew at 90 ps the same way delays them further and moves the
+       clock reference that the integration guide gives the DMA and the
+       vector unit (the grade's first layout put them at 367.5 ps).
+     - The trunk share is counted to the partition clock pins. The top
+       registers' mean arrival is a stated figure with a tolerance, 335 ps
+       within 15 ps at the slow corner, and the flow delays the taps to it
+       and no further. The skew aim is reached by pulling in the late
+       partition and SRAM sinks.
+     - ``make GRADE=1g3 check-clock-tree`` on the grade's layout (insertion,
+       skew, trunk share, the top registers' mean against 335 ps), and the
+       integration guide's figures for the grade (section The 1.3 GHz
+       grade).
+   * - G3
+     - medium
+     - Moving the clock of a partition's edge registers, which the plan
+       listed as a means, only trades slack with the top's half of each
+       path, and costs hold one for one (the minimum input delay is 0). The
+       partition's thinnest hold is +6.9 ps at the fast corner. The port
+       register window was given as 38.5 ps, where 5% of 0.769 ns is
+       38.45 ps.
+     - Not a means. Useful skew inside a partition is allowed only where
+       fast-corner hold keeps 10 ps; the grade bounds its partition tree's
+       skew instead. The window is 38.4 ps.
+     - The port-skew items and fast-corner hold of the grade's sign-off
+       runs (runs U5 and U6).
+   * - G4
+     - high
+     - The spare-island list sits in the flow settings that both levels of
+       release 1.2 read. Changing it, or the top's skew aim, for the grade
+       moves the rebuilt top of release 1.1, which is release 1.2's frozen
+       start, so release 1.2 no longer rebuilds. The plan also blamed
+       missing buffers for run E1, but every island has a BUFx4: E1 failed
+       on reach and on the gate mix.
+     - The grade's settings stand in its own flow settings
+       (``flow/gemv_*_1g3/config.mk``). A change to a file that release 1.2
+       reads is checked by rebuilding release 1.2 and comparing its DEFs
+       with run R6's (``make check-release-1-2-def``). The spare lesson is
+       restated as density by the ingress and the gate mix.
+     - The clean rebuild of release 1.2 at the grade's release (run R7), and
+       ``make GRADE=1g3 check-spare-reach`` with its figures in the design
+       plan (section The 1.3 GHz grade).
+   * - G5
+     - high
+     - The grade's RTL copy would be release 1.2's, whose design description
+       gives 0.833 ns as period and target. The bench takes its period from
+       it, so the power check (clock within 1% of the constraints) fails and
+       the IR activity is 8% low.
+     - The grade has its own design descriptions at 0.769 ns, with every
+       run at revision B, written by ``make GRADE=1g3`` into
+       ``build/1g3/designs``.
+     - The grade's whole sign-off (runs U5 and U6): the bench, power and ir
+       items at 0.769 ns.

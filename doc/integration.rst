@@ -11,7 +11,8 @@ the clock, reset and test ports. Ports, packets and registers are defined
 in the Interface specification, and the derivations behind the figures are
 in the design plan.
 
-This guide describes release 1.2. Release 1.0 was the first signed-off
+This guide describes release 1.2, and its last section the 1.3 GHz grade,
+release 2.0. Release 1.0 was the first signed-off
 block, release 1.1 added islands of spare cells at both levels, and release
 1.2 is release 1.1 with revision B of the Interface specification (an
 infinity or a NaN always takes the FP path), added by a functional ECO of 49
@@ -558,3 +559,63 @@ rebuild of its commit (run R6), as release 1.1's did (R5) and release 1.0's
 (R4), the partition with a testbench of its own (Testbench document, section Partition
 testbench). The full list of weaknesses is kept in the project's README,
 section Known weaknesses.
+
+
+The 1.3 GHz grade
+=================
+
+Release 2.0 is the engine for a product that pairs it with HBM3 at 5.2 Gb/s:
+``gemv_engine_1g3``, with eight copies of ``gemv_partition_1g3``, built from
+the same RTL as release 1.2 (interface revision B) at 0.769 ns. Its outline,
+pins, layers, supply bumps, reset, packets, registers and MBIST map are
+release 1.2's, and everything above holds for it except what this section
+gives. ``make GRADE=1g3 handoff`` writes its views into ``build/1g3/handoff``,
+beside release 1.2's, with a manifest of their SHA-256. Its modules keep the
+names ``gemv_engine`` and ``gemv_partition``, so do not link both grades into
+one netlist.
+
+.. list-table:: What differs in the grade (runs U5 and U6 in the project's runs)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.2
+     - Grade
+   * - ``clk`` in func and mbist
+     - 0.833 ns
+     - 0.769 ns
+   * - mean arrival at the top's registers, slow corner (your clock
+       reference)
+     - 334.1 ps
+     - 346.4 ps, stated as 335 ps within 15 ps
+   * - the same at the fast corner
+     - 224.1 ps
+     - 232.0 ps
+   * - flat insertion with derate, slow and fast
+     - 395.7 ps, 260.4 ps
+     - 390.2 ps, 264.8 ps
+   * - flat skew, slow and fast
+     - 95.6 ps, 59.1 ps
+     - 84.6 ps, 58.1 ps
+   * - power in the workload, typical corner
+     - 337.0 mW
+     - 367.5 mW
+   * - static IR drop, top from the bumps
+     - 0.70% VDD, 1.01% VSS
+     - 0.77% VDD, 1.11% VSS
+   * - static IR drop, partition from its pins
+     - 0.19% VDD, 0.20% VSS
+     - 0.21% VDD, 0.22% VSS
+   * - scan chains
+     - 64 of 769 to 773 flops, 4 of 790
+     - the same lengths, stitched anew by place
+
+The interface budgets are the same figures in picoseconds (activations
+300 ps in, results 330 ps out, fill 450 ps in, requests 420 ps out), counted
+from the grade's clock reference, so your side keeps its time and the
+engine's side has 64 ps less. Balance your tree against 346.4 ps at the
+slow corner and 232.0 ps at the fast corner after the ``clk`` pin; the
+grade's stated figure is 335 ps within 15 ps, and a later build of the grade
+stays within it (``make GRADE=1g3 checks``). The power and IR drop count the
+SRAMs at the specification's powers scaled to 1.3 GHz (2.17, 1.63 and
+4.33 mW), and the workload's 367.5 mW is about 0.53 A at 0.70 V.

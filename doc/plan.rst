@@ -1142,3 +1142,225 @@ The die outlines at freeze, for the specification's limits of both levels:
    * - ``gemv_engine``
      - 287.928 x 515.160
      - 285.768 x 513.000
+
+The 1.3 GHz grade
+=================
+
+A second product pairs the engine with HBM3 at 5.2 Gb/s, where one channel's
+64 pins fill the 256-bit stream at 1.3 GHz. The engine is implemented again
+for it at 0.769 ns, in the same outlines, as the levels ``gemv_partition_1g3``
+and ``gemv_engine_1g3``. The function is release 1.2's: interface revision B,
+32 lanes, 43 SRAMs, and the same packets, ports, scan and MBIST maps. A tile
+of 524,288 MACs in at most 2,150 cycles gives at least 317 GMAC/s.
+
+``make GRADE=1g3`` builds the grade in ``build/1g3`` from a copy of the frozen
+RTL with ``eco/revision_b.patch``, and writes the grade's design descriptions
+of both levels there (0.769 ns as period and target, every bench run at
+revision B). Its constraints are ``constraints/gemv_*_1g3_*.sdc``, its flow
+settings ``flow/gemv_*_1g3/config.mk`` and its sign-off configurations
+``signoff/gemv_*_1g3.toml``. Release 1.2 reads none of these, and a change to
+a file that both read is checked by rebuilding release 1.2 against the DEFs
+of run R6 (``make check-release-1-2-def``).
+
+Budgets
+-------
+
+Uncertainty, derates, corners and the neighbours' delays stay as above, in
+picoseconds, so the top's inside shares shrink by the 64 ps of the period. A
+partition port keeps half the period, 384 ps each way, and the port
+registers' window is 5% of the period, 38.4 ps. The SRAMs' powers for the
+grid scale with the clock to 2.17 mW (256x64), 1.63 mW (128x64) and 4.33 mW
+(64x256).
+
+Outline
+-------
+
+Both outlines are release 1.2's (die 117.882 x 104.220 um and
+287.928 x 515.160 um). At 769 ps synthesis gives the partition 3,946 um2 of
+cells, 30 um2 more than at 833 ps, and the 53% target would add a pair of
+rows and go 49 um2 over the 12,300 um2 limit. The grade therefore gives the
+core height (``CORE_HEIGHT``, 102.060 um), and the placed utilization stays
+within the window of 50% to 57%.
+
+Clock plan
+----------
+
+The trunk's share is counted from ``clk`` to the partition clock pins and
+may take 280 ps before derate. The partition's tree keeps its 240 ps share,
+and its skew is bounded at 25 ps: unbounded at 769 ps the tree builder spent
+skew on timing and spread the partition's sinks over 50.7 ps, with two
+weight banks last on BUFx4 copies. Every SRAM clock pin gets a BUFx12f of its
+own beside the nearest register leaf.
+
+The top's own registers have a stated mean arrival of 335 ps, within 15 ps,
+at the slow corner (release 1.2's 334.1 ps), midway between early and late.
+The integration guide gives that mean to the DMA and the vector unit as
+their clock reference. The flow delays the top's taps to that mean and no
+further (``TOP_REGISTER_MEAN``), and aims 10 ps above it, because the routed
+tree came in 7 ps earlier than its estimate. The flat skew aim of 90 ps is
+then left to the partitions and SRAMs, whose late sinks are pulled in by the
+bound and the SRAM buffers. Delaying the top's registers toward the
+partitions instead, as release 1.2 does, put their mean at 367.5 ps on the
+grade's first layout.
+
+.. list-table:: Clock plan on the grade's layout (run U5, ``make GRADE=1g3 check-clock-tree``)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure, slow corner
+     - Aim
+     - Limit
+     - Measured
+   * - trunk share to the partition clock pins, before derate
+     -
+     - 280 ps
+     - 198.6 ps
+   * - partition tree, before derate (flow's final report)
+     -
+     - 240 ps
+     - 167.1 to 194.0 ps
+   * - mean arrival of the top's registers
+     - 335 ps
+     - 320 to 350 ps
+     - 346.4 ps
+   * - flat insertion with derate
+     -
+     - 590 ps
+     - 390.2 ps
+   * - flat skew, latest late less earliest early
+     - 90 ps
+     - 100 ps
+     - 84.6 ps
+   * - clock-path slew
+     - 75 ps
+     - 80 ps
+     - 73.3 ps
+
+Spare cells
+-----------
+
+Run E1 found only four islands, 52 logic cells, within 85 um of
+``u_ingress.u_select``, one AO22, AND2 and OR2 in each, while the change
+needed at least 64 cells. The grade's top keeps the spine's ten islands and
+puts 16 in the north band (8 columns in 2 rows, x 20 to 266 um and y 460 to
+510 um from the core's corner), by the ingress, the sequencer and the
+command unit. Each island holds 22 cells in one row: ``INVx1``, ``INVx2``,
+two ``BUFx4`` that can serve as repeaters, ``NAND2x1``, ``NOR2x1``,
+``AND2x2``, ``AND3x1``, ``OR2x2``, ``OR3x1``, ``AOI21x1``, ``AOI22x1``,
+``OAI21x1``, ``OAI22x1``, two ``AO22x1``, ``AO21x1``, ``OA21x2``,
+``XOR2x1``, ``DFFHQNx1``, ``TIEHIx1`` and ``TIELOx1``. The top then has 26
+islands and 572 spare cells; the partition's islands are release 1.2's. On
+the grade's layout ten islands with 190 logic cells lie within 85 um of the
+ingress select.
+
+The reach of every top-level unit is measured on the top's DEF by
+``scripts/spare_reach.py`` (``make GRADE=1g3 check-spare-reach``): for each
+of a unit's named cells the Manhattan distance to the nearest island's
+centre, of which the 90th percentile must be at most 85 um. The DEF gives
+the cells' corners, so a figure is within a cell's width of the centre.
+
+.. list-table:: Spare reach on the grade's layout (run U5)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Unit
+     - Cells
+     - Nearest island
+     - Median (um)
+     - 90% (um)
+   * - ``u_ingress``
+     - 1,291
+     - 13
+     - 3.3
+     - 24.9
+   * - ``u_command_unit``
+     - 68
+     - 23
+     - 12.0
+     - 16.8
+   * - ``u_sequencer``
+     - 193
+     - 08
+     - 16.4
+     - 41.8
+   * - ``u_result_collector``
+     - 311
+     - 22
+     - 30.8
+     - 28.4
+   * - ``u_outlier_buf``
+     - 37
+     - 23
+     - 7.8
+     - 11.9
+   * - ``u_act_buf0``
+     - 3
+     - 13
+     - 14.3
+     - 29.5
+   * - ``u_act_buf1``
+     - 4
+     - 22
+     - 12.0
+     - 18.1
+   * - ``u_mbist_controller``
+     - 42
+     - 09
+     - 16.1
+     - 22.9
+   * - ``u_result_station``
+     - 81
+     - 04
+     - 20.0
+     - 27.7
+   * - ``u_control_station``
+     - 21
+     - 04
+     - 20.4
+     - 25.2
+   * - ``u_broadcast_station``
+     - 82
+     - 04
+     - 29.9
+     - 36.5
+   * - ``u_mbist_station``
+     - 13
+     - 03
+     - 34.6
+     - 34.6
+   * - ``u_fill_station``
+     - 281
+     - 02
+     - 23.2
+     - 37.6
+   * - ``u_reset_pipeline``
+     - 6
+     - 02
+     - 42.1
+     - 41.3
+   * - ``u_fill_port``
+     - 372
+     - 00
+     - 12.7
+     - 38.3
+   * - ``u_request_queue``
+     - 469
+     - 00
+     - 26.7
+     - 45.2
+   * - ``u_reset_sync``
+     - 5
+     - 00
+     - 25.4
+     - 29.1
+
+RTL
+---
+
+The RTL is release 1.2's. An RTL change for the grade is made only where a
+placed or routed report shows a path that threshold-voltage swap, sizing,
+placement and the clock plan cannot close. It is a patch on the grade's
+copy with that reason, keeps the function and every cycle count, passes the
+locked testbench and the equivalence proof, spends at most 220 flops a
+partition and 40 at the top, and adds no stage to the fill credit loop. The
+grade's reports called for none (``runs/grade_1g3.rst``).

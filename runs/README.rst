@@ -288,3 +288,63 @@ with taps and without fill, as the flow reports it.
      - 0
      - 4,258, 3,044 (sign-off)
      - release.rst
+   * - U1
+     - both, 1.3 GHz grade
+     - placement at 0.769 ns, release 1.2's floorplan
+     - +11.0, -70.6
+     - 0, -371
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_1g3.rst
+   * - U2
+     - both, 1.3 GHz grade
+     - GDS; 466 plain flops, partition outline 12,349 um2, flat skew 100.9 ps
+     - +28.5, +17.7
+     - 0
+     - +12.1, +14.1 (fast)
+     - 0
+     - 0
+     - n/a
+     - grade_1g3.rst
+   * - U3
+     - both, 1.3 GHz grade
+     - GDS, clock plan trial (tree bound, SRAM buffers, stated mean)
+     - +24.0, +21.1
+     - 0
+     - +12.0, +16.6 (fast)
+     - 0
+     - 0
+     - n/a
+     - grade_1g3.rst
+   * - U4
+     - both, 1.3 GHz grade
+     - GDS and whole sign-off; gather read data 34.7 ps
+     - +26.2, +15.9
+     - 0
+     - +12.1, +14.3 (fast)
+     - 0
+     - 0
+     - n/a
+     - grade_1g3.rst
+   * - U5
+     - both, 1.3 GHz grade
+     - GDS with the SRAM margin; own checks pass
+     - +21.5, +15.9
+     - 0
+     - +12.1, +14.9 (fast)
+     - 0
+     - 0
+     - n/a
+     - grade_1g3.rst
+   * - U6
+     - both, 1.3 GHz grade
+     - whole sign-off of U5 with ``--record``
+     - +31.0, +20.3
+     - 0
+     - +10.8, +14.2 (fast)
+     - 0
+     - 0
+     - 4,368, 2,991 (sign-off)
+     - grade_1g3.rst

@@ -18,6 +18,26 @@ gemv_engine,setup_slack_ns,0.071972
 gemv_engine,synth_cells,12954
 gemv_engine,timed_endpoints,29580
 gemv_engine,wire_length_um,537836
+gemv_engine_1g3,bench_mbist_cycles,2593
+gemv_engine_1g3,bench_refill_cycles,1296
+gemv_engine_1g3,bench_tile_cycles,2049
+gemv_engine_1g3,bench_tile_cycles_0,2049
+gemv_engine_1g3,bench_tile_cycles_16,2049
+gemv_engine_1g3,bench_tile_cycles_4,2049
+gemv_engine_1g3,cell_area_um2,2990.87
+gemv_engine_1g3,core_area_um2,146599
+gemv_engine_1g3,die_area_um2,148329
+gemv_engine_1g3,excepted_endpoints,6
+gemv_engine_1g3,exceptions,5
+gemv_engine_1g3,gmac_per_s,332.737
+gemv_engine_1g3,hold_slack_ns,0.014238
+gemv_engine_1g3,max_delays_ns,0.4
+gemv_engine_1g3,period_ns,0.769
+gemv_engine_1g3,power_mw,367.508
+gemv_engine_1g3,setup_slack_ns,0.020328
+gemv_engine_1g3,synth_cells,13068
+gemv_engine_1g3,timed_endpoints,29580
+gemv_engine_1g3,wire_length_um,534163
 gemv_partition,bench_steady_end_ns,9393.7
 gemv_partition,bench_steady_start_ns,2569.8
 gemv_partition,bench_tile_cycles,2048
@@ -33,3 +53,18 @@ gemv_partition,setup_slack_ns,0.034934
 gemv_partition,synth_cells,22128
 gemv_partition,timed_endpoints,39126
 gemv_partition,wire_length_um,162098
+gemv_partition_1g3,bench_steady_end_ns,8672
+gemv_partition_1g3,bench_steady_start_ns,2372.4
+gemv_partition_1g3,bench_tile_cycles,2048
+gemv_partition_1g3,cell_area_um2,4368.02
+gemv_partition_1g3,core_area_um2,11810.6
+gemv_partition_1g3,die_area_um2,12285.7
+gemv_partition_1g3,excepted_endpoints,0
+gemv_partition_1g3,exceptions,3
+gemv_partition_1g3,hold_slack_ns,0.010758
+gemv_partition_1g3,period_ns,0.769
+gemv_partition_1g3,power_mw,42.5384
+gemv_partition_1g3,setup_slack_ns,0.03099
+gemv_partition_1g3,synth_cells,22409
+gemv_partition_1g3,timed_endpoints,39126
+gemv_partition_1g3,wire_length_um,171925
