@@ -348,3 +348,15 @@ with taps and without fill, as the flow reports it.
      - 0
      - 4,368, 2,991 (sign-off)
      - grade_1g3.rst
+   * - R7
+     - both, 1.3 GHz grade, and release 1.2
+     - release 2.0: clean rebuild of ``0867c9c`` by ``make signoff-1g3``,
+       ``make release-1g3`` and release 1.2's ``make signoff``, the layouts
+       of U5 and of R6
+     - +31.0, +20.3
+     - 0
+     - +10.8, +14.2 (fast)
+     - 0
+     - 0
+     - 4,368, 2,991 (sign-off)
+     - release.rst

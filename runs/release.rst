@@ -1,6 +1,69 @@
 Release runs
 ============
 
+Release 2.0, run R7
+-------------------
+
+Release 2.0 is commit ``0867c9c``: the 1.3 GHz grade, ``gemv_partition_1g3``
+and ``gemv_engine_1g3`` (``runs/grade_1g3.rst``), in the same checkout as
+release 1.2. On a clean clone of that commit beside the locked limits, with
+an empty ``build/``, ``make signoff-1g3``, then ``make release-1g3`` and then
+``make signoff`` of release 1.2 ran one after the other. The grade's DEFs of
+both levels equal those of U5 byte for byte, and release 1.2's DEFs equal
+run R6's (``check-release-1-2-def``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Step
+     - Time (s)
+     - Result
+   * - grade ``layout``
+     - 311
+     - both levels from the patched RTL to GDS, no ECO
+   * - grade ``signoff-partition``
+     - 839
+     - SIGNOFF PASS, 29 checks; lock and record passed
+   * - grade ``signoff-top``
+     - 2,414
+     - SIGNOFF PASS, 30 checks; lock, levels and record passed
+   * - grade ``checks``
+     - 107
+     - 7 of 7 passed (SLVT, SRAM slack, clock tree with the trunk share
+       and the top registers' mean, flat timing, scan shift, four-state,
+       spare reach)
+   * - grade ``check-floorplan``
+     - 3
+     - 6 of 6 passed at each level
+   * - grade ``handoff``
+     - 26
+     - 24 files in ``build/1g3/handoff/``
+   * - ``make signoff-1g3``
+     - 3,701
+     - ``signoff: 6 steps passed, 0 failed``
+   * - grade ``release-partition``
+     - 562
+     - SIGNOFF PASS at the release bars, 29 checks; mutants 29 of 30 and
+       18 of 20 with the partition testbench alone
+   * - grade ``release-top``
+     - 2,003
+     - SIGNOFF PASS at the release bars, 30 checks; mutants 27 of 30 and
+       16 of 20
+   * - ``make release-1g3``
+     - 2,565
+     - ``release: 0 of 2 levels not signed off at the release bars``
+   * - ``make signoff`` of release 1.2
+     - 4,211
+     - ``signoff: 7 steps passed, 0 failed``: both levels SIGNOFF PASS
+       (the top's lock, frozen, levels and record passed), 8 of 8 own
+       checks, and ``check-release-1-2-def``, every DEF equal to R6's
+
+CI (``.ci/run``) passed 13 of 13 steps on a clean checkout of ``0867c9c`` in
+1,897 s, with R7 running beside it; its new step ``ci-grade`` took 698 s.
+Excerpts of the grade's runs are in ``runs/signoff_gemv_partition_1g3.txt``
+and ``runs/signoff_gemv_engine_1g3.txt``.
+
 Release 1.2, run R6
 -------------------
 
