@@ -152,6 +152,10 @@ opcode  command             action
 0x02    read status         sends a status packet of kind 0x01 (see Ordering)
 0x03    MBIST start         runs the memory test and sends a status packet of
                             kind 0x02, or of kind 0x03 if it is rejected
+0x04    read and clear      revision C: sends a status packet of kind 0x01 as read
+                            status does, and restarts the three counters as the
+                            packet takes them (see Status packet); in revisions A
+                            and B, counted in ``ERR_ACT`` like any other opcode
 other   none                counted in ``ERR_ACT``
 ======  ==================  =======================================================
 
@@ -204,6 +208,22 @@ field          name             meaning
 =============  ===============  =============================================
 
 The three counters are 16 bits wide and stop at 0xFFFF. Other bits are 0.
+
+A status packet takes the counters in its capture cycle, which is the cycle
+before its beat is first offered on ``res_tvalid``. The packet holds every
+event counted before the capture cycle. An event counted in the capture cycle
+itself is in the counter from the next cycle on.
+
+Read and clear (opcode 0x04, revision C) waits and sends its packet exactly
+as read status does. At the end of its capture cycle ``ERR_ACT``, ``ERR_FILL``
+and ``OVERFLOW`` restart: each takes the events counted in the capture cycle
+and nothing else. Every event therefore appears in exactly one read-and-clear
+packet, unless CLEAR_COUNTERS or a reset discards it first. In the capture
+cycle ``ERR_ACT`` takes at most 1 (command errors are counted only as a
+command is accepted, and none is accepted while a status packet waits),
+``ERR_FILL`` at most 1 and ``OVERFLOW`` at most 16. A counter that has stopped
+at 0xFFFF reports 0xFFFF and restarts in the same way. MBIST reports and
+status reads of opcode 0x02 take the counters without restarting them.
 
 MBIST_FAIL bit 0 is ``u_act_buf0``, bit 1 ``u_act_buf1``, bit 2
 ``u_outlier_buf``, and bit 3 + 5p + i is SRAM i of partition ``u_part<p>``,
@@ -450,6 +470,12 @@ command during a tile          a command waits until the ingress of every
                                below.
 read status                    waits until every earlier tile has sent its last
                                result beat, then the status packet is sent.
+read and clear                 as read status, so a tile's events are in the
+                               packet when the tile comes before the command;
+                               commands after it wait until its packet has been
+                               loaded, so a CLEAR_COUNTERS write or an MBIST
+                               start behind it acts after the restart, and one
+                               before it has acted before the capture.
 MBIST start                    waits until every earlier tile has sent its last
                                result beat and no request is outstanding; then,
                                if a weight bank holds or is receiving beats, it
@@ -630,7 +656,10 @@ In the shift mode (``test_mode`` = 1, ``scan_en`` = 1) every register of the
 engine is on a scan chain. Chains 8p to 8p + 7 of ``scan_in`` and ``scan_out``
 belong to ``u_part<p>`` and chains 64 to 67 to the top. No chain crosses a
 partition boundary or holds more than 800 flops. ASAP7 scan flops have only an
-inverted output, so a chain may invert data.
+inverted output, so a chain may invert data. In release 2.1 one register is on
+no chain: the read-and-clear flag of revision C, which is a spare flop of the
+top. It follows the command beat every cycle and is read only while a status
+beat loads, so a reset after scan leaves it harmless.
 
 Revisions
 ---------
@@ -639,9 +668,11 @@ Revisions
 revision    releases            change
 ==========  ==================  ===============================================
 A           1.0, 1.1            the first issue
-B           1.2                 an element whose exponent field ``x[14:10]``
+B           1.2, 2.0            an element whose exponent field ``x[14:10]``
                                 is 31 is over the threshold whatever THRESHOLD
                                 holds
+C           2.1                 opcode 0x04, read and clear (Command packet,
+                                Status packet)
 ==========  ==================  ===============================================
 
 In revision A, with THRESHOLD at 0x7C00 or above (the reset value
@@ -660,3 +691,14 @@ follows revision B when the testbench is given ``+revision=B``, and the RTL
 change is the patch ``eco/revision_b.patch``, which release 1.2 carries as
 an ECO on the layout of release 1.1.
 
+In revision C, software reads and clears the counters with one command, so
+that events between a status read and a CLEAR_COUNTERS write are no longer
+lost. Software tells the revisions apart by sending opcode 0x04 once after
+reset: revision C answers with a status packet, and revisions A and B send
+nothing and count the command in ``ERR_ACT``, which a following read status
+shows. A reset that takes effect in the cycle in which a read and clear would
+take the counters wins over the restart: the counters take 0, and the packet,
+like every transfer in flight, is lost. The reference model follows revision
+C when the testbench is given ``+revision=C``, and the RTL change is the patch
+``eco/revision_c.patch`` on the grade's revision-B copy, which release 2.1
+carries as a metal-only ECO on the layout of release 2.0.
