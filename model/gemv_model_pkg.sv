@@ -26,6 +26,10 @@ package gemv_model_pkg;
   // Revisions). The testbench sets it from +revision=B.
   bit revision_b = 1'b0;
 
+  // Revision C adds opcode 0x04, read and clear, and keeps the rule of
+  // revision B. The testbench sets both flags from +revision=C.
+  bit revision_c = 1'b0;
+
   function automatic bit fp16_over(logic [15:0] x, logic [14:0] threshold);
     return x[14:0] > threshold || (revision_b && x[14:10] == 5'd31);
   endfunction
@@ -515,6 +519,15 @@ package gemv_model_pkg;
       err_act = 0;
       err_fill = 0;
       overflow = 0;
+    endfunction
+
+    // Read and clear: the packet of a status read, after which the counters
+    // start again from the events that follow it
+    function logic [255:0] read_and_clear(logic [7:0] kind);
+      logic [255:0] data;
+      data = status_beat(kind);
+      clear_counters();
+      return data;
     endfunction
 
     // Register write command

@@ -18,6 +18,8 @@ module act_source (
   longint start_cycle;
   int gap_percent;
   bit keep_on_reset;
+  int reset_lag;
+  int reset_cycles;
   bit presenting;
   longint beats_taken;
 
@@ -34,6 +36,8 @@ module act_source (
     start_cycle = 0;
     gap_percent = 0;
     keep_on_reset = 1'b0;
+    reset_lag = 0;
+    reset_cycles = 0;
     presenting = 1'b0;
     beats_taken = 0;
   end
@@ -49,7 +53,10 @@ module act_source (
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
-    if (!rst_n) begin
+    // The source can follow rst_n some cycles late, so that the engine
+    // still takes beats before its own reset acts.
+    reset_cycles = rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles > reset_lag) begin
       // drop the beat on offer; keep or drop the rest
       act_tvalid <= 1'b0;
       presenting = 1'b0;

@@ -45,6 +45,9 @@ module dma_model
   int stall_cycles;
   int wrong_tag_columns;
   int repeat_weight_beat;
+  int stray_beats;
+  longint stray_from;
+  int reset_lag;
 
   // state
   longint cycle;
@@ -53,12 +56,14 @@ module dma_model
   bit sending_wrong;
   bit repeat_pending;
   bit sending_repeat;
+  bit sending_stray;
   bit prefer_column;
   gemv_model_tile weight_tile;
   bit weight_active;
   int weight_index;
   int weights_taken;
   int column_index;
+  int reset_cycles;
 
   // records
   longint requests_taken;
@@ -82,6 +87,7 @@ module dma_model
   int misfit_beats;
   int stale_weight_left;
   int stale_column_left;
+  longint stray_cycles[$];
   int errors;
   string first_error;
 
@@ -105,6 +111,11 @@ module dma_model
     stall_cycles = 0;
     wrong_tag_columns = 0;
     repeat_weight_beat = -1;
+    stray_beats = 0;
+    stray_from = 0;
+    reset_lag = 0;
+    reset_cycles = 0;
+    sending_stray = 1'b0;
     sending_wrong = 1'b0;
     repeat_pending = 1'b0;
     sending_repeat = 1'b0;
@@ -154,7 +165,7 @@ module dma_model
   // Nothing queued, on offer or awaited
   function bit idle();
     return weight_queue.size() == 0 && !weight_active && column_tiles.size() == 0 &&
-           !presenting && request_tiles.size() == 0;
+           !presenting && request_tiles.size() == 0 && stray_beats == 0;
   endfunction
 
   // Drop everything, as the channel does in reset.
@@ -171,6 +182,7 @@ module dma_model
     weights_taken = 0;
     column_index = 0;
     sending_column = 1'b0;
+    stray_beats = 0;
   endfunction
 
   // Take one request and schedule its column.
@@ -211,6 +223,14 @@ module dma_model
   // Retire the beat on offer.
   function void retire();
     beats_taken++;
+
+    // a stray beat belongs to no column or tile
+    if (sending_stray) begin
+      stray_cycles.push_back(cycle);
+      stray_beats--;
+      sending_stray = 1'b0;
+      return;
+    end
 
     // misfit beats leave the state as it was
     if (sending_column && sending_wrong) begin
@@ -279,6 +299,18 @@ module dma_model
     bit column_ok;
     bit weight_ok;
     bit pick_column;
+
+    // Stray beats go first once due, but never inside a column. Each is
+    // the last beat of a column that no request waits for, so the engine
+    // discards it and counts it in ERR_FILL.
+    if (stray_beats > 0 && cycle + 1 >= stray_from && !sending_column) begin
+      sending_stray = 1'b1;
+      offer_data = '0;
+      offer_user = column_user(12'hFFF, 15);
+      offer_last = 1'b1;
+      return 1'b1;
+    end
+
     column_ok = sending_column ||
                 (column_tiles.size() > 0 && column_ready[0] <= cycle);
     weight_ok = weight_active ||
@@ -330,13 +362,17 @@ module dma_model
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (!rst_n) begin
+
+    // the channel can follow rst_n some cycles late, as the source does
+    reset_cycles = rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles > reset_lag) begin
       fill_tvalid <= 1'b0;
       req_ready <= 1'b0;
       wait_cycles = 0;
       if (presenting && sending_column && column_index == 0)
         sending_column = 1'b0;
       presenting = 1'b0;
+      sending_stray = 1'b0;
       if (keep_on_reset) begin
         // the in-flight weight tile and columns arrive after reset
         request_tiles.delete();

@@ -20,6 +20,16 @@ module gemv_tb;
   // The fill side goes quiet this many cycles after an MBIST command is taken.
   localparam int MBIST_QUIET_LATENCY = 24;
 
+  // Read and clear is revision C's; the revision-B package has no name for it.
+  localparam logic [7:0] OP_READ_CLEAR = 8'h04;
+
+  // Sweeps of the read and clear run, in cycles from the capture cycle;
+  // the reset acts about RESET_EFFECT cycles after rst_n falls.
+  localparam int CAPTURE_SWEEP = 16;
+  localparam int RESET_SWEEP = 3;
+  localparam int RESET_EFFECT = 6;
+  localparam int SATURATING_BEATS = 65540;
+
   // DUT ports
   logic         clk;
   logic         rst_n;
@@ -149,7 +159,10 @@ module gemv_tb;
   );
 
   // Run state
+  string run_name;
   string test;
+  string tests[$];
+  bit seed_given;
   int seed;
   real period_ns;
   realtime low_time;
@@ -162,6 +175,19 @@ module gemv_tb;
   int fill_wait_limit;
   longint fill_quiet_since;
   longint quiet_at_status;
+
+  // first cycles of status beats on offer and of fill_tready low
+  longint status_offers[$];
+  longint fill_ready_falls[$];
+  bit status_on_offer;
+  bit fill_ready_before;
+
+  // Read and clear timing: command and capture after an idle command is
+  // offered, and the bounds found for a fill beat's count latency
+  int command_delay;
+  int capture_delay;
+  int fill_count_low;
+  int fill_count_high;
 
   // Clock from +period_ns
   initial begin
@@ -191,6 +217,12 @@ module gemv_tb;
       fill_quiet_since <= cycle + 1;
     if (res_tvalid && res_tready && res_tuser == 2'b11)
       quiet_at_status <= fill_quiet_since;
+    if (res_tvalid === 1'b1 && res_tuser === 2'b11 && !status_on_offer)
+      status_offers.push_back(cycle);
+    status_on_offer <= res_tvalid === 1'b1 && res_tuser === 2'b11 && res_tready !== 1'b1;
+    if (fill_tready !== 1'b1 && fill_ready_before)
+      fill_ready_falls.push_back(cycle);
+    fill_ready_before <= fill_tready === 1'b1;
   end
 
   // Reports
@@ -230,13 +262,13 @@ module gemv_tb;
 
   function void finish_run();
     if (total_errors() > 0) begin
-      $display("BENCH FAIL %s: %0d errors, first: %s", test, total_errors(), first_failure());
+      $display("BENCH FAIL %s: %0d errors, first: %s", run_name, total_errors(), first_failure());
       $error("BENCH FAIL");
     end else begin
       $display("%s: %0d result beats, %0d requests and %0d fill beats checked, %0d resets, %0d cycles in reset",
-               test, u_res.beats_taken, u_dma.requests_taken, u_dma.beats_taken, u_reset.resets,
+               run_name, u_res.beats_taken, u_dma.requests_taken, u_dma.beats_taken, u_reset.resets,
                u_reset.checked_cycles);
-      $display("%s: %0d requests timed from their flagging beat", test, u_request_timer.checked);
+      $display("%s: %0d requests timed from their flagging beat", run_name, u_request_timer.checked);
       $display("BENCH PASS");
     end
     $finish;
@@ -494,6 +526,28 @@ module gemv_tb;
     expect_status(KIND_STATUS, $sformatf("status after tile count %0d", status.tile_count));
   endfunction
 
+  // Read and clear. Revisions A and B send nothing and count the opcode.
+  function automatic void send_read_clear(logic [255:0] ignore = '0);
+    u_act.push(command(OP_READ_CLEAR, 8'h00, 32'h0), 2'b11, 1'b1);
+    if (revision_c)
+      u_res.expect_beat(status.read_and_clear(KIND_STATUS), 2'b11, 1'b1,
+                        $sformatf("read and clear after tile count %0d", status.tile_count), ignore);
+    else
+      status.count_act();
+  endfunction
+
+  // Data beats outside a packet, each discarded and counted in ERR_ACT
+  function automatic void send_stray_act(int count);
+    for (int i = 0; i < count; i++)
+      u_act.push(256'(i), 2'b00, 1'b0);
+    status.count_act(count);
+  endfunction
+
+  // ERR_FILL of a status beat
+  function automatic int fill_errors_of(logic [255:0] beat);
+    return int'(beat[63:48]);
+  endfunction
+
   // MBIST start; a run sets the expected flags, a rejection changes nothing.
   function automatic void send_mbist(bit runs, logic [42:0] flags = '0);
     u_act.push(command(OP_MBIST, 8'h00, 32'h0), 2'b11, 1'b1);
@@ -721,7 +775,8 @@ module gemv_tb;
     gemv_model_tile tile;
     logic [14:0] thresholds[4] = '{15'h7FFF, 15'h7C00, 15'h7BFF, 15'h1000};
     logic [15:0] nonfinite[6] = '{16'h7C00, 16'hFC00, 16'h7E00, 16'hFE00, 16'h7C01, 16'hFD55};
-    progress($sformatf("infinities and NaNs, interface revision %s", gemv_model_pkg::revision_b ? "B" : "A"));
+    progress($sformatf("infinities and NaNs, interface revision %s",
+                       revision_c ? "C" : (revision_b ? "B" : "A")));
     foreach (thresholds[k]) begin
       send_write(REG_THRESHOLD, 32'(thresholds[k]));
 
@@ -937,7 +992,10 @@ module gemv_tb;
     send_write(8'h41, 32'h1234);
     foreach (unknown_opcodes[i]) begin
       u_act.push(command(unknown_opcodes[i], 8'h00, 32'h1234), 2'b11, 1'b1);
-      status.count_act();
+      if (revision_c && unknown_opcodes[i] == OP_READ_CLEAR)
+        u_res.expect_beat(status.read_and_clear(KIND_STATUS), 2'b11, 1'b1, "read and clear among unknown opcodes");
+      else
+        status.count_act();
     end
     send_status();
     send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD), 1'b0);
@@ -1246,64 +1304,376 @@ module gemv_tb;
     wait_done("row scale", 10000);
   endtask
 
+  // One status command of a capture sweep, with a burst of stray fill
+  // beats from the given distance to its capture cycle. The packet's
+  // ERR_FILL splits the burst, and every split must agree with one latency
+  // from a fill beat to its count.
+  task automatic capture_step(logic [7:0] opcode, int burst, int distance, ref int straddled, ref int reported);
+    logic [255:0] ignore;
+    longint start;
+    longint capture;
+    longint beat_cycle;
+    int offers;
+    int strays;
+    int commands;
+    int carried;
+    int early;
+    int count;
+
+    ignore = '0;
+    ignore[63:48] = '1;
+    carried = status.err_fill;
+    offers = status_offers.size();
+    strays = u_dma.stray_cycles.size();
+    commands = u_act.packet_cycles.size();
+
+    // command and burst at set cycles
+    start = cycle + 8;
+    u_act.start_cycle = start;
+    if (opcode == OP_READ_CLEAR) begin
+      send_read_clear(ignore);
+    end else begin
+      u_act.push(command(OP_STATUS, 8'h00, 32'h0), 2'b11, 1'b1);
+      u_res.expect_beat(status.status_beat(KIND_STATUS), 2'b11, 1'b1, "read status in the sweep", ignore);
+    end
+    u_dma.stray_from = start + command_delay + capture_delay + distance;
+    u_dma.stray_beats = burst;
+    wait_done("capture sweep step", 400);
+    while (u_dma.stray_beats > 0 || status_offers.size() == offers)
+      wait_cycles(1);
+    wait_cycles(16);
+
+    // check the timing against the calibration
+    capture = status_offers[offers] - 1;
+    if (u_act.packet_cycles[commands] - start != command_delay ||
+        capture - u_act.packet_cycles[commands] != capture_delay)
+      error($sformatf("scenario not reached: command taken %0d and captured %0d cycles later, calibrated %0d and %0d",
+                      u_act.packet_cycles[commands] - start, capture - u_act.packet_cycles[commands],
+                      command_delay, capture_delay));
+
+    // split the burst
+    count = fill_errors_of(u_res.status_taken[u_res.status_taken.size() - 1]);
+    reported += count;
+    early = count - carried;
+    if (early < 0 || early > burst) begin
+      error($sformatf("%s: ERR_FILL %0d with %0d carried and a burst of %0d",
+                      (opcode == OP_READ_CLEAR) ? "read and clear" : "read status", count, carried, burst));
+      early = (early < 0) ? 0 : burst;
+    end
+    for (int j = 0; j < burst; j++) begin
+      beat_cycle = u_dma.stray_cycles[strays + j];
+      if (j < early && capture - beat_cycle - 1 < fill_count_high)
+        fill_count_high = int'(capture - beat_cycle - 1);
+      if (j >= early && capture - beat_cycle > fill_count_low)
+        fill_count_low = int'(capture - beat_cycle);
+    end
+    if (early > 0 && early < burst)
+      straddled++;
+    if (fill_count_low > fill_count_high)
+      error($sformatf("%s with a burst from %0d cycles off the capture: %0d of %0d beats in the packet, %s",
+                      (opcode == OP_READ_CLEAR) ? "read and clear" : "read status",
+                      u_dma.stray_cycles[strays] - capture, early, burst,
+                      "which no single fill count latency explains"));
+
+    // Read and clear leaves the rest of the burst to the next packet.
+    status.err_fill = (opcode == OP_READ_CLEAR) ? burst - early : carried + burst;
+  endtask
+
+  // Read and clear, interface revision C. At revisions A and B the run
+  // checks instead that opcode 0x04 sends nothing and counts in ERR_ACT.
+  task automatic run_read_clear();
+    gemv_model_tile tile;
+    int straddled;
+    int reported;
+    int sent;
+    int late;
+    int lost;
+    longint start;
+    longint capture;
+    longint effect;
+    longint fall;
+    int offers;
+    int commands;
+    int strays;
+
+    // 0x04 once after reset tells the revisions apart
+    progress($sformatf("opcode 0x04 after reset, interface revision %s", revision_c ? "C" : (revision_b ? "B" : "A")));
+    apply_reset(8);
+    send_stray_act(2);
+    send_read_clear();
+    send_status();
+    wait_done("opcode 0x04 after reset", 2000);
+    if (!revision_c) begin
+      progress("opcode 0x04 behind a tile: nothing sent, counted in ERR_ACT");
+      send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+      void'(run_tile(2, 1));
+      send_read_clear();
+      send_status();
+      wait_done("opcode 0x04 behind a tile", 8000);
+      return;
+    end
+
+    // Stray beats behind the command wait until its packet has loaded.
+    progress("read and clear between stray activation beats");
+    send_stray_act(3);
+    send_read_clear();
+    send_stray_act(2);
+    send_status();
+    send_read_clear();
+    send_read_clear();
+    wait_done("stray activation beats", 2000);
+
+    // Tile A counts all three kinds of event, and tile B's overflow goes
+    // to the next packet.
+    progress("read and clear behind two tiles with counted events, a tile behind it");
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    tile = random_tile(4, 18, 1'b0);
+    prepare_tile(tile);
+    if (tile.overflow == 0)
+      error("scenario not reached: tile A has no overflow");
+    u_dma.wrong_tag_columns = 1;
+    status.count_fill(16);
+    load_tile(tile);
+    send_tile(tile, tile.number + 3);
+    void'(run_tile(2, 17, 1'b0));
+    send_read_clear();
+    tile = run_tile(3, 19, 1'b0);
+    if (tile.overflow == 0)
+      error("scenario not reached: tile B has no overflow");
+    send_status();
+    send_read_clear();
+    wait_done("read and clear behind tiles", 12000);
+
+    // Read and clear waits behind a status beat that res_tready holds, and
+    // the fill events of that wait must all be in its packet.
+    progress("read and clear waiting for the result stream, stray fill beats meanwhile");
+    start = cycle + 8;
+    commands = u_act.packet_cycles.size();
+    offers = status_offers.size();
+    strays = u_dma.stray_cycles.size();
+    u_act.start_cycle = start;
+    u_res.stall_from = start;
+    u_res.stall_to = start + 60;
+    send_status();
+    status.count_fill(10);
+    send_read_clear();
+    u_dma.stray_from = start + 20;
+    u_dma.stray_beats = 10;
+    wait_done("read and clear behind a held status beat", 400);
+    if (u_act.packet_cycles[commands + 1] >= u_dma.stray_cycles[strays] ||
+        status_offers[offers] >= u_dma.stray_cycles[strays] ||
+        status_offers[offers + 1] <= u_dma.stray_cycles[strays + 9] + 8)
+      error("scenario not reached: the stray fill beats are not all in the wait of the read and clear");
+
+    // calibrate the command and capture times of an idle engine
+    progress("stray fill beats swept across the capture cycle, read and clear then read status");
+    start = cycle + 8;
+    commands = u_act.packet_cycles.size();
+    offers = status_offers.size();
+    u_act.start_cycle = start;
+    send_read_clear();
+    wait_done("capture timing", 400);
+    command_delay = int'(u_act.packet_cycles[commands] - start);
+    capture_delay = int'(status_offers[offers] - 1 - u_act.packet_cycles[commands]);
+    progress($sformatf("idle: command taken %0d cycles after it is offered, captured %0d cycles later",
+                       command_delay, capture_delay));
+
+    // Every stray beat is in exactly one read-and-clear packet or in the
+    // read after them.
+    straddled = 0;
+    reported = 0;
+    sent = 0;
+    for (int distance = -CAPTURE_SWEEP; distance <= 2; distance++) begin
+      capture_step(OP_READ_CLEAR, 3, distance, straddled, reported);
+      sent += 3;
+    end
+    offers = u_res.status_taken.size();
+    send_status();
+    wait_done("read after the read-and-clear sweep", 400);
+    reported += fill_errors_of(u_res.status_taken[offers]);
+    progress($sformatf("%0d stray fill beats, %0d in the packets", sent, reported));
+    if (reported != sent)
+      error($sformatf("%0d stray fill beats, %0d in the read-and-clear packets and the read after them", sent,
+                      reported));
+
+    // the same sweep with read status, which keeps the counts
+    for (int distance = -CAPTURE_SWEEP; distance <= 2; distance++)
+      capture_step(OP_STATUS, 3, distance, straddled, reported);
+    send_status();
+    wait_done("after the sweep", 2000);
+    if (fill_count_low != fill_count_high || straddled < 4)
+      error($sformatf("scenario not reached: %0d bursts across the capture cycle, fill count latency %0d to %0d",
+                      straddled, fill_count_low, fill_count_high));
+    progress($sformatf("%0d bursts split by the capture cycle, ERR_FILL counts a fill beat %0d cycles after it is taken",
+                       straddled, fill_count_low));
+
+    // The capture comes sooner after the command than the reset after
+    // rst_n, so the sources go on for RESET_EFFECT cycles after rst_n
+    // falls, as the specification allows. Two fill events are counted in
+    // the capture cycle and the one before it.
+    progress("reset swept across the capture cycle of read and clear");
+    send_read_clear();
+    wait_done("before the reset sweep", 400);
+    u_act.reset_lag = RESET_EFFECT;
+    u_dma.reset_lag = RESET_EFFECT;
+    lost = 0;
+    for (int shift = -RESET_SWEEP; shift <= RESET_SWEEP; shift++) begin
+      send_stray_act(2);
+      wait_done("stray beats before the reset", 400);
+      start = cycle + 8;
+      commands = u_act.packet_cycles.size();
+      offers = status_offers.size();
+      u_act.start_cycle = start;
+      u_act.push(command(OP_READ_CLEAR, 8'h00, 32'h0), 2'b11, 1'b1);
+      capture = start + command_delay + capture_delay;
+      u_dma.stray_from = capture - fill_count_low - 1;
+      u_dma.stray_beats = 2;
+      fall = capture + shift - RESET_EFFECT;
+      while (cycle < fall - 1)
+        wait_cycles(1);
+      apply_reset(8);
+
+      // first cycle of the reset, as fill_tready shows it
+      effect = -1;
+      foreach (fill_ready_falls[j])
+        if (effect < 0 && fill_ready_falls[j] >= u_reset.low_at)
+          effect = fill_ready_falls[j];
+      if (effect < 0) begin
+        error("fill_tready did not fall in reset");
+      end else if (u_act.packet_cycles.size() == commands) begin
+        progress($sformatf("reset %0d cycles after rst_n fell, before the command was taken", effect - u_reset.low_at));
+      end else begin
+        capture = u_act.packet_cycles[commands] + capture_delay;
+        progress($sformatf("reset %0d cycles after rst_n fell and %0d from the capture cycle, packet %s",
+                           effect - u_reset.low_at, effect - capture,
+                           (status_offers.size() > offers) ? "offered" : "lost"));
+        if ((status_offers.size() > offers) != (effect > capture + 1))
+          error($sformatf("reset %0d cycles from the capture cycle, but the packet was %s", effect - capture,
+                          (status_offers.size() > offers) ? "offered" : "not offered"));
+        if (effect == capture)
+          lost++;
+      end
+
+      // counters 0 and no packet after the reset
+      wait_cycles(8);
+      send_status();
+      wait_done("status after reset", 400);
+    end
+    u_act.reset_lag = 0;
+    u_dma.reset_lag = 0;
+    if (lost == 0)
+      error("scenario not reached: no reset took effect in the capture cycle");
+
+    // The stray fill beats go on across the capture cycle, so the
+    // saturated ERR_FILL restarts from the beat counted in that cycle.
+    progress("ERR_FILL past 0xFFFF, read and clear in the last beats");
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    send_read_clear();
+    wait_done("before saturation", 400);
+    strays = u_dma.stray_cycles.size();
+    offers = status_offers.size();
+    u_dma.stray_from = cycle + 8;
+    u_dma.stray_beats = SATURATING_BEATS;
+    capture = cycle + 8 + SATURATING_BEATS - 4 + fill_count_low;
+    u_act.start_cycle = capture - capture_delay - command_delay;
+    status.count_fill(SATURATING_BEATS);
+    send_read_clear();
+    send_stray_act(1);
+    while (u_dma.stray_beats > 0) begin
+      wait_cycles((u_dma.stray_beats > 16384) ? 16384 : u_dma.stray_beats);
+      progress($sformatf("%0d fill beats to send", u_dma.stray_beats));
+    end
+    wait_done("saturated read and clear", 400);
+    capture = status_offers[offers] - 1;
+    late = 0;
+    for (int j = strays; j < u_dma.stray_cycles.size(); j++)
+      if (u_dma.stray_cycles[j] + fill_count_low >= capture)
+        late++;
+    progress($sformatf("%0d fill beats counted from the capture cycle on", late));
+    if (late == 0 || SATURATING_BEATS - late <= 16'hFFFF)
+      error($sformatf("scenario not reached: %0d fill beats counted from the capture cycle on", late));
+    status.count_fill(late);
+    send_status();
+    wait_done("after saturation", 400);
+  endtask
+
+  // Read and clear beside read status, CLEAR_COUNTERS and MBIST start
+  task automatic run_read_clear_order();
+    progress("read status and read and clear back to back, in both orders");
+    send_write(REG_THRESHOLD, 32'(RUN_THRESHOLD));
+    send_stray_act(3);
+    send_status();
+    send_read_clear();
+    send_read_clear();
+    send_stray_act(1);
+    send_read_clear();
+    send_status();
+    wait_done("read status and read and clear", 4000);
+
+    progress("CLEAR_COUNTERS right before and right after read and clear");
+    send_stray_act(2);
+    send_write(REG_CLEAR, 32'h0);
+    send_read_clear();
+    send_stray_act(2);
+    send_read_clear();
+    send_write(REG_CLEAR, 32'h0);
+    send_stray_act(1);
+    send_status();
+    wait_done("CLEAR_COUNTERS", 4000);
+
+    // The write behind the command acts after the restart, so that only
+    // the overflow of the tile behind it is left.
+    progress("read and clear behind a tile, CLEAR_COUNTERS and a tile behind it");
+    void'(run_tile(4, 18, 1'b0));
+    send_read_clear();
+    send_write(REG_CLEAR, 32'h0);
+    void'(run_tile(2, 17, 1'b0));
+    send_status();
+    wait_done("read and clear between tiles", 12000);
+
+    progress("read and clear right before MBIST start");
+    send_stray_act(2);
+    send_read_clear();
+    send_mbist(1'b1);
+    wait_done("read and clear, then MBIST", 6000);
+
+    progress("read and clear right after MBIST start, and behind a tile queued after it");
+    send_stray_act(3);
+    send_mbist(1'b1);
+    send_read_clear();
+    send_status();
+    mbist_with_tile_behind(2, 1);
+    send_read_clear();
+    send_status();
+    wait_done("MBIST, then read and clear", 12000);
+  endtask
+
   // Test selection
 
-  initial begin
-    rst_n = 1'b0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = '0;
-    cycle = 0;
-    deadline = 100000;
-    errors = 0;
-    first_error = "";
-    fill_wait_limit = 0;
-    fill_quiet_since = 0;
-    quiet_at_status = 0;
-    status = new();
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    // the interface revision that the model follows (A unless +revision=B)
-    if ($test$plusargs("revision=B"))
-      gemv_model_pkg::revision_b = 1'b1;
-    // a seed of each run's own unless +seed=N is given
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-      for (int i = 0; i < test.len(); i++)
-        seed = (seed * 31 + test[i]) % 1000003;
-    end
-    void'($urandom(seed));
-    progress($sformatf("seed %0d, clock period %0.3f ns, %0d lanes", seed, period_ns, LANES));
-
-    // power-on reset
-    // Assertions wait for the reset to act, because a random start state
-    // can break an invariant that the reset restores.
-    $assertoff;
-    repeat (20) @(posedge clk);
-    $asserton;
-    @(negedge clk);
-    rst_n = 1'b1;
-    wait_cycles(2);
-
-    // each run's watchdog is about twice its length
-    case (test)
-      "workload":             deadline = 50000;
-      "mbist":                deadline = 20000;
-      "mbist_reject":         deadline = 30000;
-      "limits":               deadline = 40000;
-      "r1_eager_dma":         deadline = 25000;
-      "r2_fill_burst":        deadline = 30000;
-      "r3_mbist_late_column": deadline = 25000;
-      "r4_reset_mid_traffic": deadline = 12000;
-      "r5_tile_cycles":       deadline = 70000;
-      "r6_row_scale":         deadline = 15000;
-      "resets":               deadline = 35000;
-      "back_to_back":         deadline = 45000;
-      "nonfinite":            deadline = 60000;
-      default:                deadline = 1000;
+  // Watchdog of each run, about twice its length; 0 for an unknown name
+  function automatic longint run_deadline(string name);
+    case (name)
+      "workload":             return 50000;
+      "mbist":                return 20000;
+      "mbist_reject":         return 30000;
+      "limits":               return 40000;
+      "r1_eager_dma":         return 25000;
+      "r2_fill_burst":        return 30000;
+      "r3_mbist_late_column": return 25000;
+      "r4_reset_mid_traffic": return 12000;
+      "r5_tile_cycles":       return 70000;
+      "r6_row_scale":         return 15000;
+      "resets":               return 35000;
+      "back_to_back":         return 45000;
+      "nonfinite":            return 60000;
+      "read_clear":           return 160000;
+      "read_clear_order":     return 30000;
+      default:                return 0;
     endcase
+  endfunction
 
-    case (test)
+  task automatic run_test(string name);
+    case (name)
       "workload":             run_workload();
       "mbist":                run_mbist();
       "mbist_reject":         run_mbist_reject();
@@ -1317,8 +1687,126 @@ module gemv_tb;
       "resets":               run_resets();
       "back_to_back":         run_back_to_back();
       "nonfinite":            run_nonfinite();
-      default:                error($sformatf("unknown test %s", test));
+      "read_clear":           run_read_clear();
+      "read_clear_order":     run_read_clear_order();
     endcase
+  endtask
+
+  // Seed the stimulus from the run's name, unless +seed=N is given.
+  function automatic void start_seed();
+    if (!seed_given) begin
+      seed = 1;
+      for (int i = 0; i < test.len(); i++)
+        seed = (seed * 31 + test[i]) % 1000003;
+    end
+    void'($urandom(seed));
+  endfunction
+
+  // Put the stream ends' settings back to their initial values.
+  function automatic void restore_settings();
+    u_res.ready_percent = 100;
+    u_res.stall_from = 0;
+    u_res.stall_to = 0;
+    u_act.gap_percent = 0;
+    u_act.keep_on_reset = 1'b0;
+    u_dma.latency = 300;
+    u_dma.gap_percent = 0;
+    u_dma.ready_percent = 100;
+    u_dma.weights_enabled = 1'b1;
+    u_dma.interleave = 1'b0;
+    u_dma.keep_on_reset = 1'b0;
+    u_dma.fill_stall_from = 0;
+    u_dma.fill_stall_to = 0;
+    u_dma.request_stall_from = 0;
+    u_dma.request_stall_to = 0;
+    u_dma.stall_at_beat = -1;
+    u_dma.stall_cycles = 0;
+    u_dma.wrong_tag_columns = 0;
+    u_dma.repeat_weight_beat = -1;
+    u_dma.reset_lag = 0;
+    u_act.reset_lag = 0;
+    fill_wait_limit = 0;
+    sram_fault_pkg::target_a = "";
+    sram_fault_pkg::target_b = "";
+  endfunction
+
+  initial begin
+    string name;
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+    deadline = 100000;
+    errors = 0;
+    first_error = "";
+    fill_wait_limit = 0;
+    fill_quiet_since = 0;
+    quiet_at_status = 0;
+    status_on_offer = 1'b0;
+    fill_ready_before = 1'b0;
+    command_delay = -1;
+    capture_delay = -1;
+    fill_count_low = 0;
+    fill_count_high = 1000;
+    status = new();
+
+    // +test=a,b runs a and b one after the other
+    if (!$value$plusargs("test=%s", run_name))
+      run_name = "workload";
+    name = "";
+    for (int i = 0; i <= run_name.len(); i++) begin
+      if (i == run_name.len() || run_name[i] == ",") begin
+        tests.push_back(name);
+        name = "";
+      end else begin
+        name = {name, run_name.substr(i, i)};
+      end
+    end
+    test = tests[0];
+
+    // the interface revision that the model follows (A unless +revision=B or C)
+    if ($test$plusargs("revision=B"))
+      gemv_model_pkg::revision_b = 1'b1;
+    if ($test$plusargs("revision=C")) begin
+      gemv_model_pkg::revision_b = 1'b1;
+      gemv_model_pkg::revision_c = 1'b1;
+    end
+    // a seed of each run's own unless +seed=N is given
+    seed_given = $value$plusargs("seed=%d", seed);
+    start_seed();
+    progress($sformatf("seed %0d, clock period %0.3f ns, %0d lanes", seed, period_ns, LANES));
+
+    // power-on reset
+    // Assertions wait for the reset to act, because a random start state
+    // can break an invariant that the reset restores.
+    $assertoff;
+    repeat (20) @(posedge clk);
+    $asserton;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(2);
+
+    // a list's watchdog is the sum of its runs'
+    deadline = 0;
+    foreach (tests[i])
+      deadline += run_deadline(tests[i]);
+    foreach (tests[i])
+      if (run_deadline(tests[i]) == 0)
+        error($sformatf("unknown test %s", tests[i]));
+    if (errors > 0)
+      finish_run();
+
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        wait_done($sformatf("end of %s", test), 20000);
+        restore_settings();
+        test = tests[i];
+        start_seed();
+        progress($sformatf("seed %0d", seed));
+      end
+      run_test(test);
+    end
     finish_run();
   end
 

@@ -12,9 +12,14 @@ module result_sink (
   output logic         res_tready
 );
 
-  // expected beat = {last, user, data}, with a label for reports
+  // expected beat = {last, user, data}, with a label for reports and the
+  // data bits left unchecked
   logic [258:0] expected[$];
   string labels[$];
+  logic [255:0] ignored[$];
+
+  // data of every status beat taken
+  logic [255:0] status_taken[$];
 
   longint cycle;
   int ready_percent;
@@ -41,9 +46,11 @@ module result_sink (
     current_first = 0;
   end
 
-  function void expect_beat(logic [255:0] data, logic [1:0] user, logic last, string label);
+  function void expect_beat(logic [255:0] data, logic [1:0] user, logic last, string label,
+                           logic [255:0] ignore = '0);
     expected.push_back({last, user, data});
     labels.push_back(label);
+    ignored.push_back(ignore);
   endfunction
 
   function int outstanding();
@@ -63,6 +70,7 @@ module result_sink (
   function void flush();
     expected.delete();
     labels.delete();
+    ignored.delete();
   endfunction
 
   function void error(string message);
@@ -92,18 +100,22 @@ module result_sink (
   function void take(logic [255:0] data, logic [1:0] user, logic last);
     logic [258:0] want;
     string label;
+    logic [255:0] ignore;
+    if (user === 2'b11)
+      status_taken.push_back(data);
     if (expected.size() == 0) begin
       error($sformatf("unexpected beat user %b last %b data %h", user, last, data[127:0]));
       return;
     end
     want = expected.pop_front();
     label = labels.pop_front();
+    ignore = ignored.pop_front();
     if (user[0])
       current_first = cycle;
     if (user !== want[257:256] || last !== want[258]) begin
       error($sformatf("%s: user %b last %b, expected user %b last %b", label, user, last,
                       want[257:256], want[258]));
-    end else if (data !== want[255:0]) begin
+    end else if ((data & ~ignore) !== (want[255:0] & ~ignore)) begin
       if (user[1])
         error($sformatf("%s: status %h expected %h", label, data[127:0], want[127:0]));
       else
