@@ -103,3 +103,89 @@ check-revision-b-gates: $(BUILD_DIR)/top_route/results/asap7/gemv_engine/revisio
 	  || { tail -20 $(REVISION_B_GATES)/release_1_2.log; echo "sim: FAIL nonfinite on the top of release 1.2"; exit 1; }
 	@grep -h '^nonfinite: ' $(REVISION_B_GATES)/release_1_2.log
 	@echo "sim: revision B fails on the routed top of release 1.1 and passes on that of release 1.2"
+
+# The revision-B runs of the bench on the RTL of release 1.2 and of release 2.0, as sign-off's bench check
+# builds and runs them, compared with the pass lines and counts of checks recorded before the bench took
+# revision C (runs/bench_revision_b.tsv, from run R7's sign-off)
+BENCH_RECORD_DIR := $(BUILD_DIR)/signoff_runs/bench_revision_b
+
+.PHONY: check-bench-revision-b
+check-bench-revision-b:
+	$(if $(GRADE),$(error make: check-bench-revision-b runs both releases, so it takes no GRADE))
+	@$(MAKE) --no-print-directory eco-revision-b-rtl
+	@$(MAKE) --no-print-directory GRADE=1g3 grade-rtl
+	@mkdir -p $(BENCH_RECORD_DIR)
+	@echo "signoff: bench of release 1.2 on today's bench"
+	@taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) run signoff/gemv_engine.toml -j $(SIGNOFF_JOBS) --only bench \
+	  --out $(BENCH_RECORD_DIR)/release_1_2 > $(BENCH_RECORD_DIR)/release_1_2.out 2>&1; \
+	grep -E '^(PASS|FAIL) |^SIGNOFF' $(BENCH_RECORD_DIR)/release_1_2.out
+	@echo "signoff: bench of release 2.0 on today's bench"
+	@taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) run signoff/gemv_engine_1g3.toml -j $(SIGNOFF_JOBS) --only bench \
+	  -D top_design=$(BUILD_DIR)/1g3/designs/gemv_engine_1g3.json --out $(BENCH_RECORD_DIR)/release_2_0 \
+	  > $(BENCH_RECORD_DIR)/release_2_0.out 2>&1; \
+	grep -E '^(PASS|FAIL) |^SIGNOFF' $(BENCH_RECORD_DIR)/release_2_0.out
+	@python3 scripts/bench_record.py compare --logs 1.2/rtl=$(BENCH_RECORD_DIR)/release_1_2/bench \
+	  --logs 2.0/rtl=$(BENCH_RECORD_DIR)/release_2_0/bench --record runs/bench_revision_b.tsv
+
+# Interface revision C on the grade's RTL. The read_clear run at revision B passes on release 2.0's RTL,
+# which counts opcode 0x04 in ERR_ACT and sends nothing, and at revision C it must fail there; release
+# 2.1's sign-off bench runs it at revision C on the revision-C copy.
+REVISION_C_LOGS := $(BUILD_DIR)/eco/revision_c/logs
+revision_c_sim = $(SIM_RUN) -f $(1) $(SIM_MODELS) --top gemv_tb --seed 1 $(2) +period_ns=$(GRADE_PERIOD_NS) > $(3) 2>&1
+
+.PHONY: test-revision-c check-revision-c-mutants check-revision-c-mutants-case
+test-revision-c: $(ECO_REVISION_C_RTL)
+	$(if $(GRADE),,$(error make: test-revision-c needs GRADE=1g3))
+	@mkdir -p $(REVISION_C_LOGS)
+	@python3 -c 'import json; d = json.load(open("$(GRADE_DESIGNS)/$(TOP_LEVEL).json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  > $(REVISION_C_LOGS)/revision_b.f
+	@echo "sim: read_clear at revision B on release 2.0's RTL"
+	@$(call revision_c_sim,$(REVISION_C_LOGS)/revision_b.f,+test=read_clear +revision=B,$(REVISION_C_LOGS)/read_clear_b.log); \
+	  tail -1 $(REVISION_C_LOGS)/read_clear_b.log | grep -qx 'BENCH PASS' \
+	  || { tail -20 $(REVISION_C_LOGS)/read_clear_b.log; echo "sim: FAIL read_clear at revision B on release 2.0's RTL"; exit 1; }
+	@grep -h '^read_clear: ' $(REVISION_C_LOGS)/read_clear_b.log
+	@echo "sim: read_clear at revision C on release 2.0's RTL, which must fail"
+	@if $(call revision_c_sim,$(REVISION_C_LOGS)/revision_b.f,+test=read_clear +revision=C,$(REVISION_C_LOGS)/read_clear_c_on_b.log) \
+	  && tail -1 $(REVISION_C_LOGS)/read_clear_c_on_b.log | grep -qx 'BENCH PASS'; then \
+	  echo "sim: FAIL release 2.0's RTL passed the revision C run"; exit 1; fi
+	@grep -m1 '^ERROR' $(REVISION_C_LOGS)/read_clear_c_on_b.log
+	@echo "sim: revision C fails on release 2.0's RTL, and revision B's answer to 0x04 passes there"
+
+# Mutants of revision C's logic against the command unit's own bench and the bench's revision-C runs, four at
+# a time. At the engine's ports only ERR_FILL can take an event in a capture cycle, so mutants of the other
+# counters' restart show only in the unit bench.
+REVISION_C_MUTANT_JOBS ?= 4
+revision_c_mutants = python3 scripts/revision_c_mutants.py --design $(REVISION_C_DESIGN) --rtl $(ECO_REVISION_C_DIR)/rtl \
+  --mutants $(1) --work $(2) --sim "$(SIM_RUN)" --models "$(SIM_MODELS)" \
+  --run "+test=read_clear +revision=C" --run "+test=read_clear_order +revision=C" \
+  --unit "$(MAKE) --no-print-directory -C tests/unit command_unit" --jobs $(REVISION_C_MUTANT_JOBS)
+
+check-revision-c-mutants: $(ECO_REVISION_C_RTL)
+	$(if $(GRADE),,$(error make: check-revision-c-mutants needs GRADE=1g3))
+	@$(call revision_c_mutants,tests/cases/revision_c_mutants/mutants.txt,$(BUILD_DIR)/eco/revision_c/mutants)
+
+# The check on a mutant that changes only a comment: it must report a survivor and fail
+check-revision-c-mutants-case: $(ECO_REVISION_C_RTL)
+	$(if $(GRADE),,$(error make: check-revision-c-mutants-case needs GRADE=1g3))
+	@if $(call revision_c_mutants,tests/cases/revision_c_mutants/no_effect.txt,$(BUILD_DIR)/eco/revision_c/mutants_case) \
+	  > $(BUILD_DIR)/eco/revision_c/mutants_case.out 2>&1; then \
+	  cat $(BUILD_DIR)/eco/revision_c/mutants_case.out; echo "mutants: FAIL the check passed a mutant without effect"; exit 1; fi
+	@grep -h 'SURVIVED\|FAIL' $(BUILD_DIR)/eco/revision_c/mutants_case.out
+	@echo "mutants: the check fails on a mutant without effect, as it must"
+
+# Release 2.0's top on today's bench: the bench and the gate simulation of sign-off, at revision B, on the
+# grade's RTL, its synthesis netlist and its final layout, compared with the record of run R7
+BENCH_RECORD_SIGNOFF := $(BUILD_DIR)/signoff_runs/bench_release_2_0
+
+.PHONY: check-bench-revision-b-gates
+check-bench-revision-b-gates: $(GRADE_RTL)
+	$(if $(filter 1g3,$(GRADE)),,$(error make: check-bench-revision-b-gates runs release 2.0, so it needs GRADE=1g3))
+	@echo "signoff: bench and gatesim of release 2.0's top on today's bench"
+	@mkdir -p $(dir $(BENCH_RECORD_SIGNOFF))
+	@taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) --only bench,gatesim \
+	  -D top_design=$(GRADE_DESIGNS)/$(TOP_LEVEL).json -D top_synth=$(BUILD_DIR)/gemv_engine/synth/synth.v \
+	  -D top_layout=$(BUILD_DIR)/gemv_engine/final --out $(BENCH_RECORD_SIGNOFF) > $(BENCH_RECORD_SIGNOFF).out 2>&1; \
+	grep -E '^(PASS|FAIL) |^SIGNOFF' $(BENCH_RECORD_SIGNOFF).out
+	@python3 scripts/bench_record.py compare --logs 2.0/rtl=$(BENCH_RECORD_SIGNOFF)/bench \
+	  --logs 2.0/synth=$(BENCH_RECORD_SIGNOFF)/gatesim/synth --logs 2.0/final=$(BENCH_RECORD_SIGNOFF)/gatesim/final \
+	  --record runs/bench_revision_b.tsv

@@ -80,6 +80,25 @@ $(ECO_REVISION_B_DIR)/synth/synth.v: $(ECO_REVISION_B_DIR)/rtl.sha $(SYNTH_SCRIP
 	grep -E '^(synth:|ERROR)' $(@D)/synth.log; \
 	exit $$status
 
+# Synthesis of the grade's top from its copy with eco/revision_c.patch (release 2.1), as for the grade's top
+ifneq ($(GRADE),)
+$(ECO_REVISION_C_DIR)/synth/synth.v: $(ECO_REVISION_C_RTL) $(SYNTH_SCRIPT) $(wildcard constraints/*.sdc) \
+  $(SYNTH_BLOCK_LIBS_gemv_engine)
+	@mkdir -p $(@D)
+	@rm -rf $(@D)/stages
+	@echo "synth: $(TOP_LEVEL) with revision C, log in $(@D)/synth.log"
+	@SYNTH_TOP=gemv_engine SYNTH_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(REVISION_C_DESIGN)"))["files"]))')" \
+	SYNTH_SDC=constraints/gemv_engine$(GRADE_SUFFIX).sdc \
+	SYNTH_MACROS="$(SYNTH_MACROS_gemv_engine)" SYNTH_KEEP="$(SYNTH_KEEP_gemv_engine)" \
+	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_gemv_engine)" SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS_gemv_engine)" \
+	taskset -c $(SYNTH_CPUS) $(SYNTH) --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1; \
+	status=$$?; \
+	grep -E '^(synth:|ERROR)' $(@D)/synth.log; \
+	exit $$status
+endif
+
 # Equivalence targets
 include $(TOOLS_DIR)/equiv.mk
 include $(TOOLS_DIR)/sim.mk
