@@ -16,8 +16,8 @@ TOP_LEVEL := gemv_engine$(GRADE_SUFFIX)
 FROZEN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES := $(if $(GRADE),$(patsubst rtl/%,$(BUILD_DIR)/rtl/%,$(FROZEN_RTL_FILES)),$(FROZEN_RTL_FILES))
 GRADE_RTL := $(if $(GRADE),$(BUILD_DIR)/rtl.sha)
-# The released top: release 1.2's ECO of release 1.1, or a grade's top as built
-TOP_RELEASE_DIR := $(BUILD_DIR)/gemv_engine/$(if $(GRADE),final,release)
+# The released top: release 1.2's ECO of release 1.1, or release 2.1's ECO of the grade's top as built
+TOP_RELEASE_DIR := $(BUILD_DIR)/gemv_engine/release
 
 # The 1.3 GHz grade: 769 ps in the functional and MBIST modes. Its sign-off bench (at most 12 runs) takes
 # the nonfinite run in place of r4_reset_mid_traffic, whose reset in mid-packet the resets run also makes;
@@ -26,6 +26,10 @@ ifeq ($(GRADE),1g3)
 GRADE_PERIOD_NS := 0.769
 GRADE_DROP_RUNS := +test=r4_reset_mid_traffic
 GRADE_ADD_RUNS := +test=nonfinite
+# Release 2.1: interface revision C on the grade's copy (eco.mk)
+ECO_REVISION_C_DIR := $(BUILD_DIR)/eco/revision_c
+ECO_REVISION_C_RTL := $(ECO_REVISION_C_DIR)/rtl.sha
+REVISION_C_DESIGN := $(ECO_REVISION_C_DIR)/$(TOP_LEVEL).json
 else ifneq ($(GRADE),)
 $(error make: unknown grade $(GRADE); the grades are 1g3)
 endif

@@ -35,9 +35,9 @@ CHECK_TIMING_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CHECK_LEFS)
 # Databases of both levels
 # The checks read the final database of each level, or its placement until it is routed.
 TOP_FINAL_RESULTS ?= $(BUILD_DIR)/top_route/results/asap7/gemv_engine/eco
-# The released top is that of release 1.2: the signed-off top of release 1.1 with the ECO of revision B
-# A grade's top is built whole from its own RTL, so its final results are its release.
-TOP_RELEASE_RESULTS ?= $(if $(GRADE),$(TOP_FINAL_RESULTS),$(BUILD_DIR)/top_route/results/asap7/gemv_engine/revision_b)
+# The released top is that of release 1.2, the signed-off top of release 1.1 with the ECO of revision B, or that
+# of release 2.1, the grade's top with the metal-only ECO of revision C.
+TOP_RELEASE_RESULTS ?= $(BUILD_DIR)/top_route/results/asap7/gemv_engine/revision_$(if $(GRADE),c,b)
 CHECK_PARTITION_PLACED := $(call results,gemv_partition)/3_place.odb
 CHECK_PARTITION_ROUTED := $(PARTITION_FINAL_RESULTS)/6_final.odb
 CHECK_PARTITION_SPEF := $(PARTITION_FINAL_RESULTS)/6_final.spef
@@ -50,6 +50,8 @@ PARTITION_ROUTED := $(and $(wildcard $(CHECK_PARTITION_ROUTED)),$(wildcard $(CHE
 TOP_ROUTED := $(and $(wildcard $(CHECK_TOP_ROUTED)),$(wildcard $(CHECK_TOP_SPEF)))
 CHECK_PARTITION_DB := $(if $(PARTITION_ROUTED),$(CHECK_PARTITION_ROUTED),$(CHECK_PARTITION_PLACED))
 CHECK_TOP_DB := $(if $(TOP_ROUTED),$(CHECK_TOP_ROUTED),$(CHECK_TOP_PLACED))
+# The grade's chains are read on release 2.1's routed top, whose ECO put a spare flop into use off the chains
+CHECK_TOP_SCAN := $(if $(and $(GRADE),$(TOP_ROUTED)),$(CHECK_TOP_ROUTED),$(CHECK_TOP_PLACED))
 
 # Netlists of the databases, and the top's wires estimated from its placement until it is routed
 CHECK_NETLISTS := $(CHECKS_DIR)/netlists
@@ -94,7 +96,8 @@ endef
 .PHONY: checks check-cases check-slvt check-sram-slack check-clock-tree check-flat-timing \
         check-scan-shift check-four-state check-slvt-case check-sram-slack-case check-clock-tree-case \
         check-clock-slew-case check-flat-timing-case check-scan-shift-case check-four-state-case \
-        check-mbist-map-case check-scan-map-case check-eco-map-case check-revision-b-gates check-spare-reach \
+        check-mbist-map-case check-scan-map-case check-eco-map-case check-eco-map-c-case check-revision-b-gates \
+        check-spare-reach \
         check-spare-reach-case
 
 # SLVT share of each level and of the whole engine
@@ -165,9 +168,12 @@ CLOCK_LIMITS = CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$
   CLOCK_SHARE=$(CLOCK_PARTITION_SHARE) CLOCK_LATE_DERATE=$(CLOCK_LATE_DERATE) $(GRADE_CLOCK_PLAN)
 
 # The clock plan of the 1.3 GHz grade: the trunk's share to the partition clock pins before derate, and the
-# stated mean arrival of the top's registers at the slow corner, which the integration guide gives the DMA
-# and the vector unit
-GRADE_CLOCK_PLAN := $(if $(GRADE),CLOCK_TRUNK_SHARE=280 CLOCK_TOP_MEAN=335 CLOCK_TOP_TOLERANCE=15)
+# mean arrival of the top's registers at both corners, which the integration guide gives the DMA and the
+# vector unit as their clock reference. The reference is release 2.0's measured mean (run U5), and its
+# tolerance is held under the smallest flat slack of a port path (7.7 ps in U5), so that a build within it
+# cannot take more than the interface's margin.
+GRADE_CLOCK_PLAN := $(if $(GRADE),CLOCK_TRUNK_SHARE=280 CLOCK_TOP_MEAN=346.4 CLOCK_TOP_MEAN_FAST=232.0 \
+  CLOCK_TOP_TOLERANCE=7.5)
 
 # Flat setup and hold across both levels in every mode at both corners
 check-flat-timing:
@@ -192,8 +198,8 @@ check-scan-shift:
 	$(RUN_SESSION) scan-chains $(SCAN_DIR)/gemv_partition_chains.log env CHAIN_ODB=$(CHECK_PARTITION_PLACED) \
 	  CHAIN_MAX_LENGTH=$(SCAN_MAX_LENGTH) CHAIN_TABLE=$(SCAN_DIR)/gemv_partition.chains \
 	  CHAIN_NETLIST=$(SCAN_DIR)/gemv_partition.v $(CHECK_PNR) scripts/scan_chains.tcl || failed=$$((failed + 1)); \
-	echo "scan-chains: gemv_engine from $(CHECK_TOP_PLACED)"; \
-	$(RUN_SESSION) scan-chains $(SCAN_DIR)/gemv_engine_chains.log env CHAIN_ODB=$(CHECK_TOP_PLACED) \
+	echo "scan-chains: gemv_engine from $(CHECK_TOP_SCAN)"; \
+	$(RUN_SESSION) scan-chains $(SCAN_DIR)/gemv_engine_chains.log env CHAIN_ODB=$(CHECK_TOP_SCAN) \
 	  CHAIN_MAX_LENGTH=$(SCAN_MAX_LENGTH) CHAIN_TABLE=$(SCAN_DIR)/gemv_engine.chains \
 	  CHAIN_BLOCK_TABLE=$(SCAN_DIR)/gemv_partition.chains CHAIN_NETLIST=$(SCAN_DIR)/gemv_engine.v \
 	  $(CHECK_PNR) scripts/scan_chains.tcl || failed=$$((failed + 1)); \
@@ -215,9 +221,11 @@ check-scan-shift:
 
 # Control outputs after reset, from an unknown state
 FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
-FOUR_STATE_FILES = $(RTL_FILES) tb/sram_fault_pkg.sv models/ICGx1_ASAP7_75t_R.sv $(wildcard models/fakeram*.sv)
+# The grade's released top is release 2.1, whose RTL is the revision-C copy
+FOUR_STATE_FILES = $(if $(GRADE),$(patsubst $(BUILD_DIR)/rtl/%,$(ECO_REVISION_C_DIR)/rtl/%,$(RTL_FILES)),$(RTL_FILES)) \
+  tb/sram_fault_pkg.sv models/ICGx1_ASAP7_75t_R.sv $(wildcard models/fakeram*.sv)
 
-check-four-state:
+check-four-state: $(if $(GRADE),$(ECO_REVISION_C_RTL))
 	@mkdir -p $(FOUR_STATE_DIR)
 	@failed=0; \
 	for level in engine partition; do \
@@ -303,6 +311,15 @@ check-eco-map-case: $(BUILD_DIR)/eco/revision_b/map/edits.tcl
 	  $(PYTHON) scripts/eco_revision_b.py --cells new --fault no-flag --old $(TOP_FINAL_RESULTS)/6_final.v \
 	  --def $(TOP_FINAL_RESULTS)/6_final.def --new $(ECO_REVISION_B_DIR)/synth/synth.v \
 	  --liberty $(PLATFORM_DIR)/lib/NLDM --tcl $(CASE_LOGS)/eco_map.tcl --report $(CASE_LOGS)/eco_map.rpt)
+
+# Revision C's mapping on release 2.0's top must reject a restart that beats reset (design review, C3)
+check-eco-map-c-case: $(ECO_REVISION_C_DIR)/map/edits.tcl
+	$(if $(GRADE),,$(error make: check-eco-map-c-case needs GRADE=1g3))
+	@echo "eco-map: the ECO's check must reject a restart that a reset in the same cycle does not stop"
+	$(call expect_failure,eco-map,$(CASE_LOGS)/eco_map_c.log,^eco: FAIL the patched netlist differs,\
+	  $(PYTHON) scripts/eco_revision_c.py --cells new --fault no-reset-gate --old $(TOP_FINAL_RESULTS)/6_final.v \
+	  --def $(TOP_FINAL_RESULTS)/6_final.def --new $(ECO_REVISION_C_DIR)/synth/synth.v \
+	  --liberty $(PLATFORM_DIR)/lib/NLDM --tcl $(CASE_LOGS)/eco_map_c.tcl --report $(CASE_LOGS)/eco_map_c.rpt)
 
 check-mbist-map-case:
 	@echo "mbist-map: the map must disagree with a plan whose two weight-bank columns are swapped"

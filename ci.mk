@@ -10,9 +10,11 @@ ci-model:
 	@echo "ci: reference model cases"
 	@$(MAKE) --no-print-directory -C tests/model check
 
-# Check the quantizer against the model over every FP16 value
+# Check the quantizer against the model over every FP16 value, and the command unit of interface revision C
+# (the grade's patched copy) cycle by cycle
 ci-unit:
-	@echo "ci: quantizer against the model"
+	@echo "ci: quantizer against the model, and the revision-C command unit"
+	@$(MAKE) --no-print-directory GRADE=1g3 eco-revision-c-rtl
 	@$(MAKE) --no-print-directory -C tests/unit check
 
 # Run the sign-off checks that need only the sources
@@ -24,19 +26,24 @@ ci-signoff-partition: $(GRADE_RTL)
 	@$(SIGNOFF) run signoff/$(PARTITION_LEVEL).toml --only $(CI_SIGNOFF_CHECKS) \
 	  --out $(SIGNOFF_CI_DIR)/$(PARTITION_LEVEL)
 
-# The top's design is that of release 1.2 or the grade's, each a patched copy of the RTL
-ci-signoff-top: $(if $(GRADE),$(GRADE_RTL),eco-revision-b-rtl)
+# The top's design is that of release 1.2 or the grade's release 2.1, each a patched copy of the RTL
+ci-signoff-top: $(if $(GRADE),$(ECO_REVISION_C_RTL),eco-revision-b-rtl)
 	@echo "ci: sign-off $(CI_SIGNOFF_CHECKS) of $(TOP_LEVEL)"
 	@$(SIGNOFF) run signoff/$(TOP_LEVEL).toml --only $(CI_SIGNOFF_CHECKS) \
 	  --out $(SIGNOFF_CI_DIR)/$(TOP_LEVEL)
 
 # The 1.3 GHz grade's checks that need only the sources: both levels' sign-off checks above on the grade's
-# design descriptions, at its period, and the bench runs that its sign-off bench leaves out
+# design descriptions at its period (the top's, release 2.1's at interface revision C), release 2.0's run
+# that its sign-off bench left out, the revision-C run on release 2.0's RTL, the check of release 2.0's DEFs
+# on a changed pair, and the mutants of revision C
 .PHONY: ci-grade
 ci-grade:
 	@$(MAKE) --no-print-directory GRADE=1g3 ci-signoff-top
 	@$(MAKE) --no-print-directory GRADE=1g3 ci-signoff-partition
 	@$(MAKE) --no-print-directory GRADE=1g3 test-grade
+	@$(MAKE) --no-print-directory GRADE=1g3 test-revision-c
+	@$(MAKE) --no-print-directory GRADE=1g3 check-release-2-0-def-case
+	@$(MAKE) --no-print-directory GRADE=1g3 check-revision-c-mutants
 
 # Every step runs, and the last line counts them for the CI log
 CI_STEPS ?= ci-model ci-unit bench-random-start test-revision-b ci-signoff-top ci-signoff-partition ci-flow \

@@ -77,8 +77,133 @@ $(GRADE_RTL): $(BUILD_DIR)/hash/rtl.sha
 .PHONY: grade-rtl
 grade-rtl: $(GRADE_RTL)
 
-# The grade's top is built whole from its own RTL, so its final results are its release.
-TOP_RELEASE_RESULTS := $(TOP_FINAL_RESULTS)
+# The grade's release 2.1 is the ECO of revision C on that top (below).
+TOP_RELEASE_RESULTS := $(TOP_ROUTE_HOME)/results/asap7/gemv_engine/revision_c
+
+# Interface revision C, release 2.1: a patch on the grade's revision-B copy, applied to a copy of its own
+# under the grade's build folder, with a design description whose bench runs are at revision C. The
+# sign-off bench keeps twelve runs: three of them also run the cases that revision C and the grade's
+# own additions need (REVISION_C_EXTEND).
+REVISION_C_EXTEND := +test=limits:+test=limits,read_clear +test=resets:+test=resets,r4_reset_mid_traffic \
+  +test=mbist:+test=mbist,read_clear_order
+
+$(ECO_REVISION_C_DIR)/hash/rtl.sha: $(GRADE_RTL) FORCE
+	$(call write_hash,$(GRADE_RTL) eco/revision_c.patch scripts/eco_design.py)
+
+$(ECO_REVISION_C_RTL): $(ECO_REVISION_C_DIR)/hash/rtl.sha
+	@rm -rf $(ECO_REVISION_C_DIR)/rtl && mkdir -p $(ECO_REVISION_C_DIR)
+	@cp -r $(BUILD_DIR)/rtl $(ECO_REVISION_C_DIR)/rtl
+	@cd $(ECO_REVISION_C_DIR) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/revision_c.patch
+	@python3 scripts/eco_design.py --design $(GRADE_DESIGNS)/$(TOP_LEVEL).json --rtl $(ECO_REVISION_C_DIR)/rtl \
+	  --from-copy $(BUILD_DIR)/rtl --revision C $(addprefix --extend-run ,$(REVISION_C_EXTEND)) \
+	  --output $(REVISION_C_DESIGN)
+	@cp $< $@
+	@echo "eco: revision C applied to a copy of the grade's RTL in $(ECO_REVISION_C_DIR)/rtl, design in $(REVISION_C_DESIGN)"
+
+.PHONY: eco-revision-c-rtl eco-revision-c-map eco-revision-c eco-revision-c-spare
+eco-revision-c-rtl: $(ECO_REVISION_C_RTL)
+
+# The change mapped onto release 2.0's routed top
+# scripts/eco_revision_c.py finds the nets of the change by simulation, maps its gates onto cells, and checks
+# the patched netlist against the netlist that synthesis makes of the patched RTL before it writes the edits
+# and the mapping table. Release 2.1 takes the gates as new cells beside their loads, on every layer; the
+# metal-only trial takes them on the spare islands' cells (runs/revision_c.rst says why release 2.1 is not
+# metal-only). The read_clear register is a spare flop in both.
+ECO_REVISION_C_INPUTS := $(TOP_FINAL_RESULTS)/6_final.gds $(ECO_REVISION_C_DIR)/synth/synth.v \
+  scripts/eco_revision_c.py scripts/eco_revision_b.py scripts/eco_netlist.py
+
+# $(1) cells: spare or new, $(2) folder
+define revision_c_map
+$(2)/edits.tcl: $(2)/inputs.sha
+	@mkdir -p $(2)
+	@echo "eco: revision C onto $(1) cells of release 2.0's top"
+	@$(PYTHON) scripts/eco_revision_c.py --cells $(1) --old $(TOP_FINAL_RESULTS)/6_final.v \
+	  --def $(TOP_FINAL_RESULTS)/6_final.def --new $(ECO_REVISION_C_DIR)/synth/synth.v \
+	  --liberty $(PLATFORM_DIR)/lib/NLDM --tcl $$@.new --report $(2)/map.rpt > $(2)/map.out 2>&1 \
+	  || { grep -v '^eco:   u_' $(2)/map.out | tail -20; exit 1; }
+	@grep -E '^eco: (PASS|[0-9]+ spare cells)' $(2)/map.out
+	@mv $$@.new $$@
+
+$(2)/inputs.sha: $(ECO_REVISION_C_INPUTS) FORCE
+	$$(call write_hash,$(ECO_REVISION_C_INPUTS) $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.def)
+endef
+ECO_REVISION_C_MAP := $(ECO_REVISION_C_DIR)/map
+$(eval $(call revision_c_map,new,$(ECO_REVISION_C_MAP)))
+$(eval $(call revision_c_map,spare,$(ECO_REVISION_C_DIR)/spare_map))
+
+# The ECO stage on the routed top of release 2.0, in its own folders of the route variant's work folder.
+# It refuses a start whose DEFs are not release 2.0's (check-release-2-0-def), and fails on a router
+# marker, an antenna or negative slack at either corner.
+# $(1) folder name, $(2) edits, $(3) options
+revision_c_folders = RESULTS_DIR=$(TOP_ROUTE_HOME)/results/asap7/gemv_engine/$(1) \
+  LOG_DIR=$(TOP_ROUTE_HOME)/logs/asap7/gemv_engine/$(1) REPORTS_DIR=$(TOP_ROUTE_HOME)/reports/asap7/gemv_engine/$(1) \
+  OBJECTS_DIR=$(TOP_ROUTE_HOME)/objects/asap7/gemv_engine/$(1)
+REVISION_C_ENDS := u_command_unit.*/D u_ingress.occupied*/D u_ingress.act_tready*/D spare_top_*_dff/D
+revision_c_eco = $(top_route_flow) $(call revision_c_folders,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_spare.tcl \
+  RUN_LOG_NAME_STEM=6_eco_$(1) ECO_SOURCE=$(TOP_FINAL_RESULTS) ECO_EDITS=$(2) ECO_REPORT=$(TOP_ROUTE_HOME)/$(1).rpt \
+  ECO_PATHS=$(TOP_ROUTE_HOME)/$(1).paths ECO_PATH_ENDS="$(REVISION_C_ENDS)" $(3)
+REVISION_C_SCRIPTS := flow/scripts/eco_spare.tcl flow/scripts/eco_report.tcl flow/scripts/cts_report.tcl \
+  flow/scripts/route_constraints.tcl flow/scripts/top_route_final.tcl flow/scripts/top_route_layers.tcl
+TOP_REVISION_C_RESULTS := $(TOP_ROUTE_HOME)/results/asap7/gemv_engine/revision_c
+
+# Release 2.1: the change on new cells, placed with every other cell locked, on every layer, then the flow's
+# final report and GDS in the stage's folders
+$(TOP_REVISION_C_RESULTS)/6_final.gds: $(TOP_ROUTE_HOME)/hash/revision_c.sha
+	@$(MAKE) --no-print-directory check-release-2-0-def \
+	  || { echo "eco: the start is not release 2.0's top; the ECO stage does not run"; exit 1; }
+	@echo "eco: gemv_engine revision C on every layer, from $(TOP_FINAL_RESULTS)"
+	@start=$$(date +%s); \
+	rm -rf $(TOP_REVISION_C_RESULTS) $(TOP_ROUTE_HOME)/reports/asap7/gemv_engine/revision_c && mkdir -p $(TOP_REVISION_C_RESULTS); \
+	$(call revision_c_eco,revision_c,$(ECO_REVISION_C_MAP)/edits.tcl,ECO_ALL_LAYERS=1) \
+	  > $(TOP_ROUTE_HOME)/revision_c.out 2>&1 && grep -q '^eco: gemv_engine nets routed' $(TOP_ROUTE_HOME)/revision_c.out \
+	  || { grep -h '^eco: \|FLW-09' $(TOP_ROUTE_HOME)/revision_c.out; tail -30 $(TOP_ROUTE_HOME)/revision_c.out; exit 1; }; \
+	grep -h '^eco: ' $(TOP_ROUTE_HOME)/revision_c.out; \
+	cp $(TOP_FINAL_RESULTS)/6_final.sdc $(TOP_REVISION_C_RESULTS)/6_1_fill.sdc && \
+	cp $(TOP_FINAL_RESULTS)/6_final.sdc $(TOP_REVISION_C_RESULTS)/6_final.sdc && \
+	$(top_route_flow) $(call revision_c_folders,revision_c) do-6_report do-gds > $(TOP_ROUTE_HOME)/revision_c_final.out 2>&1 \
+	  || { tail -30 $(TOP_ROUTE_HOME)/revision_c_final.out; exit 1; }; \
+	grep -h '^final: ' $(TOP_ROUTE_HOME)/revision_c_final.out; \
+	echo "eco: gemv_engine revision C done in $$(( $$(date +%s) - start )) s, report in $(TOP_ROUTE_HOME)/revision_c.rpt"
+
+$(TOP_ROUTE_HOME)/hash/revision_c.sha: $(ECO_REVISION_C_MAP)/edits.tcl FORCE
+	$(call write_hash,$(ECO_REVISION_C_MAP)/edits.tcl $(foreach file,$(ECO_FILES),$(TOP_FINAL_RESULTS)/$(file)) \
+	  $(REVISION_C_SCRIPTS) $(FLOW_SDC_gemv_engine) $(PARTITION_ROUTED_VIEWS) tools/route_settings.tcl)
+
+# The same change on the spare cells alone, as a metal-only ECO: the trial that shows why release 2.1 is not
+# metal-only. Its report and paths are kept in the stage's folder, and the stage fails on the negative slack
+# that it leaves.
+eco-revision-c-spare: $(ECO_REVISION_C_DIR)/spare_map/edits.tcl
+	@$(MAKE) --no-print-directory check-release-2-0-def \
+	  || { echo "eco: the start is not release 2.0's top; the ECO stage does not run"; exit 1; }
+	@rm -rf $(TOP_ROUTE_HOME)/results/asap7/gemv_engine/revision_c_spare
+	@mkdir -p $(TOP_ROUTE_HOME)/results/asap7/gemv_engine/revision_c_spare
+	@$(call revision_c_eco,revision_c_spare,$<,) > $(TOP_ROUTE_HOME)/revision_c_spare.out 2>&1; \
+	grep -h '^eco: \|FLW-09' $(TOP_ROUTE_HOME)/revision_c_spare.out; \
+	echo "eco: report in $(TOP_ROUTE_HOME)/revision_c_spare.rpt, paths in $(TOP_ROUTE_HOME)/revision_c_spare.paths"
+
+# The released top of release 2.1, where sign-off reads it
+$(BUILD_DIR)/gemv_engine/release/final.gds: $(TOP_REVISION_C_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	@cp $(TOP_REVISION_C_RESULTS)/6_final.def $(@D)/final.def
+	@cp $< $@
+	@echo "eco: gemv_engine release 2.1 DEF and GDS in $(@D)"
+
+# The counters' and the command decode's slack on release 2.0's top and on release 2.1's, with the grade's
+# functional constraints (runs/revision_c.rst)
+.PHONY: timing-revision-c
+timing-revision-c: $(TOP_REVISION_C_RESULTS)/6_final.gds
+	@mkdir -p $(TOP_ROUTE_HOME)/timing
+	@for release in 2.0:$(TOP_FINAL_RESULTS) 2.1:$(TOP_REVISION_C_RESULTS); do \
+	  $(top_route_flow) run RESULTS_DIR=$${release#*:} RUN_SCRIPT=$(CURDIR)/flow/scripts/revision_c_slack.tcl \
+	    RUN_LOG_NAME_STEM=revision_c_slack_$${release%%:*} TIMING_SDC=$(CURDIR)/constraints/$(TOP_LEVEL)_func.sdc \
+	    TIMING_PATHS=$(TOP_ROUTE_HOME)/timing/revision_c_$${release%%:*}.paths \
+	    > $(TOP_ROUTE_HOME)/timing/revision_c_$${release%%:*}.out 2>&1 \
+	    || { tail -20 $(TOP_ROUTE_HOME)/timing/revision_c_$${release%%:*}.out; exit 1; }; \
+	  grep '^slack: ' $(TOP_ROUTE_HOME)/timing/revision_c_$${release%%:*}.out | sed "s/^/release $${release%%:*} /"; \
+	done
+
+eco-revision-c-map: $(ECO_REVISION_C_MAP)/edits.tcl
+eco-revision-c: $(BUILD_DIR)/gemv_engine/release/final.gds
 
 else
 # Interface revision B as a patch of the frozen RTL, for the functional ECO of release 1.2

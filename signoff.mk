@@ -15,13 +15,13 @@ SIGNOFF_RECORD ?=
 
 .PHONY: signoff signoff-partition signoff-top layout handoff
 
-# Both levels to GDS, the partition's routed views in between, then the top of release 1.2 by its ECO
-# (a grade's top is built whole from its own RTL, and has no ECO)
+# Both levels to GDS, the partition's routed views in between, then the released top by its ECO: release 1.2
+# by that of revision B, or the grade's release 2.1 by that of revision C
 layout:
 	@$(MAKE) --no-print-directory gds-partition
 	@$(MAKE) --no-print-directory views-partition-routed
 	@$(MAKE) --no-print-directory gds-top
-	$(if $(GRADE),,@$(MAKE) --no-print-directory gds-top-revision-b)
+	@$(MAKE) --no-print-directory $(if $(GRADE),eco-revision-c,gds-top-revision-b)
 
 # One level's whole sign-off, in its own folder
 # $(1) level, $(2) target
@@ -45,7 +45,8 @@ $(SIGNOFF_DIR):
 
 signoff-partition signoff-top: | $(SIGNOFF_DIR)
 
-SIGNOFF_STEPS := layout signoff-partition signoff-top checks check-floorplan handoff $(if $(GRADE),,check-release-1-2-def)
+SIGNOFF_STEPS := layout $(if $(GRADE),check-release-2-0-def) signoff-partition signoff-top checks check-floorplan handoff \
+  $(if $(GRADE),,check-release-1-2-def)
 
 # Release 1.2's DEFs of run R6 (runs/release.rst), which a rebuild of release 1.2 must equal byte for byte
 # The 1.3 GHz grade shares constraints, scripts and flow settings with release 1.2, so every change to them is
@@ -68,6 +69,43 @@ check-release-1-2-def:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# Release 2.0's DEFs of run U5 (runs/grade_1g3.rst), equal in run R7, which a rebuild of the grade's levels
+# must equal byte for byte. Release 2.1's ECO starts from that top, so its stage runs this check first.
+# RELEASE_2_0_DIR may name another build folder of the grade, which the check's own case uses.
+RELEASE_2_0_DEFS := gemv_partition/final/final.def:265a0b7d8e6f90740b23dd829c9e880ba23cc6e6214d2c84987ddc2286bf6f07 \
+  gemv_engine/final/final.def:c7038d41d5733701cc276ff5e3b3a558420f5420cbfed3e005230fd224299302
+RELEASE_2_0_DIR ?= $(BUILD_DIR)
+
+.PHONY: check-release-2-0-def check-release-2-0-def-case
+check-release-2-0-def:
+	$(if $(filter 1g3,$(GRADE)),,$(error make: check-release-2-0-def compares the 1.3 GHz grade, so it needs GRADE=1g3))
+	@failed=0; \
+	for entry in $(RELEASE_2_0_DEFS); do \
+	  file=$(RELEASE_2_0_DIR)/$${entry%%:*}; \
+	  if [ ! -f $$file ]; then echo "release-2.0: FAIL no $$file"; failed=$$((failed + 1)); continue; fi; \
+	  if [ "$$(sha256sum $$file | cut -d' ' -f1)" = "$${entry##*:}" ]; then \
+	    echo "release-2.0: PASS $${entry%%:*} equals run U5's"; \
+	  else \
+	    echo "release-2.0: FAIL $${entry%%:*} differs from run U5's"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# The check on a folder whose DEFs are not release 2.0's: it must fail
+check-release-2-0-def-case:
+	$(if $(filter 1g3,$(GRADE)),,$(error make: check-release-2-0-def-case needs GRADE=1g3))
+	@rm -rf $(BUILD_DIR)/checks/release_2_0_case && mkdir -p $(BUILD_DIR)/checks/release_2_0_case/gemv_partition/final \
+	  $(BUILD_DIR)/checks/release_2_0_case/gemv_engine/final
+	@printf 'VERSION 5.8 ;\nDESIGN gemv_partition ;\nEND DESIGN\n' \
+	  > $(BUILD_DIR)/checks/release_2_0_case/gemv_partition/final/final.def
+	@printf 'VERSION 5.8 ;\nDESIGN gemv_engine ;\nEND DESIGN\n' > $(BUILD_DIR)/checks/release_2_0_case/gemv_engine/final/final.def
+	@if $(MAKE) --no-print-directory check-release-2-0-def RELEASE_2_0_DIR=$(BUILD_DIR)/checks/release_2_0_case \
+	  > $(BUILD_DIR)/checks/release_2_0_case/check.out 2>&1; then \
+	  cat $(BUILD_DIR)/checks/release_2_0_case/check.out; echo "release-2.0: FAIL the check passed changed DEFs"; exit 1; fi
+	@grep -c '^release-2.0: FAIL .* differs' $(BUILD_DIR)/checks/release_2_0_case/check.out | grep -qx 2 \
+	  || { cat $(BUILD_DIR)/checks/release_2_0_case/check.out; echo "release-2.0: FAIL the check did not compare both DEFs"; exit 1; }
+	@echo "release-2.0: the check fails on changed DEFs of both levels, as it must"
 
 # The 1.3 GHz grade: both levels built and signed off, and both at the release bars
 .PHONY: signoff-1g3 release-1g3

@@ -101,10 +101,16 @@ if {$::env(CLOCK_SCOPE) eq "flat" && [info exists ::env(CLOCK_TOP_MEAN)]} {
     incr own
   }
   set mean [expr {$sum / max($own, 1)}]
+  set stated ""
   if {$corner eq "slow"} {
-    judge [expr {$own > 0 && abs($mean - $::env(CLOCK_TOP_MEAN)) <= $::env(CLOCK_TOP_TOLERANCE)}] \
+    set stated $::env(CLOCK_TOP_MEAN)
+  } elseif {[info exists ::env(CLOCK_TOP_MEAN_FAST)]} {
+    set stated $::env(CLOCK_TOP_MEAN_FAST)
+  }
+  if {$stated ne ""} {
+    judge [expr {$own > 0 && abs($mean - $stated) <= $::env(CLOCK_TOP_TOLERANCE)}] \
       [format "mean arrival of the top's %d registers %.1f ps, stated %s ps within %s ps" \
-        $own $mean $::env(CLOCK_TOP_MEAN) $::env(CLOCK_TOP_TOLERANCE)]
+        $own $mean $stated $::env(CLOCK_TOP_TOLERANCE)]
   } else {
     puts [format "%s mean arrival of the top's %d registers %.1f ps (stated at the slow corner only)" $tag $own $mean]
   }

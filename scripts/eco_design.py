@@ -22,6 +22,17 @@ def patched_path(path, rtl):
     return os.path.relpath(patched)
 
 
+def copied_path(path, source, rtl):
+    """The file of a patched copy that stands for a file of an earlier copy."""
+    relative = os.path.relpath(path, source)
+    if relative.startswith(".."):
+        return path
+    patched = os.path.join(rtl, relative)
+    if not os.path.exists(patched):
+        raise SystemExit(f"eco: the patched copy lacks {patched}")
+    return os.path.relpath(patched)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--design", required=True)
@@ -32,9 +43,31 @@ def main():
     parser.add_argument("--flow-sdc", help="the functional constraints of the grade")
     parser.add_argument("--drop-run", action="append", default=[], help="a bench run to leave out, as given")
     parser.add_argument("--add-run", action="append", default=[], help="a bench run to add, before the plusargs")
+    parser.add_argument("--from-copy", help="the patched copy that the description reads, which --rtl replaces")
+    parser.add_argument("--revision", help="the interface revision of every bench run, in place of the one given")
+    parser.add_argument("--extend-run", action="append", default=[],
+                        help="RUN:NEW, a bench run without its revision that becomes NEW")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     design = json.load(open(args.design))
+    if args.from_copy:
+        source = os.path.normpath(args.from_copy)
+        design["files"] = [copied_path(path, source, args.rtl) for path in design["files"]]
+        bench = design["bench"]
+        bench["files"] = [copied_path(path, source, args.rtl) for path in bench["files"]]
+        extensions = dict(extension.split(":", 1) for extension in args.extend_run)
+        runs = []
+        for run in bench["plusargs"]:
+            given = " ".join(word for word in run.split() if not word.startswith("+revision="))
+            given = extensions.pop(given, given)
+            runs.append(" ".join([given] + ([f"+revision={args.revision}"] if args.revision else [])))
+        if extensions:
+            raise SystemExit(f"eco: the bench has no run {', '.join(extensions)}")
+        bench["plusargs"] = runs
+        with open(args.output, "w") as handle:
+            json.dump(design, handle, indent=2)
+            handle.write("\n")
+        return
     files = []
     for path in design["files"]:
         if not path.startswith("rtl/"):

@@ -79,7 +79,8 @@ set chains [lsort -integer $chains]
 puts "scan-chains: $level has [llength $chains] scan inputs"
 
 # Count the flops, which every chain should hold
-# Spare flops (named spare_...) stay off the chains and are listed apart.
+# Spare flops (named spare_...) stay off the chains and are listed apart, those that an ECO put into use
+# (D off its tie net) as functional registers on no chain.
 set all_flops 0
 set scan_flops 0
 set spare_flops {}
@@ -98,8 +99,17 @@ foreach inst [$block getInsts] {
   }
 }
 set spare_file [open $::env(CHAIN_TABLE).spare w]
+set used_flops 0
 foreach name [lsort $spare_flops] {
-  puts $spare_file $name
+  set data [[[$block findInst $name] findITerm D] getNet]
+  if {$data ne "NULL" && [$data getName] ne "" && ![string match spare_*_lo [$data getName]]
+      && ![string match spare_*_hi [$data getName]]} {
+    puts $spare_file "$name in use, D from [$data getName], on no chain"
+    puts "scan-chains: spare flop $name in use as a functional register (D from [$data getName]), on no chain"
+    incr used_flops
+  } else {
+    puts $spare_file $name
+  }
 }
 close $spare_file
 
@@ -205,7 +215,7 @@ close $order
 
 # Report the level
 puts "scan-chains: $level has $all_flops flops, $scan_flops of them scan flops, $chained on its own chains,\
-  [llength $spare_flops] spare flops"
+  [llength $spare_flops] spare flops, $used_flops of them in use"
 if {$chained != $scan_flops} {
   fault "[expr {$scan_flops - $chained}] scan flops of $level are on no chain"
 }

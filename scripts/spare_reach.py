@@ -121,6 +121,37 @@ def nearest(point, islands):
                for number, island in islands.items())
 
 
+def read_used_spares(path, prefix):
+    """Spare cells that a net other than their island's tie nets reaches, from the DEF's NETS section."""
+    spare_name = re.compile(re.escape(prefix) + r"_\d+_\w+$")
+    tie_net = re.compile(re.escape(prefix) + r"_\d+_(lo|hi)$")
+    used = set()
+    found = False
+    in_nets = False
+    net = None
+    with open(path, "r", errors="replace") as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "NETS":
+                in_nets = found = True
+                continue
+            if not in_nets:
+                continue
+            if words[:2] == ["END", "NETS"]:
+                break
+            if words[0] == "-" and len(words) > 1:
+                net = words[1]
+            for match in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", line):
+                # a spare flop's clock pin is on the tree from the start
+                if net and spare_name.match(match.group(1)) and match.group(2) != "CLK" and not tie_net.match(net):
+                    used.add(match.group(1))
+    if not found:
+        raise CheckError(f"no NETS section in {path}")
+    return used
+
+
 def format_table(header, rows):
     widths = [max(len(str(row[column])) for row in [header] + rows)
               for column in range(len(header))]
@@ -169,7 +200,7 @@ def run(arguments):
             continue
         point = (x / units_per_micron, y / units_per_micron)
         if unit is None:
-            spares.setdefault(match.group(1), []).append((point, master))
+            spares.setdefault(match.group(1), []).append((point, master, name))
         else:
             unit_cells.setdefault(unit, []).append(point)
     if unplaced:
@@ -177,16 +208,21 @@ def run(arguments):
             say(f"FAIL {name} has no placement")
         raise CheckError(f"unplaced spare or unit cells: {len(unplaced)}")
 
-    # place each island at the centre of its cells
+    # Place each island at the centre of its cells. A cell that an ECO put into use (a pin on a net
+    # other than the island's tie nets) is counted apart, so the figures are those of what remains.
+    used = read_used_spares(arguments.definition, arguments.prefix)
+    for name in sorted(used):
+        say(f"spare cell {name} is in use")
     islands = {}
     for number, cells in spares.items():
-        x_values = [point[0] for point, _ in cells]
-        y_values = [point[1] for point, _ in cells]
-        gates = sum(1 for _, master in cells
-                    if not TIE_MASTER.search(master) and not FLOP_MASTER.search(master))
+        x_values = [point[0] for point, _, _ in cells]
+        y_values = [point[1] for point, _, _ in cells]
+        gates = sum(1 for _, master, name in cells
+                    if not TIE_MASTER.search(master) and not FLOP_MASTER.search(master) and name not in used)
         islands[number] = {"x": (min(x_values) + max(x_values)) / 2,
                            "y": (min(y_values) + max(y_values)) / 2,
-                           "cells": len(cells), "gates": gates}
+                           "cells": len(cells), "gates": gates,
+                           "used": sum(1 for _, _, name in cells if name in used)}
     say(f"{len(islands)} islands, {len(unit_cells)} units")
     if not islands:
         raise CheckError(f"no spare islands named {arguments.prefix}_<NN>_<cell>")
@@ -206,18 +242,20 @@ def run(arguments):
         points = unit_cells[unit]
         median = (statistics.median(x for x, _ in points),
                   statistics.median(y for _, y in points))
-        median_distance, island = nearest(median, islands)
-        reach = percentile([nearest(point, islands)[0] for point in points], 0.9)
+        island = nearest(median, islands)[1]
+        distances = [nearest(point, islands)[0] for point in points]
+        median_distance = percentile(distances, 0.5)
+        reach = percentile(distances, 0.9)
         reaches[unit] = reach
         unit_rows.append([unit, len(points), f"{median[0]:.1f}", f"{median[1]:.1f}",
                           island, f"{median_distance:.1f}", f"{reach:.1f}"])
-    island_rows = [[number, island["cells"], island["gates"], f"{island['x']:.1f}",
+    island_rows = [[number, island["cells"], island["used"], island["gates"], f"{island['x']:.1f}",
                     f"{island['y']:.1f}"]
                    for number, island in sorted(islands.items(), key=lambda item: int(item[0]))]
 
     # report
-    island_table = format_table(["island", "cells", "gates", "x (um)", "y (um)"], island_rows)
-    unit_table = format_table(["unit", "cells", "median x (um)", "median y (um)", "island",
+    island_table = format_table(["island", "cells", "in use", "free gates", "x (um)", "y (um)"], island_rows)
+    unit_table = format_table(["unit", "cells", "median x (um)", "median y (um)", "island by the median place",
                                "median distance (um)", "90% reach (um)"], unit_rows)
     text = f"{island_table}\n\n{unit_table}\n"
     print()

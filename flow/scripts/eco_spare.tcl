@@ -1,9 +1,9 @@
 # Metal-only functional ECO on the spare cells
 #
 # Reads a signed-off routed level and a file of edits that
-# scripts/eco_revision_b.py wrote, and makes them: new nets, loads moved
-# from a net to a new one, and spare-cell pins taken off their tie nets and
-# connected. No cell is added, removed, moved or resized, and the fill stays
+# scripts/eco_revision_b.py or scripts/eco_revision_c.py wrote, and makes
+# them: new nets, loads moved from a net to a new one, and spare-cell pins
+# taken off their tie nets and connected. No cell is added, removed, moved or resized, and the fill stays
 # as it is. The wires of every net whose pins changed are removed, and those
 # nets alone are routed again, globally and in detail. The report gives
 # setup, hold, slew and load at each corner before and after, the router's
@@ -88,6 +88,25 @@ proc eco_spare::move_loads {from to} {
   touch $from_net
   touch $to_net
   incr moved_loads $count
+}
+
+# One load pin leaves its net for the named net; the driver and other loads stay
+proc eco_spare::move_pin {inst_name pin net_name} {
+  variable moved_loads
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 972 "ECO edit names cell $inst_name, which the design lacks."
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 973 "Cell $inst_name has no connected pin $pin."
+  }
+  touch [$iterm getNet]
+  $iterm disconnect
+  set net [find_net $net_name]
+  $iterm connect $net
+  touch $net
+  incr moved_loads
 }
 
 # A spare cell's pin leaves its tie net for the named net
@@ -269,11 +288,16 @@ close $report_file
 # Report the paths through the changed nets at each corner
 set paths [open $::env(ECO_PATHS) w]
 close $paths
-set ends [get_pins -hierarchical {u_ingress.u_select.candidates*/D u_ingress.u_select.pick_index*/D}]
+set path_ends {u_ingress.u_select.candidates*/D u_ingress.u_select.pick_index*/D}
+if {[info exists ::env(ECO_PATH_ENDS)]} {
+  set path_ends $::env(ECO_PATH_ENDS)
+}
+set ends [get_pins -hierarchical $path_ends]
 foreach corner $::env(CORNERS) {
   report_checks -path_delay max -scenes $corner -to $ends -group_path_count 20 -endpoint_path_count 1 \
     -format end -digits 1 >> $::env(ECO_PATHS)
-  report_checks -path_delay max -scenes $corner -to $ends -fields {cap slew fanout} -digits 1 >> $::env(ECO_PATHS)
+  report_checks -path_delay max -scenes $corner -to $ends -group_path_count 8 -endpoint_path_count 1 \
+    -fields {cap slew fanout} -digits 1 >> $::env(ECO_PATHS)
   report_checks -path_delay min -scenes $corner -to $ends -digits 1 >> $::env(ECO_PATHS)
 }
 
