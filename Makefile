@@ -485,5 +485,20 @@ doc/images/$(TOP_LEVEL)_routed.png: $(TOP_RELEASE_DIR)/final.gds flow/scripts/sa
 	  || { tail -20 $(TOP_ROUTE_HOME)/image.out; exit 1; }
 	@if convert -version 2>/dev/null | grep -q ImageMagick; then convert $@ -colors 16 $@; fi
 
+# The north band of release 2.1's top, with revision C's new cells (first colour) and the spare flop in use
+# (second colour) marked (design plan, section Revision C on the grade). Marking needs the viewer's window,
+# which runs off screen and closes after the picture.
+REVISION_C_IMAGE_AREA := 125 435 205 512
+doc/images/gemv_engine_1g3_revision_c.png: $(TOP_RELEASE_DIR)/final.gds flow/scripts/save_image.tcl
+	$(if $(GRADE),,$(error make: $@ is release 2.1's, so it needs GRADE=1g3))
+	@mkdir -p $(@D)
+	@echo "image: $@"
+	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS) $(PARTITION_LEF)" IMAGE_DEF=$(TOP_RELEASE_DIR)/final.def \
+	  IMAGE_WIDTH=600 IMAGE_AREA="$(REVISION_C_IMAGE_AREA)" IMAGE_HIGHLIGHT="eco_rc_* spare_top_14_dff" IMAGE_FILE=$@ \
+	  IMAGE_EXIT=1 taskset -c $(TOP_ROUTE_CPUS) $(IMAGE_EXE) -gui -no_init flow/scripts/save_image.tcl \
+	  > $(TOP_ROUTE_HOME)/image_c.out 2>&1 \
+	  || { tail -20 $(TOP_ROUTE_HOME)/image_c.out; exit 1; }
+	@if convert -version 2>/dev/null | grep -q ImageMagick; then convert $@ -colors 32 $@; fi
+
 include eco.mk
 include signoff.mk

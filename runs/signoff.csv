@@ -24,20 +24,20 @@ gemv_engine_1g3,bench_tile_cycles,2049
 gemv_engine_1g3,bench_tile_cycles_0,2049
 gemv_engine_1g3,bench_tile_cycles_16,2049
 gemv_engine_1g3,bench_tile_cycles_4,2049
-gemv_engine_1g3,cell_area_um2,2990.87
+gemv_engine_1g3,cell_area_um2,2993.46
 gemv_engine_1g3,core_area_um2,146599
 gemv_engine_1g3,die_area_um2,148329
 gemv_engine_1g3,excepted_endpoints,6
 gemv_engine_1g3,exceptions,5
 gemv_engine_1g3,gmac_per_s,332.737
-gemv_engine_1g3,hold_slack_ns,0.014238
+gemv_engine_1g3,hold_slack_ns,0.014246
 gemv_engine_1g3,max_delays_ns,0.4
 gemv_engine_1g3,period_ns,0.769
-gemv_engine_1g3,power_mw,367.508
-gemv_engine_1g3,setup_slack_ns,0.020328
-gemv_engine_1g3,synth_cells,13068
-gemv_engine_1g3,timed_endpoints,29580
-gemv_engine_1g3,wire_length_um,534163
+gemv_engine_1g3,power_mw,367.509
+gemv_engine_1g3,setup_slack_ns,0.018954
+gemv_engine_1g3,synth_cells,13067
+gemv_engine_1g3,timed_endpoints,29583
+gemv_engine_1g3,wire_length_um,534593
 gemv_partition,bench_steady_end_ns,9393.7
 gemv_partition,bench_steady_start_ns,2569.8
 gemv_partition,bench_tile_cycles,2048
