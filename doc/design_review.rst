@@ -8,7 +8,9 @@ Each fault below was shown with a failing case, and the plan was corrected
 as the fix column states. Rows R1 to R9 come from the first check and rows S1
 to S3 from a second one. A later change to the architecture is checked in the
 same way and added here: rows G1 to G5 are the 1.3 GHz grade's (design plan,
-section The 1.3 GHz grade).
+section The 1.3 GHz grade), and rows C1 to C4 are those of interface revision
+C on the grade (design plan, section Revision C on the grade). Rows V1 to V4
+come from a review of release 2.0 against its own records.
 
 Testbench runs are named by their ``+test=`` argument.
 
@@ -253,3 +255,83 @@ Testbench runs are named by their ``+test=`` argument.
        ``build/1g3/designs``.
      - The grade's whole sign-off (runs U5 and U6): the bench, power and ir
        items at 0.769 ns.
+   * - C1
+     - high
+     - Only release 1.2's DEFs had committed hashes. Release 2.1's work
+       touches inputs of the grade's build (its design description, the ECO
+       scripts), so a rebuilt release 2.0 top could drift while ``make
+       signoff-1g3`` still passes, and the ECO would then start from a top
+       that is not release 2.0's.
+     - Release 2.0's DEF hashes (run U5, equal in R7) are committed with
+       ``make GRADE=1g3 check-release-2-0-def``, which the ECO stage runs
+       first and which refuses to go on when it fails.
+     - ``check-release-2-0-def-case`` (the check fails on changed DEFs of
+       both levels); the rebuild of release 2.0 in an empty build folder and
+       in the clean clone of run R8, both passing it.
+   * - C2
+     - medium
+     - A new next-state selection on all 48 counter bits needs 48 AO22 where
+       the north band has 32, takes islands up to 480 um away, and puts a
+       gate on the saturating carry that had to be shortened at 0.833 ns.
+       Only 7 bits can take an event in the capture cycle.
+     - A select only on ``ERR_ACT[0]``, ``ERR_FILL[0]`` and
+       ``OVERFLOW[4:0]``; the other 41 bits are zeroed through the counters'
+       shared clear; no gate on the carry.
+     - The mapping table and the counters' slack before and after
+       (``runs/revision_c.rst``, ``make GRADE=1g3 timing-revision-c``).
+       The metal-only attempts M1 to M3 missed; release 2.1 carries the
+       same mapping on new cells (run E3).
+   * - C3
+     - medium
+     - Synthesis folds the synchronous reset into each counter bit. A restart
+       select added after it loads an event in a reset cycle where the
+       reference netlist loads 0, so equivalence fails on 7 bits.
+     - Reset wins over the restart, in the RTL and in the mapping (the events
+       are gated by the counters' clear).
+     - The mapping's own simulation with random reset states (and its fault
+       ``--fault no-reset-gate``, which it must reject); sign-off ``equiv``
+       and ``rtl`` of release 2.1 (run U7); the ``read_clear`` run's reset
+       in the capture cycle and the unit bench of the command unit.
+   * - C4
+     - medium
+     - Lifting the testbench lock leaves the revision-B counter checks, with
+       which releases 1.2 and 2.0 were signed off, free to change unseen.
+     - Each revision-B run's pass line and counts of checks on releases 1.2
+       and 2.0 (RTL and both netlists, run R7) are recorded in
+       ``runs/bench_revision_b.tsv`` and compared after the change.
+     - ``make check-bench-revision-b`` on the RTL; the gate-level runs of
+       release 1.2's ``make signoff`` and of release 2.0's top in run R8.
+   * - V1
+     - medium
+     - The integration guide gave the DMA and the vector unit 346.4 ps as
+       their clock reference and promised later builds within 335 ps ± 15 ps,
+       while the flat port slack is 7.7 ps, so a build inside the tolerance
+       could take more than the interface's margin.
+     - The reference is the measured mean, 346.4 ps at the slow corner and
+       232.0 ps at the fast one, with a tolerance of 7.5 ps, under the
+       smallest flat slack of a port path.
+     - The clock check judges both corners (``CLOCK_TOP_MEAN``,
+       ``CLOCK_TOP_MEAN_FAST``, ``CLOCK_TOP_TOLERANCE``) on release 2.1.
+   * - V2
+     - low
+     - The spare-reach table's median column gave the distance from a unit's
+       median place to an island, not a median distance
+       (``u_result_collector``: 30.8 um against a 90% reach of 28.4 um).
+     - The report gives the median of the distances, and names the island
+       nearest the median place apart; it counts spare cells in use apart.
+     - ``make GRADE=1g3 check-spare-reach`` on release 2.1.
+   * - V3
+     - low
+     - The README gave no placed-cell count for the grade.
+     - The README gives the placed cells of releases 2.0 and 2.1 with the
+       spare cells counted apart.
+     - README, Releases.
+   * - V4
+     - medium
+     - The grade's sign-off bench ran ``nonfinite`` in place of
+       ``r4_reset_mid_traffic``.
+     - Release 2.1's twelve runs extend existing runs: ``resets`` also runs
+       the reset in mid-traffic, ``limits`` the read-and-clear cases and
+       ``mbist`` their order against MBIST and CLEAR_COUNTERS.
+     - Release 2.1's whole sign-off bench (run U7).
+

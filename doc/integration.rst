@@ -11,7 +11,7 @@ the clock, reset and test ports. Ports, packets and registers are defined
 in the Interface specification, and the derivations behind the figures are
 in the design plan.
 
-This guide describes release 1.2, and its last section the 1.3 GHz grade,
+This guide describes release 1.2, and its last sections the 1.3 GHz grade
 release 2.0. Release 1.0 was the first signed-off
 block, release 1.1 added islands of spare cells at both levels, and release
 1.2 is release 1.1 with revision B of the Interface specification (an
@@ -587,10 +587,10 @@ one netlist.
    * - mean arrival at the top's registers, slow corner (your clock
        reference)
      - 334.1 ps
-     - 346.4 ps, stated as 335 ps within 15 ps
+     - 346.4 ps, within 7.5 ps in every later build
    * - the same at the fast corner
      - 224.1 ps
-     - 232.0 ps
+     - 232.0 ps, within 7.5 ps
    * - flat insertion with derate, slow and fast
      - 395.7 ps, 260.4 ps
      - 390.2 ps, 264.8 ps
@@ -614,8 +614,44 @@ The interface budgets are the same figures in picoseconds (activations
 300 ps in, results 330 ps out, fill 450 ps in, requests 420 ps out), counted
 from the grade's clock reference, so your side keeps its time and the
 engine's side has 64 ps less. Balance your tree against 346.4 ps at the
-slow corner and 232.0 ps at the fast corner after the ``clk`` pin; the
-grade's stated figure is 335 ps within 15 ps, and a later build of the grade
-stays within it (``make GRADE=1g3 checks``). The power and IR drop count the
+slow corner and 232.0 ps at the fast corner after the ``clk`` pin. A later
+build of the grade keeps both within 7.5 ps, which is less than the smallest
+flat slack of a port path (7.7 ps in release 2.0), so a build within the
+tolerance takes none of your interface's margin; the project's clock check
+fails outside it (``make GRADE=1g3 checks``). Release 2.1 did not move the
+clock tree, and its means are release 2.0's. The power and IR drop count the
 SRAMs at the specification's powers scaled to 1.3 GHz (2.17, 1.63 and
 4.33 mW), and the workload's 367.5 mW is about 0.53 A at 0.70 V.
+
+
+Revision C: read and clear (release 2.1)
+========================================
+
+Release 2.1 is the grade's engine with interface revision C. It adds one
+command, opcode 0x04, read and clear (Interface specification, Command
+packet and Status packet). Send it where you would send a status read
+followed by a CLEAR_COUNTERS write: it waits and returns the same status
+packet of kind 0x01, and ERR_ACT, ERR_FILL and OVERFLOW restart in the cycle
+in which the packet takes them. Every event is then in exactly one packet,
+so summing the counters of successive read-and-clear packets counts every
+event once, as long as the counters stay below 0xFFFF between two reads. A
+counter that reads 0xFFFF has saturated, and the events past it are lost.
+Read status (0x02) and MBIST reports still take the counters without
+clearing them, and a CLEAR_COUNTERS write still discards what it clears.
+
+To tell the revisions apart, send opcode 0x04 once after reset and then a
+read status (0x02). Revision C answers the first with a status packet, so
+two packets arrive. Revisions A and B send nothing for 0x04 and count it in
+ERR_ACT, so one packet arrives, with ERR_ACT at least 1.
+
+Everything else is release 2.0's: pins, timing views and budgets, the clock
+reference above, the partition (the same GDS and views), power and the
+MBIST map. The change was added to release 2.0's routed top by an ECO on
+every layer (26 new cells placed beside their loads, with every other cell
+locked, and one spare flop), after three metal-only attempts on the spare
+cells missed timing (the project's runs, Revision C). The read-and-clear
+flag is that spare flop, a functional register on no scan chain; the scan
+map lists it apart, and its value after scan shift is unknown, so send a
+reset after scan as before. ``make GRADE=1g3 handoff`` writes release 2.1's
+views with their manifest.
+

@@ -1192,12 +1192,16 @@ skew on timing and spread the partition's sinks over 50.7 ps, with two
 weight banks last on BUFx4 copies. Every SRAM clock pin gets a BUFx12f of its
 own beside the nearest register leaf.
 
-The top's own registers have a stated mean arrival of 335 ps, within 15 ps,
-at the slow corner (release 1.2's 334.1 ps), midway between early and late.
-The integration guide gives that mean to the DMA and the vector unit as
-their clock reference. The flow delays the top's taps to that mean and no
-further (``TOP_REGISTER_MEAN``), and aims 10 ps above it, because the routed
-tree came in 7 ps earlier than its estimate. The flat skew aim of 90 ps is
+The top's own registers were given a mean arrival of 335 ps at the slow
+corner (release 1.2's 334.1 ps), midway between early and late. The flow
+delays the top's taps to that mean and no further (``TOP_REGISTER_MEAN``),
+and aims 10 ps above it, because the routed tree came in 7 ps earlier than
+its estimate. Release 2.0 measured 346.4 ps at the slow corner and 232.0 ps
+at the fast one, and these are the grade's clock reference, which the
+integration guide gives the DMA and the vector unit. Its tolerance is
+7.5 ps at both corners, under the smallest flat slack of a port path
+(7.7 ps, ``req_ready`` into ``u_request_queue``), so that a build within it
+cannot take more than the interface's margin. The flat skew aim of 90 ps is
 then left to the partitions and SRAMs, whose late sinks are pulled in by the
 bound and the SRAM buffers. Delaying the top's registers toward the
 partitions instead, as release 1.2 does, put their mean at 367.5 ps on the
@@ -1220,8 +1224,8 @@ grade's first layout.
      - 240 ps
      - 167.1 to 194.0 ps
    * - mean arrival of the top's registers
-     - 335 ps
-     - 320 to 350 ps
+     - 346.4 ps
+     - 338.9 to 353.9 ps
      - 346.4 ps
    * - flat insertion with derate
      -
@@ -1364,3 +1368,66 @@ copy with that reason, keeps the function and every cycle count, passes the
 locked testbench and the equivalence proof, spends at most 220 flops a
 partition and 40 at the top, and adds no stage to the fill credit loop. The
 grade's reports called for none (``runs/grade_1g3.rst``).
+
+
+Revision C on the grade
+=======================
+
+Interface revision C adds opcode 0x04, read and clear (Interface
+specification, Revisions). It changes only the top's command unit, and
+release 2.1 carries it on release 2.0's routed top. The partition is release
+2.0's, with the same GDS, views and sign-off run.
+
+Function
+--------
+
+The command unit takes 0x04 as it takes 0x02: the command waits, the status
+beat loads, and ``command_done`` releases the beat. The counters restart in
+the cycle in which the result collector loads the status beat
+(``status_loaded``), taking that cycle's events, and a reset in that cycle
+wins. The command beat stays in the ingress from its acceptance until
+``command_done``, at least two cycles, so a register ``read_clear``, loaded
+every cycle with the beat's opcode compare, marks a read and clear when its
+beat loads; an MBIST beat never sets it. The register keeps the restart one
+gate from ``status_loaded``, which arrives 736 ps into the cycle on release
+2.0's top, where the opcode's decode would add three more. The change is
+``eco/revision_c.patch`` on the grade's revision-B copy.
+
+Mapping onto release 2.0's netlist
+----------------------------------
+
+``scripts/eco_revision_c.py`` finds the nets of the change in release 2.0's
+routed netlist by simulation and writes it as gates:
+
+* the decode of 0x04 from the beat register's outputs and the net that
+  holds opcode[7:4] = 0, in two levels, joined into the net of ``opcode ==
+  0x02 || opcode == 0x03`` (the state machine and ``command_done``) and into
+  the complement of ``command_error`` (ERR_ACT), and stored in the
+  ``read_clear`` flop;
+* the counters' shared clear: its root's two inverters are replaced, for
+  every load but the seven bits below, by an AOI21 of the root and the
+  restart, so the 41 upper bits take 0 on a restart through their existing
+  clear and no gate stands on their saturating carry;
+* the seven bits that can take an event in the capture cycle
+  (``ERR_ACT[0]``, ``ERR_FILL[0]``, ``OVERFLOW[4:0]``) keep the old clear
+  and take a mux (AO22) at their D pins between their next value and the
+  event gated by the clear, so reset wins.
+
+The script then simulates the patched netlist against the netlist that
+synthesis makes of the patched RTL on 8,192 random register states, half of
+them with the reset registers at random, and fails on any difference at a
+register, clock gate, macro, block input or output.
+
+Metal-only and every layer
+--------------------------
+
+The plan was a metal-only ECO on the grade's spare islands. Three attempts
+(M1 to M3, ``runs/revision_c.rst``) missed setup at the slow corner, the
+best by 95.7 ps: the islands' x1 gates drive wires of 30 to 160 um, and the
+counters' clear runs through four stages after the restart. Release 2.1
+therefore carries the same mapping on 26 new cells of the kit placed beside
+their loads with every other cell locked, on every layer (run E3), as release
+1.2 did; ``read_clear`` is the spare flop of island 14, on no scan chain.
+No cell of release 2.0 moved, was resized or was removed, and the clock
+tree, pins and outline are release 2.0's.
+

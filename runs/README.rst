@@ -360,3 +360,46 @@ with taps and without fill, as the flow reports it.
      - 0
      - 4,368, 2,991 (sign-off)
      - release.rst
+   * - M1
+     - gemv_engine_1g3
+     - revision C on 22 spare cells, metal-only, on U5's top; the restart
+       decoded from the opcode in the capture cycle (flow's report)
+     - -441.5
+     - n/a
+     - +15.1 (fast)
+     - n/a
+     - 0
+     - n/a
+     - revision_c.rst
+   * - M2
+     - gemv_engine_1g3
+     - metal-only on 24 spare cells, the opcode's decode in a spare flop
+     - -187.5
+     - n/a
+     - +15.1 (fast)
+     - n/a
+     - 0
+     - n/a
+     - revision_c.rst
+   * - M3
+     - gemv_engine_1g3
+     - metal-only on 27 spare cells, a mux at the seven bits' D pins
+       (``make GRADE=1g3 eco-revision-c-spare``)
+     - -95.7
+     - n/a
+     - +15.2 (fast)
+     - n/a
+     - 0
+     - n/a
+     - revision_c.rst
+   * - E3
+     - gemv_engine_1g3
+     - revision C on 26 new cells and one spare flop, ECO on every layer on
+       U5's top (flow's report)
+     - +15.4
+     - 0
+     - +15.0 (fast)
+     - n/a
+     - 0
+     - n/a
+     - revision_c.rst
