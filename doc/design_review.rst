@@ -299,8 +299,10 @@ Testbench runs are named by their ``+test=`` argument.
      - Each revision-B run's pass line and counts of checks on releases 1.2
        and 2.0 (RTL and both netlists, run R7) are recorded in
        ``runs/bench_revision_b.tsv`` and compared after the change.
-     - ``make check-bench-revision-b`` on the RTL; the gate-level runs of
-       release 1.2's ``make signoff`` and of release 2.0's top in run R8.
+     - ``make check-bench-revision-b`` on the RTL (24 runs) and ``make
+       GRADE=1g3 check-bench-revision-b-gates`` on release 2.0's netlists
+       (108), both equal to the record; release 1.2's bench and gate
+       simulation in run R8 (108), equal too.
    * - V1
      - medium
      - The integration guide gave the DMA and the vector unit 346.4 ps as

@@ -1263,34 +1263,37 @@ of a unit's named cells the Manhattan distance to the nearest island's
 centre, of which the 90th percentile must be at most 85 um. The DEF gives
 the cells' corners, so a figure is within a cell's width of the centre.
 
-.. list-table:: Spare reach on the grade's layout (run U5)
+The table gives the median of the distances of a unit's cells and their
+90th percentile; the island is the one nearest the unit's median place.
+
+.. list-table:: Spare reach on release 2.1's layout (run E3, ``make GRADE=1g3 check-spare-reach``)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
    * - Unit
      - Cells
-     - Nearest island
-     - Median (um)
+     - Island by the median place
+     - Median distance (um)
      - 90% (um)
    * - ``u_ingress``
      - 1,291
      - 13
-     - 3.3
+     - 14.8
      - 24.9
    * - ``u_command_unit``
      - 68
      - 23
-     - 12.0
+     - 10.5
      - 16.8
    * - ``u_sequencer``
      - 193
      - 08
-     - 16.4
+     - 19.2
      - 41.8
    * - ``u_result_collector``
      - 311
      - 22
-     - 30.8
+     - 17.8
      - 28.4
    * - ``u_outlier_buf``
      - 37
@@ -1300,22 +1303,22 @@ the cells' corners, so a figure is within a cell's width of the centre.
    * - ``u_act_buf0``
      - 3
      - 13
-     - 14.3
+     - 14.7
      - 29.5
    * - ``u_act_buf1``
      - 4
      - 22
-     - 12.0
+     - 13.9
      - 18.1
    * - ``u_mbist_controller``
      - 42
      - 09
-     - 16.1
+     - 17.3
      - 22.9
    * - ``u_result_station``
      - 81
      - 04
-     - 20.0
+     - 22.3
      - 27.7
    * - ``u_control_station``
      - 21
@@ -1325,37 +1328,37 @@ the cells' corners, so a figure is within a cell's width of the centre.
    * - ``u_broadcast_station``
      - 82
      - 04
-     - 29.9
+     - 30.0
      - 36.5
    * - ``u_mbist_station``
      - 13
      - 03
-     - 34.6
+     - 33.1
      - 34.6
    * - ``u_fill_station``
      - 281
      - 02
-     - 23.2
+     - 27.2
      - 37.6
    * - ``u_reset_pipeline``
      - 6
      - 02
-     - 42.1
+     - 23.4
      - 41.3
    * - ``u_fill_port``
      - 372
      - 00
-     - 12.7
+     - 25.4
      - 38.3
    * - ``u_request_queue``
      - 469
      - 00
-     - 26.7
+     - 33.1
      - 45.2
    * - ``u_reset_sync``
      - 5
      - 00
-     - 25.4
+     - 25.8
      - 29.1
 
 RTL

@@ -403,3 +403,25 @@ with taps and without fill, as the flow reports it.
      - 0
      - n/a
      - revision_c.rst
+   * - U7
+     - gemv_engine_1g3
+     - whole sign-off of E3, the top of release 2.1, with ``--record``
+     - +19.0
+     - 0
+     - +14.2 (fast)
+     - 0
+     - 0
+     - 2,993 (sign-off)
+     - revision_c.rst
+   * - R8
+     - both, 1.3 GHz grade, and release 1.2
+     - release 2.1: clean rebuild of ``f8a7e52`` by ``make signoff-1g3`` and
+       ``make release-1g3``, the layouts of U5 and then E3; release 1.2's
+       layouts of R6
+     - +31.0, +19.0
+     - 0
+     - +10.8, +14.2 (fast)
+     - 0
+     - 0
+     - 4,368, 2,993 (sign-off)
+     - release.rst

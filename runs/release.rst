@@ -1,6 +1,78 @@
 Release runs
 ============
 
+Release 2.1, run R8
+-------------------
+
+Release 2.1 is commit ``f8a7e52``: release 2.0 with interface revision C by
+an ECO on every layer (``runs/revision_c.rst``). On a clean clone of that
+commit beside the locked limits, with an empty ``build/``, ``make
+signoff-1g3`` and then ``make release-1g3`` ran one after the other. Beside
+them, in the same clone, release 1.2 was rebuilt with ``make layout`` and
+checked with ``make check-release-1-2-def``, and its bench and gate
+simulation ran through ``signoff run signoff/gemv_engine.toml --only
+bench,gatesim``, whose pass lines and counts of checks were compared with
+run R7's record (``runs/bench_revision_b.tsv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Step
+     - Time (s)
+     - Result
+   * - grade ``layout``
+     - 379
+     - both levels of release 2.0 from the patched RTL to GDS, then
+       revision C's ECO on the top; the DEFs of both levels of release 2.0
+       equal U5's, and release 2.1's top equals E3's, byte for byte
+   * - ``check-release-2-0-def``
+     - 0
+     - both DEFs equal run U5's SHA-256
+   * - grade ``signoff-partition``
+     - 717
+     - SIGNOFF PASS, 29 checks; lock and record passed
+   * - grade ``signoff-top``
+     - 2,487
+     - SIGNOFF PASS, 31 checks; lock, frozen (26 added, none moved,
+       resized or removed; clock tree, pins, pin order and outline
+       unchanged), levels and record passed
+   * - grade ``checks``
+     - 154
+     - 7 of 7 passed (flat setup +7.7 ps and hold +12.1 ps, the top
+       registers' mean 346.4 and 232.0 ps against the reference within
+       7.5 ps, the spare flop in use listed off the chains)
+   * - grade ``check-floorplan``
+     - 3
+     - 6 of 6 passed at each level
+   * - grade ``handoff``
+     - 30
+     - 24 files in ``build/1g3/handoff/``, release 2.1's top
+   * - ``make signoff-1g3``
+     - 3,771
+     - ``signoff: 7 steps passed, 0 failed``
+   * - grade ``release-partition``
+     - 721
+     - SIGNOFF PASS at the release bars, 29 checks; mutants 29 of 30 and
+       18 of 20 with the partition testbench alone
+   * - grade ``release-top``
+     - 2,438
+     - SIGNOFF PASS at the release bars, 31 checks; mutants 27 of 30 and
+       16 of 20 with the engine testbench alone
+   * - ``make release-1g3``
+     - 3,160
+     - ``release: 0 of 2 levels not signed off at the release bars``
+   * - release 1.2 ``make layout``
+     - 429
+     - release 1.1's top from the frozen RTL and then revision B's ECO
+   * - ``check-release-1-2-def``
+     - 0
+     - all three DEFs equal run R6's
+   * - release 1.2 bench and gate simulation on today's bench
+     - 199
+     - SIGNOFF PARTIAL with bench 15 of 15 and gatesim 24 of 24 passed;
+       all 108 runs give R7's pass lines and counts of checks
+
 Release 2.0, run R7
 -------------------
 
