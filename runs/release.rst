@@ -12,7 +12,8 @@ them, in the same clone, release 1.2 was rebuilt with ``make layout`` and
 checked with ``make check-release-1-2-def``, and its bench and gate
 simulation ran through ``signoff run signoff/gemv_engine.toml --only
 bench,gatesim``, whose pass lines and counts of checks were compared with
-run R7's record (``runs/bench_revision_b.tsv``).
+run R7's record (``runs/bench_revision_b.tsv``). Once the grade's runs had
+ended, release 1.2's whole ``make signoff`` ran on the same clone.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +73,15 @@ run R7's record (``runs/bench_revision_b.tsv``).
      - 199
      - SIGNOFF PARTIAL with bench 15 of 15 and gatesim 24 of 24 passed;
        all 108 runs give R7's pass lines and counts of checks
+   * - ``make signoff`` of release 1.2
+     - 4,206
+     - ``signoff: 7 steps passed, 0 failed``: both levels SIGNOFF PASS
+       (the top's lock, frozen, levels and record passed), 8 of 8 own
+       checks, and ``check-release-1-2-def``, every DEF equal to R6's
+
+CI (``.ci/run``) passed 13 of 13 steps on a clean checkout of ``0ae0453``
+in 2,348 s and on the record commit ``bbdcde2`` in 2,115 s, each with a
+sign-off run beside it; its step ``ci-grade`` took 912 s and 822 s.
 
 Release 2.0, run R7
 -------------------
