@@ -5,7 +5,8 @@
 # the 1.3 GHz grade in build/1g3: the levels gemv_partition_1g3 and gemv_engine_1g3, from a patched copy of
 # the RTL with interface revision B, the grade's own design descriptions, constraints (constraints/LEVEL_*.sdc),
 # flow settings (flow/LEVEL/config.mk) and sign-off configurations (signoff/LEVEL.toml). Their work folders
-# keep the names gemv_partition and gemv_engine, the modules that they build.
+# keep the names gemv_partition and gemv_engine, the modules that they build. GRADE=lp builds release 1.3,
+# the 1.2 GHz product for power, in build/lp in the same way, as the levels gemv_partition_lp and gemv_engine_lp.
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 BUILD_DIR := $(CURDIR)/build$(if $(GRADE),/$(GRADE))
@@ -30,8 +31,13 @@ GRADE_ADD_RUNS := +test=nonfinite
 ECO_REVISION_C_DIR := $(BUILD_DIR)/eco/revision_c
 ECO_REVISION_C_RTL := $(ECO_REVISION_C_DIR)/rtl.sha
 REVISION_C_DESIGN := $(ECO_REVISION_C_DIR)/$(TOP_LEVEL).json
+else ifeq ($(GRADE),lp)
+# Release 1.3: the 1.2 GHz product built again for power, at release 1.2's period and with its bench runs, from
+# the revision-B copy with the power changes of power/release_1_3.patch on top
+GRADE_PERIOD_NS := 0.833
+GRADE_PATCHES := power/release_1_3.patch
 else ifneq ($(GRADE),)
-$(error make: unknown grade $(GRADE); the grades are 1g3)
+$(error make: unknown grade $(GRADE); the grades are 1g3 and lp)
 endif
 export FLOW_HOME ?= /opt/orfs/flow
 -include tools/tools.mk
@@ -490,7 +496,7 @@ doc/images/$(TOP_LEVEL)_routed.png: $(TOP_RELEASE_DIR)/final.gds flow/scripts/sa
 # which runs off screen and closes after the picture.
 REVISION_C_IMAGE_AREA := 125 435 205 512
 doc/images/gemv_engine_1g3_revision_c.png: $(TOP_RELEASE_DIR)/final.gds flow/scripts/save_image.tcl
-	$(if $(GRADE),,$(error make: $@ is release 2.1's, so it needs GRADE=1g3))
+	$(if $(filter 1g3,$(GRADE)),,$(error make: $@ is release 2.1's, so it needs GRADE=1g3))
 	@mkdir -p $(@D)
 	@echo "image: $@"
 	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS) $(PARTITION_LEF)" IMAGE_DEF=$(TOP_RELEASE_DIR)/final.def \

@@ -57,13 +57,16 @@ ifneq ($(GRADE),)
 # frozen RTL, the patch or a description that it is written from changes in content.
 GRADE_DESIGNS := $(BUILD_DIR)/designs
 $(BUILD_DIR)/hash/rtl.sha: FORCE
-	$(call write_hash,$(sort $(wildcard rtl/*.sv)) eco/revision_b.patch design.json designs/gemv_partition.json \
-	  scripts/eco_design.py)
+	$(call write_hash,$(sort $(wildcard rtl/*.sv)) eco/revision_b.patch $(GRADE_PATCHES) design.json \
+	  designs/gemv_partition.json scripts/eco_design.py)
 
 $(GRADE_RTL): $(BUILD_DIR)/hash/rtl.sha
 	@rm -rf $(BUILD_DIR)/rtl $(GRADE_DESIGNS) && mkdir -p $(GRADE_DESIGNS)
 	@cp -r rtl $(BUILD_DIR)/rtl
 	@cd $(BUILD_DIR) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/revision_b.patch
+	@for file in $(GRADE_PATCHES); do \
+	  (cd $(BUILD_DIR) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$file) || exit 1; \
+	done
 	@python3 scripts/eco_design.py --design design.json --rtl $(BUILD_DIR)/rtl --plusarg +revision=B \
 	  --period $(GRADE_PERIOD_NS) --flow-config flow/$(TOP_LEVEL)/config.mk --flow-sdc constraints/$(TOP_LEVEL)_func.sdc \
 	  $(addprefix --drop-run ,$(GRADE_DROP_RUNS)) $(addprefix --add-run ,$(GRADE_ADD_RUNS)) \
@@ -77,6 +80,19 @@ $(GRADE_RTL): $(BUILD_DIR)/hash/rtl.sha
 .PHONY: grade-rtl
 grade-rtl: $(GRADE_RTL)
 
+ifeq ($(GRADE),lp)
+# Release 1.3's top is the routed top as built, after the flow's own ECO stage.
+TOP_RELEASE_RESULTS := $(TOP_FINAL_RESULTS)
+
+$(BUILD_DIR)/gemv_engine/release/final.gds: $(TOP_RELEASE_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	@cp $(TOP_RELEASE_RESULTS)/6_final.def $(@D)/final.def
+	@cp $< $@
+	@echo "flow: gemv_engine release 1.3 DEF and GDS in $(@D)"
+
+.PHONY: release-top
+release-top: $(BUILD_DIR)/gemv_engine/release/final.gds
+else
 # The grade's release 2.1 is the ECO of revision C on that top (below).
 TOP_RELEASE_RESULTS := $(TOP_ROUTE_HOME)/results/asap7/gemv_engine/revision_c
 
@@ -204,6 +220,7 @@ timing-revision-c: $(TOP_REVISION_C_RESULTS)/6_final.gds
 
 eco-revision-c-map: $(ECO_REVISION_C_MAP)/edits.tcl
 eco-revision-c: $(BUILD_DIR)/gemv_engine/release/final.gds
+endif
 
 else
 # Interface revision B as a patch of the frozen RTL, for the functional ECO of release 1.2

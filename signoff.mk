@@ -15,13 +15,13 @@ SIGNOFF_RECORD ?=
 
 .PHONY: signoff signoff-partition signoff-top layout handoff
 
-# Both levels to GDS, the partition's routed views in between, then the released top by its ECO: release 1.2
-# by that of revision B, or the grade's release 2.1 by that of revision C
+# Both levels to GDS, the partition's routed views in between, then the released top: release 1.2 by the ECO of
+# revision B, the grade's release 2.1 by that of revision C, and release 1.3 as routed
 layout:
 	@$(MAKE) --no-print-directory gds-partition
 	@$(MAKE) --no-print-directory views-partition-routed
 	@$(MAKE) --no-print-directory gds-top
-	@$(MAKE) --no-print-directory $(if $(GRADE),eco-revision-c,gds-top-revision-b)
+	@$(MAKE) --no-print-directory $(if $(GRADE),$(if $(filter lp,$(GRADE)),release-top,eco-revision-c),gds-top-revision-b)
 
 # One level's whole sign-off, in its own folder
 # $(1) level, $(2) target
@@ -45,7 +45,7 @@ $(SIGNOFF_DIR):
 
 signoff-partition signoff-top: | $(SIGNOFF_DIR)
 
-SIGNOFF_STEPS := layout $(if $(GRADE),check-release-2-0-def) signoff-partition signoff-top checks check-floorplan handoff \
+SIGNOFF_STEPS := layout $(if $(filter 1g3,$(GRADE)),check-release-2-0-def) signoff-partition signoff-top checks check-floorplan handoff \
   $(if $(GRADE),,check-release-1-2-def)
 
 # Release 1.2's DEFs of run R6 (runs/release.rst), which a rebuild of release 1.2 must equal byte for byte

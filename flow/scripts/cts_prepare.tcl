@@ -6,13 +6,23 @@ set_wire_rc -clock -layer M5
 
 # Detach the SRAM clock pins
 # The tree builder would give the macros a tree of their own, clocked well apart from the registers that feed them. Each pin is joined to the register tree once that is built.
+# Where an SRAM has a clock gate of its own, the gate's clock pin is detached instead, and the gate is joined to the tree in the place of the SRAM's clock buffer.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
   }
   set pin [$inst findITerm clk]
-  lappend ::sram_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate ne ""} {
+    set pin [$gate findITerm CLK]
+  }
+  lappend ::sram_clock_pins [list [$inst getName] [[$pin getNet] getName] [expr {$gate eq "" ? "" : [$gate getName]}]]
   $pin disconnect
 }
 puts "cts: [llength $::sram_clock_pins] SRAM clock pins detached"

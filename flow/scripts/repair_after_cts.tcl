@@ -48,7 +48,7 @@ proc box_centre {box} {
 # Where the level's settings name an SRAM clock buffer, that buffer is used instead.
 set micron [$block getDbUnitsPerMicron]
 foreach entry $::sram_clock_pins {
-  lassign $entry inst_name root_name
+  lassign $entry inst_name root_name gate_name
   set pin [[$block findInst $inst_name] findITerm clk]
   lassign [box_centre [$pin getBBox]] pin_x pin_y
   set nearest ""
@@ -71,6 +71,20 @@ foreach entry $::sram_clock_pins {
     if {[$iterm isInputSignal]} {
       set parent [$iterm getNet]
     }
+  }
+  # Join the SRAM's own clock gate in the buffer's place, beside the clock pin
+  # The gate is resized to the level's SRAM clock gate and placed at the pin; detailed placement legalizes it after the repair.
+  if {$gate_name ne ""} {
+    set gate [$block findInst $gate_name]
+    [$gate findITerm CLK] connect $parent
+    if {[info exists ::env(SRAM_CLOCK_GATE)]} {
+      $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+    }
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    puts [format "cts: %s clk through its gate %s (%s) from %s, beside leaf %s %.1f um away" $inst_name $gate_name \
+      [[$gate getMaster] getName] [$parent getName] [$nearest getName] [expr {double($best) / $micron}]]
+    continue
   }
   $pin connect $parent
   set buffer [[$nearest getMaster] getName]

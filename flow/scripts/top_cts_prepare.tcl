@@ -182,9 +182,10 @@ detailed_placement
 
 # Build the trees behind the clock gates first
 # The tree builder builds below a clock gate only if its output is listed. Built first, each gated tree's insertion is known when the tap trees are built, which then balance the gates against the registers beside them.
+# An SRAM's own clock gate, detached above, drives the SRAM alone and is joined to the tree after it is built.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
     set output [[$inst findITerm GCLK] getNet]
     if {$output ne "NULL"} {
       lappend gated_nets [$output getName]

@@ -1,0 +1,4 @@
+# Engine constraints of release 1.3, scan shift
+# Release 1.3 keeps the clock, ports and modes of release 1.2.
+
+source [file join [file dirname [info script]] gemv_engine_shift.sdc]

@@ -1,0 +1,13 @@
+# Partition constraints of release 1.3 for the flow
+
+source [file join [file dirname [info script]] gemv_partition.sdc]
+
+# Paths into and out of the SRAMs
+# The specification keeps 40 ps of setup slack on every functional path into or out of an SRAM, and each SRAM
+# clock now passes its own clock gate. Once the tree is built, the flow repairs those paths against 40 ps more:
+# more uncertainty at the SRAM clock pins, and a late derate of 1.29 on the SRAMs in place of 1.10, which adds
+# 40 ps to their clock-to-output of 218 ps. The sign-off modes keep the plain figures.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_clock_uncertainty -setup 65 [get_pins */u_macro/clk]
+  set_timing_derate -cell_delay -late 1.29 [get_lib_cells */fakeram*]
+}

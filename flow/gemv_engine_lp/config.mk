@@ -1,0 +1,29 @@
+# Top flow settings of release 1.3
+# Release 1.3 is built on the floorplan of release 1.2; its own settings follow those that it takes over.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../gemv_engine/config.mk
+
+# Spare cells
+# Functional ECOs of the status path missed timing on the spare cells of releases 1.2 and 2.1 (runs E1 and M1 to
+# M3): too few islands by the spine's command and status registers, one AO21 and two AO22 an island, and x1
+# drive. Release 1.3 puts 8 islands on the spine south of the die's middle and 10 north of it, by the stations
+# that feed the status counters, and 16 in the north band (8 columns, 2 rows) by the ingress, the sequencer and
+# the command unit. Each island holds AO22, AO21, AO221, OA21, OA22 and OA211 of x2 drive, two BUFx4 that can
+# serve as repeaters, and the simple gates of the earlier islands.
+export SPARE_ZONES = 137.88 10 147.88 256.5 1 8  137.88 256.5 147.88 456.8 1 10  20 460 266 510 8 2
+export SPARE_ISLAND_CELLS = inv0 INVx1_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R \
+  buf0 BUFx4_ASAP7_75t_R buf1 BUFx4_ASAP7_75t_R nand NAND2x2_ASAP7_75t_R nor NOR2x2_ASAP7_75t_R \
+  and0 AND2x2_ASAP7_75t_R and1 AND3x2_ASAP7_75t_R or0 OR2x2_ASAP7_75t_R or1 OR3x2_ASAP7_75t_R \
+  aoi0 AOI21x1_ASAP7_75t_R aoi1 AOI22x1_ASAP7_75t_R oai0 OAI21x1_ASAP7_75t_R oai1 OAI22x1_ASAP7_75t_R \
+  ao0 AO22x2_ASAP7_75t_R ao1 AO22x2_ASAP7_75t_R ao2 AO21x2_ASAP7_75t_R ao3 AO221x2_ASAP7_75t_R \
+  oa0 OA21x2_ASAP7_75t_R oa1 OA22x2_ASAP7_75t_R oa2 OA211x2_ASAP7_75t_R \
+  xor XOR2x2_ASAP7_75t_R dff DFFHQNx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R
+
+# Clock tree
+# The top's registers keep release 1.2's mean arrival (334.1 ps at the slow corner), the clock reference of the
+# DMA and the vector unit. The routed grade's top came out 1.4 ps above the flow's aim, so the aim is 333 ps.
+# The SRAMs' clock gates stand in for their clock buffers, as in the partition.
+ifeq ($(FLOW_VARIANT),route)
+export TOP_REGISTER_MEAN = 333
+export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_SL
+endif
