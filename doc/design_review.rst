@@ -325,9 +325,11 @@ Testbench runs are named by their ``+test=`` argument.
    * - V3
      - low
      - The README gave no placed-cell count for the grade.
-     - The README gives the placed cells of releases 2.0 and 2.1 with the
-       spare cells counted apart.
-     - README, Releases.
+     - The README's targets of the grade give release 2.1's placed cells,
+       and the releases document gives those of releases 2.0 and 2.1 with
+       the spare cells counted apart.
+     - README, section Targets of the 1.3 GHz grade, and the releases
+       document, sections Release 2.0 and Release 2.1.
    * - V4
      - medium
      - The grade's sign-off bench ran ``nonfinite`` in place of

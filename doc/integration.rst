@@ -557,8 +557,8 @@ exceeds the plan's 280 ps share.
 Both levels of release 1.2 pass sign-off at the release bars on a clean
 rebuild of its commit (run R6), as release 1.1's did (R5) and release 1.0's
 (R4), the partition with a testbench of its own (Testbench document, section Partition
-testbench). The full list of weaknesses is kept in the project's README,
-section Known weaknesses.
+testbench). The full list of weaknesses is kept in the releases document,
+under each release (sections Release 1.2, Release 2.0 and Release 2.1).
 
 
 The 1.3 GHz grade

@@ -143,9 +143,10 @@ Cause: the islands hold one AO21 and two AO22 each, so five of the seven
 muxes stood 30 to 45 um from their flops, and every spare gate is an x1
 cell driving such a wire. That was the third well-founded attempt, so the
 change went in on every layer, and the metal-only miss stays listed with
-its best figure, -95.7 ps (README, Known weaknesses). A fourth attempt would
-have tapped the events from the buffered copies by the counters; it would
-still have left the overflow muxes 30 um from their flops.
+its best figure, -95.7 ps (releases document, section Release 2.1). A
+fourth attempt would have tapped the events from the buffered copies by the
+counters; it would still have left the overflow muxes 30 um from their
+flops.
 
 The mapping of M3 (``build/1g3/eco/revision_c/spare_map/map.rpt``, written
 by ``make GRADE=1g3 eco-revision-c-spare``): each gate's function, its spare

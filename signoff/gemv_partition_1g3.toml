@@ -1,6 +1,7 @@
 # Partition sign-off, 1.3 GHz grade
 # The grade is the partition of release 1.2 built again at 769 ps, from the patched copy of the RTL and the
-# grade's own design description that make writes under build/1g3 (make GRADE=1g3, README, The 1.3 GHz grade).
+# grade's own design description that make writes under build/1g3 (make GRADE=1g3, releases document,
+# section Release 2.0).
 include = ["signoff/gemv_partition_1g3.limits.toml", "signoff/common/partition.toml"]
 design = "build/1g3/designs/gemv_partition_1g3.json"
 
