@@ -90,8 +90,8 @@ $(BUILD_DIR)/gemv_engine/release/final.gds: $(TOP_RELEASE_RESULTS)/6_final.gds
 	@cp $< $@
 	@echo "flow: gemv_engine release 1.3 DEF and GDS in $(@D)"
 
-.PHONY: release-top
-release-top: $(BUILD_DIR)/gemv_engine/release/final.gds
+.PHONY: layout-top-release
+layout-top-release: $(BUILD_DIR)/gemv_engine/release/final.gds
 else
 # The grade's release 2.1 is the ECO of revision C on that top (below).
 TOP_RELEASE_RESULTS := $(TOP_ROUTE_HOME)/results/asap7/gemv_engine/revision_c

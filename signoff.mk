@@ -21,7 +21,7 @@ layout:
 	@$(MAKE) --no-print-directory gds-partition
 	@$(MAKE) --no-print-directory views-partition-routed
 	@$(MAKE) --no-print-directory gds-top
-	@$(MAKE) --no-print-directory $(if $(GRADE),$(if $(filter lp,$(GRADE)),release-top,eco-revision-c),gds-top-revision-b)
+	@$(MAKE) --no-print-directory $(if $(GRADE),$(if $(filter lp,$(GRADE)),layout-top-release,eco-revision-c),gds-top-revision-b)
 
 # One level's whole sign-off, in its own folder
 # $(1) level, $(2) target

@@ -21,9 +21,10 @@ export SPARE_ISLAND_CELLS = inv0 INVx1_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R \
 
 # Clock tree
 # The top's registers keep release 1.2's mean arrival (334.1 ps at the slow corner), the clock reference of the
-# DMA and the vector unit. The routed grade's top came out 1.4 ps above the flow's aim, so the aim is 333 ps.
+# DMA and the vector unit. The first layout (L1) aimed at 333 ps and came out at 321.9 ps once routed, the tree 5 ps
+# earlier after routing than at the repair and the repair 6 ps below the balanced taps, so the aim is 345 ps.
 # The SRAMs' clock gates stand in for their clock buffers, as in the partition.
 ifeq ($(FLOW_VARIANT),route)
-export TOP_REGISTER_MEAN = 333
+export TOP_REGISTER_MEAN = 345
 export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_SL
 endif
