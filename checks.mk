@@ -35,9 +35,10 @@ CHECK_TIMING_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CHECK_LEFS)
 # Databases of both levels
 # The checks read the final database of each level, or its placement until it is routed.
 TOP_FINAL_RESULTS ?= $(BUILD_DIR)/top_route/results/asap7/gemv_engine/eco
-# The released top is that of release 1.2, the signed-off top of release 1.1 with the ECO of revision B, or that
-# of release 2.1, the grade's top with the metal-only ECO of revision C.
-TOP_RELEASE_RESULTS ?= $(BUILD_DIR)/top_route/results/asap7/gemv_engine/revision_$(if $(GRADE),c,b)
+# The released top is that of release 1.2, the signed-off top of release 1.1 with the ECO of revision B, that
+# of release 2.1, the grade's top with the ECO of revision C, or that of release 1.3, the routed top as built.
+TOP_RELEASE_RESULTS ?= $(if $(filter lp,$(GRADE)),$(TOP_FINAL_RESULTS),\
+  $(BUILD_DIR)/top_route/results/asap7/gemv_engine/revision_$(if $(GRADE),c,b))
 CHECK_PARTITION_PLACED := $(call results,gemv_partition)/3_place.odb
 CHECK_PARTITION_ROUTED := $(PARTITION_FINAL_RESULTS)/6_final.odb
 CHECK_PARTITION_SPEF := $(PARTITION_FINAL_RESULTS)/6_final.spef
@@ -167,13 +168,16 @@ check-clock-tree:
 CLOCK_LIMITS = CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
   CLOCK_SHARE=$(CLOCK_PARTITION_SHARE) CLOCK_LATE_DERATE=$(CLOCK_LATE_DERATE) $(GRADE_CLOCK_PLAN)
 
-# The clock plan of the 1.3 GHz grade: the trunk's share to the partition clock pins before derate, and the
-# mean arrival of the top's registers at both corners, which the integration guide gives the DMA and the
-# vector unit as their clock reference. The reference is release 2.0's measured mean (run U5), and its
-# tolerance is held under the smallest flat slack of a port path (7.7 ps in U5), so that a build within it
-# cannot take more than the interface's margin.
-GRADE_CLOCK_PLAN := $(if $(GRADE),CLOCK_TRUNK_SHARE=280 CLOCK_TOP_MEAN=346.4 CLOCK_TOP_MEAN_FAST=232.0 \
-  CLOCK_TOP_TOLERANCE=7.5)
+# The clock plan of a grade: the trunk's share to the partition clock pins before derate, and the mean arrival
+# of the top's registers at both corners, which the integration guide gives the DMA and the vector unit as
+# their clock reference. Each tolerance is held under the smallest flat slack of a port path, so that a build
+# within it cannot take more than the interface's margin.
+# The 1.3 GHz grade keeps release 2.0's measured mean (run U5, smallest port slack 7.7 ps). Release 1.3 keeps
+# release 1.2's (334.1 ps slow and 224.1 ps fast in the flow report of R5, smallest flat port slack 28.4 ps), within
+# 10 ps.
+GRADE_CLOCK_PLAN_1g3 := CLOCK_TRUNK_SHARE=280 CLOCK_TOP_MEAN=346.4 CLOCK_TOP_MEAN_FAST=232.0 CLOCK_TOP_TOLERANCE=7.5
+GRADE_CLOCK_PLAN_lp := CLOCK_TRUNK_SHARE=280 CLOCK_TOP_MEAN=334.1 CLOCK_TOP_MEAN_FAST=224.1 CLOCK_TOP_TOLERANCE=10
+GRADE_CLOCK_PLAN := $(if $(GRADE),$(GRADE_CLOCK_PLAN_$(GRADE)))
 
 # Flat setup and hold across both levels in every mode at both corners
 check-flat-timing:
@@ -221,11 +225,12 @@ check-scan-shift:
 
 # Control outputs after reset, from an unknown state
 FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
-# The grade's released top is release 2.1, whose RTL is the revision-C copy
-FOUR_STATE_FILES = $(if $(GRADE),$(patsubst $(BUILD_DIR)/rtl/%,$(ECO_REVISION_C_DIR)/rtl/%,$(RTL_FILES)),$(RTL_FILES)) \
+# The 1.3 GHz grade's released top is release 2.1, whose RTL is the revision-C copy
+FOUR_STATE_RELEASE_RTL := $(if $(filter 1g3,$(GRADE)),$(ECO_REVISION_C_RTL),$(GRADE_RTL))
+FOUR_STATE_FILES = $(if $(filter 1g3,$(GRADE)),$(patsubst $(BUILD_DIR)/rtl/%,$(ECO_REVISION_C_DIR)/rtl/%,$(RTL_FILES)),$(RTL_FILES)) \
   tb/sram_fault_pkg.sv models/ICGx1_ASAP7_75t_R.sv $(wildcard models/fakeram*.sv)
 
-check-four-state: $(if $(GRADE),$(ECO_REVISION_C_RTL))
+check-four-state: $(FOUR_STATE_RELEASE_RTL)
 	@mkdir -p $(FOUR_STATE_DIR)
 	@failed=0; \
 	for level in engine partition; do \
