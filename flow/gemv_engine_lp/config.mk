@@ -21,10 +21,15 @@ export SPARE_ISLAND_CELLS = inv0 INVx1_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R \
 
 # Clock tree
 # The top's registers keep release 1.2's mean arrival (334.1 ps at the slow corner), the clock reference of the
-# DMA and the vector unit. The first layout (L1) aimed at 333 ps and came out at 321.9 ps once routed, the tree 5 ps
-# earlier after routing than at the repair and the repair 6 ps below the balanced taps, so the aim is 345 ps.
+# DMA and the vector unit. The taps are padded in steps of about 20 ps, and the routed mean came out 11.1 ps under
+# the aim in the first layout (L1, aim 333 ps), 8.0 ps under it in L2 (aim 345 ps) and 1.1 ps under it in L3
+# (aim 345 ps, three trunk buffers, 343.9 ps). With the aim at 337 ps the north taps take one pad less, and L4
+# came out at 327.6 ps slow and 218.3 ps fast, within the reference's 10 ps.
 # The SRAMs' clock gates stand in for their clock buffers, as in the partition.
+# The trunk's last stage drove 136 um of M7 to the split buffer, whose input slew was 75.9 ps in L2 against the
+# aim of 75 ps, so the trunk takes three buffers.
+export TRUNK_BUFFERS = 3
 ifeq ($(FLOW_VARIANT),route)
-export TOP_REGISTER_MEAN = 345
+export TOP_REGISTER_MEAN = 337
 export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_SL
 endif
