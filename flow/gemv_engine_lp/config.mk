@@ -29,6 +29,10 @@ export SPARE_ISLAND_CELLS = inv0 INVx1_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R \
 # The trunk's last stage drove 136 um of M7 to the split buffer, whose input slew was 75.9 ps in L2 against the
 # aim of 75 ps, so the trunk takes three buffers.
 export TRUNK_BUFFERS = 3
+# The north taps' one pad less in L4 left their registers 25 ps under the mean and the flat skew at 101.8 ps,
+# so the taps are padded in steps of about 10 ps.
+export TAP_BALANCE_BUFFER = BUFx2_ASAP7_75t_SL
+export TAP_BALANCE_STEP = 10
 ifeq ($(FLOW_VARIANT),route)
 export TOP_REGISTER_MEAN = 337
 export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_SL
