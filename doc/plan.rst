@@ -1434,3 +1434,170 @@ their loads with every other cell locked, on every layer (run E3), as release
 No cell of release 2.0 moved, was resized or was removed, and the clock
 tree, pins and outline are release 2.0's.
 
+
+Release 1.3, power at 1.2 GHz
+=============================
+
+The die holds 64 engines, and its power plan gives them 19.4 W at 1.2 GHz.
+Release 1.3 is the 1.2 GHz product built again on all layers to fit that
+plan: at most 303 mW an engine and 35.0 mW a partition in the workload at
+the typical corner, against release 1.2's 337.0 mW and 39.00 mW. Function
+(interface revision B), throughput, outline, ports, modes and every limit
+are release 1.2's.
+
+``make GRADE=lp`` builds it in ``build/lp`` as the levels
+``gemv_partition_lp`` and ``gemv_engine_lp``, from a copy of the frozen RTL
+with ``eco/revision_b.patch`` and then ``power/release_1_3.patch``. Its
+constraints are ``constraints/gemv_*_lp*.sdc``, its flow settings
+``flow/gemv_*_lp/config.mk`` and its sign-off configurations
+``signoff/gemv_*_lp.toml``. Release 1.2 reads none of these, and its DEFs
+are checked against run R6 after every change to a shared file.
+
+Budget
+------
+
+Sign-off counts each SRAM at its constant power (101.5 mW for all 43, Power
+above) plus what its Liberty gives for the workload. The fakeram Liberty
+charges 1.345 pJ on each clock edge whether or not the SRAM is enabled, so
+an SRAM clocked on every cycle draws 1.345 pJ x 2 x 1.2 GHz = 3.23 mW at its
+clock pin alone. In release 1.2 this is 17.0 of the partition's 39.00 mW
+and about 139 mW of the engine's 337.0 mW, more than all the standard
+cells. The breakdown of release 1.2 by unit and group is in the power record
+(Power of release 1.3, section Breakdown of release 1.2).
+
+.. list-table:: Release 1.2 on its sign-off workload, typical corner (run R10)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Share
+     - Partition (mW)
+     - Engine (mW)
+     - Goal share (mW)
+   * - SRAM constants
+     - 12.0
+     - 101.5
+     - 101.5
+   * - SRAM clock pins and accesses (Liberty)
+     - 17.0
+     - about 145
+     - gated by enable
+   * - standard cells (clock tree, registers, logic, leakage)
+     - 10.0
+     - about 90
+     - as release 1.2
+   * - total
+     - 39.00
+     - 337.0
+     - 35.0 and 303
+
+The SRAMs' clock pins are the largest lever, and the workload leaves them
+idle most of the time: a weight bank is read in 56% of the cycles and
+written in 6%, and the gather buffer is enabled in 14%. A clock gate in
+front of each SRAM, opened only in cycles with a read or a write, saves about
+8.4 mW a partition and brings it near 30.6 mW, and the engine near 265 mW
+with the top's three SRAMs gated too. Release 1.3 therefore gates every SRAM
+clock and changes nothing else in the logic. Register clock gating, data
+gating of idle lanes and fewer tree buffers were not needed for the goals,
+and each would add a hazard that the SRAM gates do not have (port registers,
+gated subtrees under the SRAM paths' margin).
+
+A compiled SRAM's chip enable saves much of its clock-pin energy by itself,
+and the fakeram Liberty does not model that. The SRAM gates' saving is
+therefore always given apart from the rest, so that the figures can be read
+against a real memory.
+
+Clock gates
+-----------
+
+Every gate is a ``clock_gate`` wrapper, with these rules:
+
+* ``test_mode`` drives the cell's SE pin, so that scan shift and capture
+  clock every flop and SRAM.
+* An SRAM gate is open while MBIST runs (``sram_clock_open``, the BIST
+  collar's ``active`` in the partition and ``test_active`` at the top), so
+  that the memory test clocks every SRAM on every edge.
+* The enable is a same-cycle function of existing registers and inputs and
+  is high in every cycle in which the registers behind the gate would
+  change, reset included. An SRAM's enable is its ``enable`` pin, which is
+  high in every cycle with a read or a write. No flop is added for an
+  enable.
+* No gate stands in front of a register that samples or drives a port of
+  its level. Such registers hold with a load-enable mux.
+* The tree is balanced through the gates: the gate stands where the SRAM's
+  clock buffer stood, driven from the net above the nearest register leaf,
+  so the SRAM is clocked with the registers around it.
+
+With the gate closed a fakeram keeps its read data, where release 1.2's
+model gives an unknown value in a cycle without a read. No register of
+either release samples the read data in such a cycle, which the equivalence
+proof of release 1.3's RTL against release 1.2's shows.
+
+Clock plan
+----------
+
+Release 1.3 keeps release 1.2's tree and shares (Clocking above), with three
+changes:
+
+* Each SRAM clock gate is an ICGx8DC (SLVT), which drives the macro's clock
+  pin in 24 to 36 ps. An ICGx4 (RVT) left the SRAM clocks 40 to 60 ps late
+  with 82.9 ps of slew.
+* The partition's tree skew is bounded at 25 ps, as on the 1.3 GHz grade.
+* The top's trunk takes three buffers instead of two. With two, the last
+  stage drove 136 um of M7 and the split buffer's input slew was 75.9 ps.
+
+The top's own registers keep release 1.2's mean arrival, 334.1 ps at the
+slow corner and 224.1 ps at the fast one, which the integration guide gives
+the DMA and the vector unit as their clock reference. The tolerance is
+10 ps at both corners, under the smallest flat slack of a port path. The
+flow delays the top's taps to a stated mean (``TOP_REGISTER_MEAN``, 337 ps)
+in steps of about 20 ps.
+
+The SRAM paths keep 40 ps of setup slack. The flow repairs them after the
+tree with 65 ps of uncertainty at the SRAM clock pins and a late derate of
+1.29 on the SRAMs, which adds 40 ps to their clock-to-output. The sign-off
+modes keep the plain figures.
+
+Aims
+----
+
+Release 1.2's thin margins are aims of release 1.3: flat skew at most 90 ps,
+partition hold at least 10 ps at the fast corner, and clock-path slew at
+most 75 ps. The partition's hold repair and its ECO stage take margins of 12
+and 14 ps for this.
+
+Spare cells
+-----------
+
+The functional ECOs of releases 1.2 and 2.1 missed timing on the spare
+islands (runs E1 and M1 to M3): too few islands stood by the spine's
+command and status registers, an island held one AO21 and two AO22, and
+every logic gate was x1. Release 1.3's base layers are new, so its islands
+are new too.
+
+.. list-table:: Spare islands of release 1.3
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Zone
+     - Islands
+     - Reason
+   * - spine, south of the die's middle (x 137.88 to 147.88 um)
+     - 8
+     - stations that feed the status counters
+   * - spine, north of the die's middle
+     - 10
+     - stations that feed the status counters
+   * - north band (y 460 to 510 um), 8 columns, 2 rows
+     - 16
+     - ingress, sequencer and command unit
+   * - each partition (release 1.2's places)
+     - as release 1.2
+     - partition logic
+
+Each top island holds 25 cells: AO22x2 (2), AO21x2, AO221x2, OA21x2,
+OA22x2, OA211x2, BUFx4 (2, usable as repeaters), INVx1, INVx2, NAND2x2,
+NOR2x2, AND2x2, AND3x2, OR2x2, OR3x2, AOI21x1, AOI22x1, OAI21x1, OAI22x1,
+XOR2x2, a DFFHQNx1 and a tie-high and tie-low cell. Each partition island
+holds 18: INVx1, INVx2, BUFx4, NAND2x2, NOR2x2, AND2x2, OR2x2, AOI21x1,
+AOI22x1, OAI21x1, AO22x2, AO21x2, OA21x2, OA22x2, XOR2x2, a DFFHQNx1 and
+the tie cells. The kit has no MUX2, so AO22 and AO221 serve as muxes.

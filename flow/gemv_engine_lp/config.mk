@@ -21,16 +21,12 @@ export SPARE_ISLAND_CELLS = inv0 INVx1_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R \
 
 # Clock tree
 # The top's registers keep release 1.2's mean arrival (334.1 ps at the slow corner), the clock reference of the
-# DMA and the vector unit. The taps are padded in steps of about 20 ps, and the routed mean came out 11.1 ps under
-# the aim in the first layout (L1, aim 333 ps), 8.0 ps under it in L2 (aim 345 ps) and 1.1 ps under it in L3
-# (aim 345 ps, three trunk buffers, 343.9 ps). With the aim at 337 ps the north taps take one pad less, and L4
-# came out at 327.6 ps slow and 218.3 ps fast, within the reference's 10 ps.
+# DMA and the vector unit. The trunk's last stage drove 136 um of M7 to the split buffer, whose input slew was
+# 75.9 ps in L2 against the aim of 75 ps, so the trunk takes three buffers. The taps are padded in steps of about
+# 10 ps: with 20 ps steps the north taps came out 25 ps under the mean in L4 and the flat skew at 101.8 ps.
+# The routed mean comes out about 4 ps under the balanced taps (L5: 333.5 ps slow, 220.1 ps fast).
 # The SRAMs' clock gates stand in for their clock buffers, as in the partition.
-# The trunk's last stage drove 136 um of M7 to the split buffer, whose input slew was 75.9 ps in L2 against the
-# aim of 75 ps, so the trunk takes three buffers.
 export TRUNK_BUFFERS = 3
-# The north taps' one pad less in L4 left their registers 25 ps under the mean and the flat skew at 101.8 ps,
-# so the taps are padded in steps of about 10 ps.
 export TAP_BALANCE_BUFFER = BUFx2_ASAP7_75t_SL
 export TAP_BALANCE_STEP = 10
 ifeq ($(FLOW_VARIANT),route)
