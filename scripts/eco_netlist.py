@@ -1,24 +1,15 @@
-"""Gate-level netlists for the functional ECO: reading, flattening and simulation.
-
-A netlist is read from the structural Verilog that synthesis and the router
-write. Modules that the top instantiates (clock-gate and SRAM wrappers, the
-reset synchronizer) are flattened into the top with their instance path and
-a '/' before each cell name, as the router names them. Cells of the kit are
-evaluated from the function strings of their Liberty views; registers, clock
-gates, SRAM macros and hardened partitions are cut points whose outputs are
-free variables.
-
-Simulation is bit-parallel: each net holds a Python integer whose bits are
-independent random vectors.
-"""
+"""Gate-level netlists for the functional ECOs"""
 
 import glob
 import gzip
 import os
 import random
 import re
+import sys
+import zlib
 
-OUTPUT_PINS_OF_CUTS = None
+WIDTH = 4096
+SPARE_PREFIX = "spare_top_"
 
 
 def _open(path):
@@ -202,6 +193,7 @@ def _net(text):
     return re.sub(r"\s+", "", text)
 
 
+# Cells of a submodule take its instance path and a '/' before their names, as in the router's netlist
 def _flatten(netlist, modules, path, master, pins):
     ports, instances, assigns = modules[master]
     local = {}
@@ -225,7 +217,11 @@ def _flatten(netlist, modules, path, master, pins):
 
 
 class Simulator:
-    """Bit-parallel simulation of a flat netlist's combinational logic."""
+    """Bit-parallel simulation of a flat netlist's combinational logic.
+
+    Each net holds an integer whose bits are independent vectors. Registers, clock gates, SRAM
+    macros and hardened blocks are cut points, and their outputs are free.
+    """
 
     def __init__(self, netlist, library, width):
         self.netlist = netlist
@@ -331,3 +327,183 @@ def random_word(rng, width, share=0.5):
         if rng.random() < share:
             word |= 1 << bit
     return word
+
+
+def fail(message):
+    print(f"eco: FAIL {message}")
+    sys.exit(1)
+
+
+class Log:
+    """Progress lines, printed as they come and kept for the report."""
+
+    def __init__(self):
+        self.lines = []
+
+    def note(self, text):
+        print(f"eco: {text}")
+        self.lines.append(text)
+
+
+def read_netlists(args, width=WIDTH):
+    """The kit, the routed netlist of the start and the netlist of the patched RTL, with their simulators."""
+    library = Library(args.liberty)
+    old = Netlist.read(args.old, args.top)
+    new = Netlist.read(args.new, args.top)
+    return library, old, new, Simulator(old, library, width), Simulator(new, library, width)
+
+
+def read_def_places(path):
+    """Instance -> (x, y) in microns, and the spare cells by island."""
+    places = {}
+    units = 1000.0
+    in_components = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components:
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match:
+                    name = match.group(1).replace("\\", "")
+                    places[name] = (int(match.group(3)) / units, int(match.group(4)) / units,
+                                    match.group(2))
+    if not places:
+        fail(f"no placed components in {path}")
+    return places
+
+
+def spare_islands(places, skip, avoid=()):
+    """Places of the spare cells by island and short name, without the skipped cells and islands."""
+    islands = {}
+    for inst, (x, y, master) in places.items():
+        match = re.match(rf"({SPARE_PREFIX}\d+)_(\w+)$", inst)
+        if match and match.group(2) not in skip and match.group(1) not in avoid:
+            islands.setdefault(match.group(1), {})[match.group(2)] = (x, y)
+    if not islands:
+        fail("no spare islands in the DEF")
+    return islands
+
+
+def centre(spots):
+    return (sum(p[0] for p in spots) / len(spots), sum(p[1] for p in spots) / len(spots))
+
+
+def random_state(sim, seed, random_reset=False, special=None, rename=None):
+    """Random values of a netlist's free nets, keyed by instance, pin and port so that two
+    netlists get the same values.
+
+    special(inst, pin, rng) may give a register's value or None. The scan inputs are off, and
+    unless random_reset is set the reset pipeline's registers hold their inactive value (rst_n
+    high, so QN low), so that functions are compared outside reset.
+    """
+    values = {}
+    for net, (inst, pin) in sim.cut_outputs.items():
+        if rename:
+            inst = rename.get(inst, inst)
+        rng = random.Random(zlib.crc32(f"{seed}/{inst}/{pin}".encode()))
+        value = special(inst, pin, rng) if special else None
+        if value is not None:
+            values[net] = value
+        elif re.match(r"u_reset_(pipeline|sync)", inst) and not random_reset:
+            values[net] = 0
+        else:
+            values[net] = rng.getrandbits(sim.width)
+    for port, direction in sim.netlist.ports.items():
+        if direction == "input":
+            rng = random.Random(zlib.crc32(f"{seed}/{port}".encode()))
+            if port in ("scan_en", "test_mode"):
+                values[port] = 0
+            elif port == "rst_n" and not random_reset:
+                values[port] = sim.mask
+            else:
+                values[port] = rng.getrandbits(sim.width)
+    return values
+
+
+def compare_points(netlist, library):
+    """Point -> net: the data inputs of registers, clock gates, macros and blocks, and the outputs."""
+    found = {}
+    for name, (master, pins) in netlist.instances.items():
+        outs = library.outputs.get(master)
+        cut = master in library.sequential or outs is None or not library.functions.get(master)
+        if not cut:
+            continue
+        for pin, net in pins.items():
+            if outs is not None and pin in outs:
+                continue
+            if pin in ("CLK", "SI", "SE") and master.startswith(("SDF", "DFF")):
+                continue
+            if pin == "CLK":
+                continue
+            found[f"{name}/{pin}"] = net
+    for port, direction in netlist.ports.items():
+        if direction == "output" and not port.startswith("scan_out"):
+            found[port] = port
+    return found
+
+
+def compare(sim_a, values_a, points_a, sim_b, values_b, points_b):
+    """The points of both netlists whose values differ, with the number of vectors that differ."""
+    differ = []
+    for point in sorted(set(points_a) & set(points_b)):
+        a = values_a.get(sim_a.alias.get(points_a[point], points_a[point]))
+        b = values_b.get(sim_b.alias.get(points_b[point], points_b[point]))
+        if a is None or b is None:
+            differ.append((point, "no value"))
+        elif a != b:
+            differ.append((point, bin(a ^ b).count("1")))
+    return differ
+
+
+class Start:
+    """The routed netlist that an ECO starts from, with the values of one simulation."""
+
+    def __init__(self, netlist, sim, values, library):
+        self.netlist = netlist
+        self.sim = sim
+        self.values = values
+        self.mask = sim.mask
+        self.places = {}
+        self.registers = {inst: net for net, (inst, pin) in sim.cut_outputs.items()}
+        self.by_signature = {}
+        for net, value in values.items():
+            if not net.startswith(SPARE_PREFIX):
+                self.by_signature.setdefault(value, []).append(net)
+        self.loads = {}
+        for inst, (master, pins) in netlist.instances.items():
+            outs = library.outputs.get(master, set())
+            for pin, net in pins.items():
+                if pin not in outs:
+                    self.loads.setdefault(net, []).append((inst, pin))
+
+    def register(self, prefix, bare=False):
+        """The one register instance of a name; bare also takes the name without a suffix."""
+        names = [i for i in self.registers if i.startswith(prefix + "$") or bare and i == prefix]
+        if len(names) != 1:
+            fail(f"register {prefix} matches {names}")
+        return names[0]
+
+    def value_of(self, prefix, bare=False):
+        """The register's value (its QN is the complement)."""
+        return ~self.values[self.registers[self.register(prefix, bare)]] & self.mask
+
+    def nets_with(self, signature):
+        return list(self.by_signature.get(signature & self.mask, []))
+
+    def drivable(self, net):
+        """A net that a gate or register drives (not a port or a tie)."""
+        return net in self.sim.drivers or net in self.sim.cut_outputs
+
+    def driver_place(self, net):
+        driver = self.sim.drivers.get(net) or self.sim.cut_outputs.get(net)
+        if driver and driver[0] in self.places:
+            return self.places[driver[0]][:2]
+        return None
+
+    def load_places(self, net):
+        return [self.places[inst][:2] for inst, pin in self.loads.get(net, []) if inst in self.places]
