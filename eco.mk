@@ -126,7 +126,7 @@ eco-revision-c-rtl: $(ECO_REVISION_C_RTL)
 # metal-only trial takes them on the spare islands' cells (runs/revision_c.rst says why release 2.1 is not
 # metal-only). The read_clear register is a spare flop in both.
 ECO_REVISION_C_INPUTS := $(TOP_FINAL_RESULTS)/6_final.gds $(ECO_REVISION_C_DIR)/synth/synth.v \
-  scripts/eco_revision_c.py scripts/eco_revision_b.py scripts/eco_netlist.py
+  scripts/eco_revision_c.py scripts/eco_netlist.py
 
 # $(1) cells: spare or new, $(2) folder
 define revision_c_map
