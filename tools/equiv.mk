@@ -54,3 +54,50 @@ equiv-bad-case: $(call equiv_inputs,gemv_partition) $(EQUIV_CASE)
 	@grep -q 'Found difference for PO: result_valid' $(BUILD_DIR)/gemv_partition/equiv/bad_case/eqcheck.out \
 	  || { echo "equiv: FAIL the altered netlist was rejected for another reason"; exit 1; }
 	@echo "equiv: the altered netlist was rejected"
+
+# Release 1.3's RTL against release 1.2's, with each SRAM clock gate taken as an enable
+# Both releases are read as generic gates, so that their registers pair by name. The macros are the access
+# models of models/equiv, whose registers record every access.
+EQUIV_POWER_RUN := $(TOOLS_DIR)/equiv_power.sh
+EQUIV_POWER_DIR := $(BUILD_DIR)/equiv_power
+EQUIV_GATE_LIBS := $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+EQUIV_MODELS := $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(CURDIR)/models/equiv/$(macro).sv)
+EQUIV_NEW_GATES_gemv_partition ?= 5
+EQUIV_NEW_GATES_gemv_engine ?= 3
+
+# Variables of one proof
+# $(1) level
+equiv_power_env = TOOLS_DIR=$(TOOLS_DIR) SYNTH=$(SYNTH) EQUIV=$(EQUIV) \
+  EQUIV_GOLDEN_DESIGN=$(CURDIR)/build/eco/revision_b/design.json \
+  EQUIV_CANDIDATE_DESIGN=$(BUILD_DIR)/designs/$(TOP_LEVEL).json EQUIV_CANDIDATE_RTL=$(BUILD_DIR)/rtl \
+  EQUIV_MODELS="$(EQUIV_MODELS)" EQUIV_GATE_LIBS="$(EQUIV_GATE_LIBS)" EQUIV_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
+  EQUIV_NEW_GATES=$(EQUIV_NEW_GATES_$(1)) EQUIV_CPUS=$(EQUIV_CPUS) EQUIV_THREADS=$(EQUIV_THREADS) \
+  EQUIV_BUDGET_S=$(EQUIV_BUDGET_S)
+
+.PHONY: equiv-power equiv-power-partition equiv-power-top equiv-power-bad-case equiv-power-sources
+
+# Write both releases' sources: release 1.3's copy, and release 1.2's, which only a build without a grade makes
+equiv-power-sources: $(GRADE_RTL)
+	$(if $(filter lp,$(GRADE)),,$(error make: the power proof is release 1.3's, so it needs GRADE=lp))
+	@$(MAKE) --no-print-directory GRADE= eco-revision-b-rtl
+
+equiv-power-partition: equiv-power-sources
+	@$(call equiv_power_env,gemv_partition) $(EQUIV_POWER_RUN) gemv_partition $(EQUIV_POWER_DIR)/gemv_partition
+
+equiv-power-top: equiv-power-sources
+	@$(call equiv_power_env,gemv_engine) $(EQUIV_POWER_RUN) gemv_engine $(EQUIV_POWER_DIR)/gemv_engine
+
+equiv-power: equiv-power-partition equiv-power-top
+
+# Prove that the proof rejects a clock gate that misses the reads
+EQUIV_POWER_CASE := tests/cases/equiv/sram_gate_write_only.sed
+equiv-power-bad-case: equiv-power-sources $(EQUIV_POWER_CASE)
+	@echo "equiv: the proof must reject release 1.3 with its SRAM clock gates open for writes alone"
+	@$(call equiv_power_env,gemv_partition) $(EQUIV_POWER_RUN) gemv_partition $(EQUIV_POWER_DIR)/bad_case \
+	  $(abspath $(EQUIV_POWER_CASE)); \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equiv: FAIL the altered RTL ended with exit $$status, not 1 (a difference)"; exit 1; fi
+	@grep -q 'Found difference for PO: u_[a-z0-9]*\.u_macro\.rd_out' $(EQUIV_POWER_DIR)/bad_case/eqcheck.out \
+	  || { echo "equiv: FAIL the altered RTL was rejected for another reason"; exit 1; }
+	@echo "equiv: the altered RTL was rejected"
