@@ -45,9 +45,16 @@ ci-grade:
 	@$(MAKE) --no-print-directory GRADE=1g3 check-release-2-0-def-case
 	@$(MAKE) --no-print-directory GRADE=1g3 check-revision-c-mutants
 
+# Release 1.3's RTL proved equal to release 1.2's at both levels, and the faulty clock gate that the proof
+# must reject
+.PHONY: ci-power
+ci-power:
+	@$(MAKE) --no-print-directory GRADE=lp equiv-power
+	@$(MAKE) --no-print-directory GRADE=lp equiv-power-bad-case
+
 # Every step runs, and the last line counts them for the CI log
 CI_STEPS ?= ci-model ci-unit bench-random-start test-revision-b ci-signoff-top ci-signoff-partition ci-flow \
-  equiv-partition equiv-bad-case early-partition early-top ci-grade check-spare-reach-case
+  equiv-partition equiv-bad-case early-partition early-top ci-grade ci-power check-spare-reach-case
 
 ci:
 	@passed=0; failed=0; \
