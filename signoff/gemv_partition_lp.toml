@@ -35,6 +35,6 @@ load_ff = 10
 # power over the steady state of the full-rate workload, from the first pass
 # of its second tile to the first pass of its last, as in release 1.2
 [power]
-workload = "test=workload"
+workload = "test=workload,revision=B"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
