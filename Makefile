@@ -506,5 +506,24 @@ doc/images/gemv_engine_1g3_revision_c.png: $(TOP_RELEASE_DIR)/final.gds flow/scr
 	  || { tail -20 $(TOP_ROUTE_HOME)/image_c.out; exit 1; }
 	@if convert -version 2>/dev/null | grep -q ImageMagick; then convert $@ -colors 32 $@; fi
 
+# Release 1.3's routed top with its clock gates marked: the gates that release 1.2 already had (first colour)
+# and the three SRAM clock gates (second colour), over the whole die and in the north band. The partitions'
+# own SRAM gates are inside their blocks. Marking needs the viewer's window, as above.
+LP_GATE_IMAGE_AREA_whole := 0 0 287.928 515.16
+LP_GATE_IMAGE_AREA_north := 100 455 225 515
+doc/images/gemv_engine_lp_clock_gates_%.png: $(TOP_RELEASE_DIR)/final.gds flow/scripts/save_image.tcl
+	$(if $(filter lp,$(GRADE)),,$(error make: $@ is release 1.3's, so it needs GRADE=lp))
+	@mkdir -p $(@D)
+	@echo "image: $@"
+	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS) $(PARTITION_LEF)" IMAGE_DEF=$(TOP_RELEASE_DIR)/final.def \
+	  IMAGE_WIDTH=500 IMAGE_AREA="$(LP_GATE_IMAGE_AREA_$*)" IMAGE_HIGHLIGHT="*.u_*gate/u_cell *u_clock_gate*" \
+	  IMAGE_FILE=$@ IMAGE_EXIT=1 taskset -c $(TOP_ROUTE_CPUS) $(IMAGE_EXE) -gui -no_init flow/scripts/save_image.tcl \
+	  > $(TOP_ROUTE_HOME)/image_gates_$*.out 2>&1 \
+	  || { tail -20 $(TOP_ROUTE_HOME)/image_gates_$*.out; exit 1; }
+	@if convert -version 2>/dev/null | grep -q ImageMagick; then convert $@ -colors 32 $@; fi
+
+.PHONY: images-lp-clock-gates
+images-lp-clock-gates: doc/images/gemv_engine_lp_clock_gates_whole.png doc/images/gemv_engine_lp_clock_gates_north.png
+
 include eco.mk
 include signoff.mk
