@@ -43,6 +43,7 @@ ci-grade:
 	@$(MAKE) --no-print-directory GRADE=1g3 test-grade
 	@$(MAKE) --no-print-directory GRADE=1g3 test-revision-c
 	@$(MAKE) --no-print-directory GRADE=1g3 check-release-2-0-def-case
+	@$(MAKE) --no-print-directory GRADE=1g3 check-release-2-1-def-case
 	@$(MAKE) --no-print-directory GRADE=1g3 check-revision-c-mutants
 
 # Release 1.3's RTL proved equal to release 1.2's at both levels, and the faulty clock gate that the proof

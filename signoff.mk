@@ -45,7 +45,7 @@ $(SIGNOFF_DIR):
 
 signoff-partition signoff-top: | $(SIGNOFF_DIR)
 
-SIGNOFF_STEPS := layout $(if $(filter 1g3,$(GRADE)),check-release-2-0-def) signoff-partition signoff-top checks check-floorplan handoff \
+SIGNOFF_STEPS := layout $(if $(filter 1g3,$(GRADE)),check-release-2-0-def check-release-2-1-def) signoff-partition signoff-top checks check-floorplan handoff \
   $(if $(GRADE),,check-release-1-2-def)
 
 # Release 1.2's DEFs of run R6 (runs/release.rst), which a rebuild of release 1.2 must equal byte for byte
@@ -106,6 +106,34 @@ check-release-2-0-def-case:
 	@grep -c '^release-2.0: FAIL .* differs' $(BUILD_DIR)/checks/release_2_0_case/check.out | grep -qx 2 \
 	  || { cat $(BUILD_DIR)/checks/release_2_0_case/check.out; echo "release-2.0: FAIL the check did not compare both DEFs"; exit 1; }
 	@echo "release-2.0: the check fails on changed DEFs of both levels, as it must"
+
+# Release 2.1's top of run E3 (runs/revision_c.rst), rebuilt equal to it in run R8 and again from its commit
+# f8a7e52, which a rebuild of the grade's release must equal byte for byte
+RELEASE_2_1_DEFS := gemv_engine/release/final.def:5a7e915aa9e0bc72321a5041a8edf303be1c07af85cfb2d2565be83925d491de
+RELEASE_2_1_DIR ?= $(BUILD_DIR)
+
+.PHONY: check-release-2-1-def check-release-2-1-def-case
+check-release-2-1-def:
+	$(if $(filter 1g3,$(GRADE)),,$(error make: check-release-2-1-def compares the 1.3 GHz grade, so it needs GRADE=1g3))
+	@for entry in $(RELEASE_2_1_DEFS); do \
+	  file=$(RELEASE_2_1_DIR)/$${entry%%:*}; \
+	  if [ ! -f $$file ]; then echo "release-2.1: FAIL no $$file"; exit 1; fi; \
+	  if [ "$$(sha256sum $$file | cut -d' ' -f1)" != "$${entry##*:}" ]; then \
+	    echo "release-2.1: FAIL $${entry%%:*} differs from run E3's"; exit 1; fi; \
+	  echo "release-2.1: PASS $${entry%%:*} equals run E3's"; \
+	done
+
+# The check on a folder whose top is not release 2.1's: it must fail
+check-release-2-1-def-case:
+	$(if $(filter 1g3,$(GRADE)),,$(error make: check-release-2-1-def-case needs GRADE=1g3))
+	@rm -rf $(BUILD_DIR)/checks/release_2_1_case && mkdir -p $(BUILD_DIR)/checks/release_2_1_case/gemv_engine/release
+	@printf 'VERSION 5.8 ;\nDESIGN gemv_engine ;\nEND DESIGN\n' > $(BUILD_DIR)/checks/release_2_1_case/gemv_engine/release/final.def
+	@if $(MAKE) --no-print-directory check-release-2-1-def RELEASE_2_1_DIR=$(BUILD_DIR)/checks/release_2_1_case \
+	  > $(BUILD_DIR)/checks/release_2_1_case/check.out 2>&1; then \
+	  cat $(BUILD_DIR)/checks/release_2_1_case/check.out; echo "release-2.1: FAIL the check passed a changed DEF"; exit 1; fi
+	@grep -q '^release-2.1: FAIL .* differs' $(BUILD_DIR)/checks/release_2_1_case/check.out \
+	  || { cat $(BUILD_DIR)/checks/release_2_1_case/check.out; echo "release-2.1: FAIL the check failed for another reason"; exit 1; }
+	@echo "release-2.1: the check fails on a changed DEF, as it must"
 
 # The 1.3 GHz grade: both levels built and signed off, and both at the release bars
 .PHONY: signoff-1g3 release-1g3
