@@ -16,9 +16,7 @@ PNR_EXE ?= $(shell command -v laypnr)
 PNR_ARGS ?= -exit
 
 # Simulation
-SIM ?= poppy
-SIM_RUN ?= $(SIM) sim
-SIM_VERILATE ?= $(SIM) verilate
+include $(TOOLS_DIR)/simulator.mk
 
 # Equivalence
 EQUIV ?= eqcheck
