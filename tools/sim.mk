@@ -189,3 +189,72 @@ check-bench-revision-b-gates: $(GRADE_RTL)
 	@python3 scripts/bench_record.py compare --logs 2.0/rtl=$(BENCH_RECORD_SIGNOFF)/bench \
 	  --logs 2.0/synth=$(BENCH_RECORD_SIGNOFF)/gatesim/synth --logs 2.0/final=$(BENCH_RECORD_SIGNOFF)/gatesim/final \
 	  --record runs/bench_revision_b.tsv
+
+# Release 1.3's SRAM clock gates, by the assertions of tests/power bound into both levels, at revision B: the
+# workload and MBIST runs of the partition's bench and of the engine's bench, and the idle engine in test mode.
+# A run is BENCH:TEST, and POWER_NEED_TEST names the kinds of cycle that every SRAM must see in it.
+POWER_LOGS := $(BUILD_DIR)/power
+POWER_RUNS := partition_tb:workload partition_tb:mbist gemv_tb:workload gemv_tb:mbist sram_gate_scan:scan
+POWER_NEED_workload := reset,access,closed
+POWER_NEED_mbist := reset,mbist,access,closed
+POWER_NEED_scan := reset,test,closed
+POWER_ASSERTS_partition_tb := tests/power/sram_gate_assert.sv tests/power/partition_gate_bind.sv
+POWER_ASSERTS_gemv_tb := $(POWER_ASSERTS_partition_tb) tests/power/engine_gate_bind.sv
+POWER_ASSERTS_sram_gate_scan := $(POWER_ASSERTS_gemv_tb) tests/power/sram_gate_scan.sv
+POWER_SRAMS_partition_tb := 5
+POWER_SRAMS_gemv_tb := 43
+POWER_SRAMS_sram_gate_scan := 43
+POWER_DESIGN_partition_tb = $(GRADE_DESIGNS)/$(PARTITION_LEVEL).json
+POWER_DESIGN_gemv_tb = $(GRADE_DESIGNS)/$(TOP_LEVEL).json
+POWER_DESIGN_sram_gate_scan = $(GRADE_DESIGNS)/$(TOP_LEVEL).json
+POWER_SIM_THREADS ?= 3
+power_bench = $(firstword $(subst :, ,$(1)))
+power_test = $(lastword $(subst :, ,$(1)))
+bench_list = python3 -c 'import json; d = json.load(open("$(1)")); print("\n".join(dict.fromkeys(d["files"] + d["bench"]["files"])))'
+
+# Simulate one run with the assertions bound in: $(call power_gate_sim,BENCH,TEST,LOG)
+power_gate_sim = $(call bench_list,$(POWER_DESIGN_$(1))) > $(3).f && \
+  $(SIM_RUN) --threads $(POWER_SIM_THREADS) --build-threads $(POWER_SIM_THREADS) -f $(3).f $(SIM_MODELS) \
+  $(POWER_ASSERTS_$(1)) --top $(1) --seed 1 +test=$(2) +revision=B +period_ns=$(GRADE_PERIOD_NS) > $(3) 2>&1
+
+# The simulator's exit and the check of the log must both pass.
+power_gate_run = echo "sim: $(1) +test=$(2) with the SRAM gate assertions" && \
+  { $(call power_gate_sim,$(1),$(2),$(POWER_LOGS)/gates/$(1).$(2).log); status=$$?; \
+    python3 scripts/check_gate_runs.py --srams $(POWER_SRAMS_$(1)) --need $(POWER_NEED_$(2)) \
+      $(POWER_LOGS)/gates/$(1).$(2).log && test $$status -eq 0 \
+    || { grep -m5 '^ERROR' $(POWER_LOGS)/gates/$(1).$(2).log; echo "sim: FAIL $(1) +test=$(2), exit $$status"; exit 1; }; }
+
+.PHONY: test-power-gates check-power-mutants check-power-mutants-case
+test-power-gates: $(GRADE_RTL)
+	$(if $(filter lp,$(GRADE)),,$(error make: test-power-gates needs GRADE=lp))
+	@mkdir -p $(POWER_LOGS)/gates
+	@$(foreach run,$(POWER_RUNS),$(call power_gate_run,$(call power_bench,$(run)),$(call power_test,$(run))) &&) true
+	@echo "sim: every SRAM clock gate of release 1.3 keeps its rules in $(words $(POWER_RUNS)) runs"
+
+# Mutants of the power change against the unit bench of the SRAM wrappers and the runs above, one simulator
+# thread a job. Every test runs on every mutant, so that the table (results.tsv) shows which tests see it;
+# POWER_MUTANT_ALL= stops each mutant at the first test that catches it.
+POWER_MUTANT_JOBS ?= 3
+POWER_MUTANT_ALL ?= --all
+power_mutants = python3 scripts/rtl_mutants.py --rtl $(BUILD_DIR)/rtl --mutants $(1) --work $(2) \
+  --sim "$(SIM_RUN) --threads 1 --build-threads 1" --models "$(SIM_MODELS)" \
+  $(foreach bench,partition_tb gemv_tb sram_gate_scan,--bench $(bench)=$(POWER_DESIGN_$(bench)) \
+    --extra "$(bench)=$(POWER_ASSERTS_$(bench))") --top sram_gate_scan=sram_gate_scan \
+  $(foreach run,$(POWER_RUNS),--run "$(call power_bench,$(run)) +test=$(call power_test,$(run)) +revision=B") \
+  --checks sram_gate --unit "$(MAKE) --no-print-directory -C tests/unit sram_gate SRAM_GATE_RTL={rtl}" \
+  $(POWER_MUTANT_ALL) --jobs $(POWER_MUTANT_JOBS) $(3)
+
+check-power-mutants: $(GRADE_RTL)
+	$(if $(filter lp,$(GRADE)),,$(error make: check-power-mutants needs GRADE=lp))
+	@$(call power_mutants,tests/cases/power_mutants/mutants.txt,$(POWER_LOGS)/mutants,\
+	  --equivalent tests/cases/power_mutants/equivalent.txt)
+
+# The check on a mutant that changes only a comment: it must report a survivor and fail.
+check-power-mutants-case: $(GRADE_RTL)
+	$(if $(filter lp,$(GRADE)),,$(error make: check-power-mutants-case needs GRADE=lp))
+	@mkdir -p $(POWER_LOGS)
+	@if $(call power_mutants,tests/cases/power_mutants/no_effect.txt,$(POWER_LOGS)/mutants_case) \
+	  > $(POWER_LOGS)/mutants_case.out 2>&1; then \
+	  cat $(POWER_LOGS)/mutants_case.out; echo "mutants: FAIL the check passed a mutant without effect"; exit 1; fi
+	@grep -h 'SURVIVED\|FAIL' $(POWER_LOGS)/mutants_case.out
+	@echo "mutants: the check fails on a mutant without effect, as it must"
