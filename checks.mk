@@ -396,6 +396,36 @@ check-spare-reach-case:
 	  --require u_ingress)
 	@! grep -h '^spare-reach: FAIL u_fill_port' $(CASE_LOGS)/spare_reach.log
 
+# Release 1.3's run check of the SRAM gate assertions, on a fresh log of the partition's MBIST run with one
+# fault written into it at a time. It needs GRADE=lp, so check-cases leaves it out.
+GATE_RUN_CASES := $(CASE_LOGS)/sram_gate
+gate_run_check = $(PYTHON) scripts/check_gate_runs.py --srams $(POWER_SRAMS_partition_tb) --need $(POWER_NEED_mbist)
+
+.PHONY: check-gate-runs-case
+check-gate-runs-case: $(GRADE_RTL)
+	$(if $(filter lp,$(GRADE)),,$(error make: check-gate-runs-case needs GRADE=lp))
+	@echo "sram_gate: the run check must pass the partition's MBIST run and reject each fault written into its log"
+	@mkdir -p $(GATE_RUN_CASES)
+	@$(call power_gate_sim,partition_tb,mbist,$(GATE_RUN_CASES)/mbist.log); \
+	  $(gate_run_check) $(GATE_RUN_CASES)/mbist.log
+	@for fault in failed_sram missing_sram unparsed_line no_mbist bench_failed; do \
+	  sed -f $(CASE_DIR)/sram_gate/$$fault.sed $(GATE_RUN_CASES)/mbist.log > $(GATE_RUN_CASES)/$$fault.log; \
+	  ! cmp -s $(GATE_RUN_CASES)/mbist.log $(GATE_RUN_CASES)/$$fault.log \
+	    || { echo "sram_gate: FAIL $$fault.sed changed nothing"; exit 1; }; \
+	done
+	$(call expect_failure,sram_gate,$(GATE_RUN_CASES)/failed_sram.out,^sram_gate: .*u_wbank2_gate_check: FAIL with 3 errors,\
+	  $(gate_run_check) $(GATE_RUN_CASES)/failed_sram.log)
+	$(call expect_failure,sram_gate,$(GATE_RUN_CASES)/missing_sram.out,^sram_gate: 4 SRAMs reported. not 5,\
+	  $(gate_run_check) $(GATE_RUN_CASES)/missing_sram.log)
+	$(call expect_failure,sram_gate,$(GATE_RUN_CASES)/unparsed_line.out,^sram_gate: unparsed line: .*u_wbank0_gate_check,\
+	  $(gate_run_check) $(GATE_RUN_CASES)/unparsed_line.log)
+	$(call expect_failure,sram_gate,$(GATE_RUN_CASES)/no_mbist.out,^sram_gate: .*u_wbank3_gate_check: no cycles in MBIST,\
+	  $(gate_run_check) $(GATE_RUN_CASES)/no_mbist.log)
+	$(call expect_failure,sram_gate,$(GATE_RUN_CASES)/bench_failed.out,^sram_gate: the bench did not pass,\
+	  $(gate_run_check) $(GATE_RUN_CASES)/bench_failed.log)
+	$(call expect_failure,sram_gate,$(GATE_RUN_CASES)/no_log.out,^sram_gate: FAIL .*No such file,\
+	  $(gate_run_check) $(GATE_RUN_CASES)/no_such_run.log)
+
 CASE_TARGETS := check-slvt-case check-sram-slack-case check-clock-tree-case check-clock-slew-case \
   check-flat-timing-case check-scan-shift-case check-four-state-case check-mbist-map-case check-scan-map-case \
   check-scan-spare-case check-eco-map-case check-spare-reach-case

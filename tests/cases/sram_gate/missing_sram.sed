@@ -1,0 +1,2 @@
+# u_gather reports nothing
+/^sram_gate: .*u_gather_gate_check: /d
