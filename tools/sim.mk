@@ -155,10 +155,10 @@ test-revision-c: $(ECO_REVISION_C_RTL)
 # a time. At the engine's ports only ERR_FILL can take an event in a capture cycle, so mutants of the other
 # counters' restart show only in the unit bench.
 REVISION_C_MUTANT_JOBS ?= 4
-revision_c_mutants = python3 scripts/revision_c_mutants.py --design $(REVISION_C_DESIGN) --rtl $(ECO_REVISION_C_DIR)/rtl \
-  --mutants $(1) --work $(2) --sim "$(SIM_RUN)" --models "$(SIM_MODELS)" \
-  --run "+test=read_clear +revision=C" --run "+test=read_clear_order +revision=C" \
-  --unit "$(MAKE) --no-print-directory -C tests/unit command_unit" --jobs $(REVISION_C_MUTANT_JOBS)
+revision_c_mutants = python3 scripts/rtl_mutants.py --rtl $(ECO_REVISION_C_DIR)/rtl --mutants $(1) --file command_unit.sv \
+  --work $(2) --sim "$(SIM_RUN)" --models "$(SIM_MODELS)" --bench gemv_tb=$(REVISION_C_DESIGN) \
+  --run "gemv_tb +test=read_clear +revision=C" --run "gemv_tb +test=read_clear_order +revision=C" \
+  --unit "$(MAKE) --no-print-directory -C tests/unit command_unit REVISION_C_RTL={rtl}" --jobs $(REVISION_C_MUTANT_JOBS)
 
 check-revision-c-mutants: $(ECO_REVISION_C_RTL)
 	$(if $(GRADE),,$(error make: check-revision-c-mutants needs GRADE=1g3))
