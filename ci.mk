@@ -10,11 +10,12 @@ ci-model:
 	@echo "ci: reference model cases"
 	@$(MAKE) --no-print-directory -C tests/model check
 
-# Check the quantizer against the model over every FP16 value, and the command unit of interface revision C
-# (the grade's patched copy) cycle by cycle
+# Check the quantizer against the model over every FP16 value, the command unit of interface revision C
+# (the grade's patched copy) cycle by cycle, and release 1.3's SRAM wrappers with their clock gates
 ci-unit:
-	@echo "ci: quantizer against the model, and the revision-C command unit"
+	@echo "ci: quantizer against the model, the revision-C command unit and the gated SRAM wrappers"
 	@$(MAKE) --no-print-directory GRADE=1g3 eco-revision-c-rtl
+	@$(MAKE) --no-print-directory GRADE=lp grade-rtl
 	@$(MAKE) --no-print-directory -C tests/unit check
 
 # Run the sign-off checks that need only the sources
@@ -46,12 +47,17 @@ ci-grade:
 	@$(MAKE) --no-print-directory GRADE=1g3 check-release-2-1-def-case
 	@$(MAKE) --no-print-directory GRADE=1g3 check-revision-c-mutants
 
-# Release 1.3's RTL proved equal to release 1.2's at both levels, and the faulty clock gate that the proof
-# must reject
+# Release 1.3: its RTL proved equal to release 1.2's at both levels and the faulty clock gate that the proof
+# must reject, the SRAM clock gates' bound assertions in their five runs, the run check on faulty logs, and
+# the mutants of the gates, each stopped at the first test that catches it
 .PHONY: ci-power
 ci-power:
 	@$(MAKE) --no-print-directory GRADE=lp equiv-power
 	@$(MAKE) --no-print-directory GRADE=lp equiv-power-bad-case
+	@$(MAKE) --no-print-directory GRADE=lp test-power-gates
+	@$(MAKE) --no-print-directory GRADE=lp check-gate-runs-case
+	@$(MAKE) --no-print-directory GRADE=lp check-power-mutants POWER_MUTANT_ALL=
+	@$(MAKE) --no-print-directory GRADE=lp check-power-mutants-case
 
 # Every step runs, and the last line counts them for the CI log
 CI_STEPS ?= ci-model ci-unit bench-random-start test-revision-b ci-signoff-top ci-signoff-partition ci-flow \
