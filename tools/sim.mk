@@ -224,12 +224,34 @@ power_gate_run = echo "sim: $(1) +test=$(2) with the SRAM gate assertions" && \
       $(POWER_LOGS)/gates/$(1).$(2).log && test $$status -eq 0 \
     || { grep -m5 '^ERROR' $(POWER_LOGS)/gates/$(1).$(2).log; echo "sim: FAIL $(1) +test=$(2), exit $$status"; exit 1; }; }
 
-.PHONY: test-power-gates check-power-mutants check-power-mutants-case
+.PHONY: test-power-gates test-power-gates-all check-power-mutants check-power-mutants-case
 test-power-gates: $(GRADE_RTL)
 	$(if $(filter lp,$(GRADE)),,$(error make: test-power-gates needs GRADE=lp))
 	@mkdir -p $(POWER_LOGS)/gates
 	@$(foreach run,$(POWER_RUNS),$(call power_gate_run,$(call power_bench,$(run)),$(call power_test,$(run))) &&) true
 	@echo "sim: every SRAM clock gate of release 1.3 keeps its rules in $(words $(POWER_RUNS)) runs"
+
+# Every sign-off run of both benches with the assertions bound in, by hand. An SRAM need not be accessed in
+# every run, but every one must see reset and idle cycles.
+power_plusargs = python3 -c 'import json; print("\n".join(json.load(open("$(1)"))["bench"]["plusargs"]))'
+power_sweep = $(call bench_list,$(POWER_DESIGN_$(1))) > $(POWER_LOGS)/all/$(1).f && \
+  $(call power_plusargs,$(POWER_DESIGN_$(1))) | while read -r plusargs; do \
+    log=$(POWER_LOGS)/all/$(1).$$(echo $$plusargs | tr -c 'a-zA-Z0-9_\n' '_').log; \
+    echo "sim: $(1) $$plusargs with the SRAM gate assertions" | tee -a $(POWER_LOGS)/all/runs.txt; \
+    $(SIM_RUN) --threads $(POWER_SIM_THREADS) --build-threads $(POWER_SIM_THREADS) -f $(POWER_LOGS)/all/$(1).f \
+      $(SIM_MODELS) $(POWER_ASSERTS_$(1)) --top $(1) --seed 1 $$plusargs +period_ns=$(GRADE_PERIOD_NS) > $$log 2>&1; \
+    status=$$?; \
+    python3 scripts/check_gate_runs.py --srams $(POWER_SRAMS_$(1)) --need reset,closed $$log && test $$status -eq 0 \
+      || echo "$(1) $$plusargs" >> $(POWER_LOGS)/all/failed.txt; \
+  done
+
+test-power-gates-all: $(GRADE_RTL)
+	$(if $(filter lp,$(GRADE)),,$(error make: test-power-gates-all needs GRADE=lp))
+	@rm -rf $(POWER_LOGS)/all && mkdir -p $(POWER_LOGS)/all && touch $(POWER_LOGS)/all/failed.txt
+	@$(call power_sweep,partition_tb) && $(call power_sweep,gemv_tb)
+	@test ! -s $(POWER_LOGS)/all/failed.txt || { sed 's/^/sim: FAIL /' $(POWER_LOGS)/all/failed.txt; exit 1; }
+	@test -s $(POWER_LOGS)/all/runs.txt || { echo "sim: FAIL no run found in the design descriptions"; exit 1; }
+	@echo "sim: all $$(wc -l < $(POWER_LOGS)/all/runs.txt) sign-off runs of both benches keep the SRAM gate rules"
 
 # Mutants of the power change against the unit bench of the SRAM wrappers and the runs above, one simulator
 # thread a job. Every test runs on every mutant, so that the table (results.tsv) shows which tests see it;
