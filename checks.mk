@@ -396,6 +396,16 @@ check-spare-reach-case:
 	  --require u_ingress)
 	@! grep -h '^spare-reach: FAIL u_fill_port' $(CASE_LOGS)/spare_reach.log
 
+# Release 1.3's patch must gate the SRAM clocks without a register or latch of its own.
+.PHONY: check-power-patch check-power-patch-case
+check-power-patch:
+	@$(PYTHON) scripts/check_power_patch.py power/release_1_3.patch
+
+check-power-patch-case:
+	@echo "power-patch: the check must reject a gate whose enable is registered"
+	$(call expect_failure,power-patch,$(CASE_LOGS)/power_patch.log,^power-patch: rtl/sram_256x64.sv: .* adds an always_ff block,\
+	  $(PYTHON) scripts/check_power_patch.py $(CASE_DIR)/power_patch/late_enable.patch)
+
 # Release 1.3's run check of the SRAM gate assertions, on a fresh log of the partition's MBIST run with one
 # fault written into it at a time. It needs GRADE=lp, so check-cases leaves it out.
 GATE_RUN_CASES := $(CASE_LOGS)/sram_gate
@@ -428,7 +438,7 @@ check-gate-runs-case: $(GRADE_RTL)
 
 CASE_TARGETS := check-slvt-case check-sram-slack-case check-clock-tree-case check-clock-slew-case \
   check-flat-timing-case check-scan-shift-case check-four-state-case check-mbist-map-case check-scan-map-case \
-  check-scan-spare-case check-eco-map-case check-spare-reach-case
+  check-scan-spare-case check-eco-map-case check-spare-reach-case check-power-patch-case
 
 check-cases:
 	@passed=0; failed=0; \
