@@ -48,12 +48,14 @@ ci-grade:
 	@$(MAKE) --no-print-directory GRADE=1g3 check-revision-c-mutants
 
 # Release 1.3: its RTL proved equal to release 1.2's at both levels and the faulty clock gate that the proof
-# must reject, the SRAM clock gates' bound assertions in their five runs, the run check on faulty logs, and
-# the mutants of the gates, each stopped at the first test that catches it
+# must reject, the patch without a register, the SRAM clock gates' bound assertions in their five runs, the
+# run check on faulty logs, and the mutants of the gates, each stopped at the first test that catches it
 .PHONY: ci-power
 ci-power:
 	@$(MAKE) --no-print-directory GRADE=lp equiv-power
 	@$(MAKE) --no-print-directory GRADE=lp equiv-power-bad-case
+	@$(MAKE) --no-print-directory check-power-patch
+	@$(MAKE) --no-print-directory check-power-patch-case
 	@$(MAKE) --no-print-directory GRADE=lp test-power-gates
 	@$(MAKE) --no-print-directory GRADE=lp check-gate-runs-case
 	@$(MAKE) --no-print-directory GRADE=lp check-power-mutants POWER_MUTANT_ALL=
