@@ -41,6 +41,21 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
+# Report the worst paths from the input ports and to the output ports
+# A port path's slack bounds the tolerance of the clock reference that the integration guide states.
+foreach {check delay} {setup max hold min} {
+  foreach {side ports} [list from [all_inputs] to [all_outputs]] {
+    set paths [find_timing_paths -path_delay $delay -$side $ports -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      puts "$tag no $check path $side the ports"
+      continue
+    }
+    set path [lindex $paths 0]
+    puts [format "%s port paths %s the ports, %s worst %s ps, %s to %s" $tag $side $check \
+      [sta::format_time [$path slack] 1] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  }
+}
+
 # Write the worst paths for reading
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
   > $::env(FLAT_PATHS)
