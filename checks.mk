@@ -173,8 +173,8 @@ CLOCK_LIMITS = CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$
 # their clock reference. Each tolerance is held under the smallest flat slack of a port path, so that a build
 # within it cannot take more than the interface's margin.
 # The 1.3 GHz grade keeps release 2.0's measured mean (run U5, smallest port slack 7.7 ps). Release 1.3 keeps
-# release 1.2's (334.1 ps slow and 224.1 ps fast in the flow report of R5, smallest flat port slack 28.4 ps), within
-# 10 ps.
+# release 1.2's (334.1 ps slow and 224.1 ps fast in the flow report of R5) within 10 ps, under its smallest flat
+# port slack (16.6 ps, hold from fill_tdata at the fast corner, layout L5).
 GRADE_CLOCK_PLAN_1g3 := CLOCK_TRUNK_SHARE=280 CLOCK_TOP_MEAN=346.4 CLOCK_TOP_MEAN_FAST=232.0 CLOCK_TOP_TOLERANCE=7.5
 GRADE_CLOCK_PLAN_lp := CLOCK_TRUNK_SHARE=280 CLOCK_TOP_MEAN=334.1 CLOCK_TOP_MEAN_FAST=224.1 CLOCK_TOP_TOLERANCE=10
 GRADE_CLOCK_PLAN := $(if $(GRADE),$(GRADE_CLOCK_PLAN_$(GRADE)))
