@@ -68,3 +68,18 @@ gemv_partition_1g3,setup_slack_ns,0.03099
 gemv_partition_1g3,synth_cells,22409
 gemv_partition_1g3,timed_endpoints,39126
 gemv_partition_1g3,wire_length_um,171925
+gemv_partition_lp,bench_steady_end_ns,9393.7
+gemv_partition_lp,bench_steady_start_ns,2569.8
+gemv_partition_lp,bench_tile_cycles,2048
+gemv_partition_lp,cell_area_um2,4360.31
+gemv_partition_lp,core_area_um2,11810.6
+gemv_partition_lp,die_area_um2,12285.7
+gemv_partition_lp,excepted_endpoints,0
+gemv_partition_lp,exceptions,3
+gemv_partition_lp,hold_slack_ns,0.013012
+gemv_partition_lp,period_ns,0.833
+gemv_partition_lp,power_mw,30.4121
+gemv_partition_lp,setup_slack_ns,0.03228
+gemv_partition_lp,synth_cells,22202
+gemv_partition_lp,timed_endpoints,39141
+gemv_partition_lp,wire_length_um,162121

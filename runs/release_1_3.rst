@@ -1,0 +1,157 @@
+Release 1.3, layouts L1 to L5 and sign-off
+==========================================
+
+Release 1.3 is release 1.2 built again on all layers with a clock gate in
+front of every SRAM (design plan, section Release 1.3, power at 1.2 GHz).
+Every layout below is ``make GRADE=lp layout`` from the sources of its
+commit, in ``build/lp``, with the router's thread counts of release 1.2.
+Slack is the flow's, in ps, at the slow corner with 5% OCV and 25 ps of
+setup uncertainty; hold is at the fast corner. Clock figures are before
+derate unless a line says otherwise.
+
+Partition
+---------
+
+The partition was laid out once and kept through L1 to L5. Synthesis gave
+22,202 cells (6,180 registers, 69 clock gates, 5 of them the SRAMs') and met
+833 ps by its own estimate with 2 ps to spare. Each SRAM gate was placed by
+its macro's clock pin and driven from the net above the nearest register
+leaf, in place of release 1.2's SRAM clock buffer.
+
+.. list-table:: Partition of release 1.3 (flow's final report)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.2 (R5)
+     - Release 1.3
+   * - setup, slow
+     - +34.9
+     - +26.5
+   * - hold, fast, after the ECO stage
+     - +6.9
+     - +13.8
+   * - clock insertion, slow
+     - 185.6 (latest)
+     - 163.3 to 190.9
+   * - SRAM clock pins, slow
+     -
+     - 176.9 to 189.9
+   * - clock slew
+     -
+     - 49.8
+   * - router DRC
+     - 0
+     - 0
+
+The first trial used the RTL's ICGx1 in front of each SRAM, then an ICGx4.
+The ICGx4 drove the macro's clock pin at 82.9 ps of slew and left the SRAM
+clocks 40 to 60 ps after the registers around them. The ICGx8DC (SLVT)
+drives it in 24 to 36 ps, and the SRAM clocks now fall among the register
+arrivals (163.3 to 190.9 ps). The hold repair and the ECO stage use 12 and
+14 ps of margin, which took the fast-corner hold from +10.4 to +13.8 ps.
+
+Setup fell by 8.4 ps against release 1.2. The flow repairs the SRAM paths
+against 40 ps of extra margin after the tree (design plan, Clock plan of
+release 1.3), and the skew bound of 25 ps leaves the tree less room to help
+the worst paths. The worst path is in the FP ring, as in release 1.2.
+
+Top, L1 to L5
+-------------
+
+Synthesis gave the top 13,070 cells (3,160 registers, 57 clock gates, 3 of
+them the SRAMs'). Each attempt below changed the clock tree only. The
+function, the gates and their power are the same in all five, so the power
+estimate of the change did not move between them (section Power below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 10 10 12 12 12 12
+
+   * - Run
+     - Settings
+     - Setup
+     - Hold
+     - Top registers, slow / fast
+     - Flat spread, slow
+     - Clock slew
+     - Miss
+   * - L1
+     - aim 333 ps, two trunk buffers, 20 ps pads
+     - +33.2
+     - +12.4
+     - 321.9 / 217.7
+     - 64.1
+     - 76.1
+     - mean 12.2 ps early, slew
+   * - L2
+     - aim 345 ps
+     - +67.8
+     - +13.6
+     - 337.0 / 227.4
+     - 52.7
+     - 75.9
+     - slew 0.9 ps over the aim
+   * - L3
+     - three trunk buffers
+     - +43.0
+     - +13.3
+     - 343.9 / 228.8
+     - 51.7
+     - 70.2
+     - mean 9.8 ps late
+   * - L4
+     - aim 337 ps
+     - +44.8
+     - +12.7
+     - 327.6 / 218.3
+     - 60.9
+     - 70.3
+     - flat skew 101.8 ps
+   * - L5
+     - pads of about 10 ps
+     - +46.4
+     - +12.1
+     - 333.5 / 220.1
+     - 53.3
+     - 70.0
+     - flat skew 94.8 ps, over the 90 ps aim
+
+L1 came out 12.2 ps under release 1.2's reference of 334.1 ps: the taps were
+balanced to 333 ps, the repair after the tree left them at 327.0 ps and
+routing at 321.9 ps. Its clock slew was 76.1 ps at the split buffer's input
+(``clk_split/A``), at the end of the trunk's last stage, which drives 136 um
+of M7. L2 aimed at 345 ps and came within 2.9 ps of the reference, but the
+slew stayed at 75.9 ps, since the trunk wire is the same.
+
+L3 gave the trunk a third buffer. The slew fell to 70.2 ps, now at the top
+SRAM gates' clock pins, but every sink came 6 ps later and the mean was
+9.8 ps over the reference. L4 aimed at 337 ps, and the north taps took one
+pad of about 20 ps less than the others. Their registers arrived 25 ps under
+the mean, and the flat skew rose to 101.8 ps (own clock check), over the
+100 ps limit:
+
+::
+
+  clock-tree: gemv_engine func slow PASS mean arrival of the top's 3197 registers 327.6 ps, stated 334.1 ps within 10 ps
+  clock-tree: gemv_engine func slow FAIL skew 101.8 ps (late arrivals alone 52.9 ps), at most 100 ps
+
+L5 pads the taps with BUFx2 in steps of about 10 ps, so that each tap lands
+within half a step of the aim. The mean is 333.5 ps at the slow corner and
+220.1 ps at the fast one, and the flat skew 94.8 ps:
+
+::
+
+  cts: taps balanced to the stated 337.0 ps at the slow corner, pads north 2 south 2 middle 7, flat spread 90.6 ps
+  clock-tree: gemv_engine func slow PASS mean arrival of the top's 3197 registers 333.5 ps, stated 334.1 ps within 10 ps
+  clock-tree: gemv_engine func slow PASS skew 94.8 ps (late arrivals alone 44.2 ps), at most 100 ps
+  clock-tree: gemv_engine func slow PASS clock slew 70.0 ps over 56058 pins at u_act_buf0\/u_clock_gate\/u_cell/CLK, at most 80 ps
+
+The flat skew misses its aim of 90 ps by 4.8 ps. L2, L3 and L5 all spread
+the flat insertion over 51.7 to 53.3 ps before derate, from the top's
+earliest registers, about 22 ps before their mean, to the partitions' latest
+sinks. With the top's registers held at release 1.2's mean, closing the aim
+would take a shorter partition tree or a narrower spread of the top's own
+registers. L5 was kept, since it meets every limit and keeps 5.2 ps to the
+skew limit, against release 1.2's 4.4 ps.
+L5 was built twice from its settings, with the same DEFs.
