@@ -57,12 +57,12 @@ equiv-bad-case: $(call equiv_inputs,gemv_partition) $(EQUIV_CASE)
 
 # Release 1.3's RTL against release 1.2's, with each SRAM clock gate taken as an enable
 # Both releases are read as generic gates, so that their registers pair by name. The macros are the access
-# models of models/equiv, whose registers record every access.
+# models of tests/power/equiv_models, whose registers record every access.
 EQUIV_POWER_RUN := $(TOOLS_DIR)/equiv_power.sh
 EQUIV_POWER_DIR := $(BUILD_DIR)/equiv_power
 EQUIV_GATE_LIBS := $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
   $(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-EQUIV_MODELS := $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(CURDIR)/models/equiv/$(macro).sv)
+EQUIV_MODELS := $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(CURDIR)/tests/power/equiv_models/$(macro).sv)
 EQUIV_NEW_GATES_gemv_partition ?= 5
 EQUIV_NEW_GATES_gemv_engine ?= 3
 
