@@ -10,7 +10,10 @@ to S3 from a second one. A later change to the architecture is checked in the
 same way and added here: rows G1 to G5 are the 1.3 GHz grade's (design plan,
 section The 1.3 GHz grade), and rows C1 to C4 are those of interface revision
 C on the grade (design plan, section Revision C on the grade). Rows V1 to V4
-come from a review of release 2.0 against its own records.
+come from a review of release 2.0 against its own records. Rows P1 to P5 are
+those of release 1.3, the 1.2 GHz product built again for power (design
+plan, section Release 1.3, power at 1.2 GHz), and rows W1 to W4 come from a
+review of release 2.1 against its own records.
 
 Testbench runs are named by their ``+test=`` argument.
 
@@ -338,4 +341,97 @@ Testbench runs are named by their ``+test=`` argument.
        the reset in mid-traffic, ``limits`` the read-and-clear cases and
        ``mbist`` their order against MBIST and CLEAR_COUNTERS.
      - Release 2.1's whole sign-off bench (run U7).
-
+   * - P1
+     - high
+     - The plan took the SRAMs' 101.5 mW as a constant and left their clock
+       pins ungated. Sign-off adds to it what the fakeram Liberty gives for
+       the workload, 1.345 pJ on each clock edge whether or not the SRAM is
+       enabled, which was 17.0 of the partition's 39.00 mW in release 1.2.
+     - The breakdown gives the macros' constant and clock-pin parts apart.
+       Every SRAM clock passes a clock gate opened by its enable and held
+       open in MBIST, and the saving of these gates is stated apart from
+       the rest, since a compiled SRAM's chip enable would save much of it
+       by itself.
+     - The power record's breakdown of release 1.2 (run B1) and release
+       1.3's sign-off at both levels, its macro and clock figures, and the
+       integration guide's section Release 1.3.
+   * - P2
+     - high
+     - Release 1.3 under release 1.2's level names would fail the record
+       check of one release or the other, and the top would count whichever
+       partition ran last. Nothing would check 303 mW.
+     - Levels ``gemv_partition_lp`` and ``gemv_engine_lp`` with their own
+       constraints, flow settings, sign-off configurations and build folder
+       (``make GRADE=lp``), and locked limits with goals of 35.0 mW a
+       partition and 303 mW an engine.
+     - Release 1.3's whole sign-off at both levels (goals, levels and
+       record), and release 1.2's DEFs rebuilt equal to run R6's on the same
+       checkout.
+   * - P3
+     - high
+     - A flop added to register an enable has no partner in release 1.2,
+       so the register-matched proof fails, and an enable registered from
+       the previous cycle loses an access in the first cycle after reset.
+     - Each SRAM gate's enable is the SRAM's own ``enable`` input or the
+       MBIST open signal, a same-cycle function of existing registers. No
+       flop is added, and ``check-power-patch`` rejects a patch that adds a
+       register or latch.
+     - ``make GRADE=lp equiv-power`` (registers one to one, gates as
+       enables) with its faulty gate, the SRAM gate assertions in the
+       bench's workload and MBIST runs, and the gate mutants (``make
+       ci``).
+   * - P4
+     - high
+     - A clock gate on a register that samples or drives a port of its
+       level races the bench's input changes and moves the port registers
+       against their 5% window.
+     - Release 1.3 gates only the SRAMs' clocks. No register's clock
+       changed.
+     - Every bench and gate-level run of release 1.3's sign-off at both
+       levels, and its port-register skew items.
+   * - P5
+     - medium
+     - A gated subtree balanced below its gate is late by the gate's delay,
+       against the SRAM paths' margin and the flat skew's 4.4 ps to its
+       limit.
+     - Each SRAM gate stands where the SRAM clock buffer stood, driven from
+       the net above the nearest register leaf, and is an ICGx8DC, so the
+       SRAM is clocked among the registers around it. No register is gated.
+     - The own clock check with the gated sinks (flat skew 94.8 ps, slew
+       70.0 ps) and the SRAM slack check (72.5 ps worst) on layout L5.
+   * - W1
+     - medium
+     - Neither functional ECO of releases 1.2 and 2.1 went in on the spare
+       cells. An island held one AO21 and two AO22, every logic gate was x1,
+       and no island stood near the spine's status registers.
+     - Release 1.3's top has 34 islands of 25 cells: 18 on the spine by the
+       stations and 16 in the north band by the ingress, sequencer and
+       command unit, each with AO22, AO21, AO221, OA21, OA22 and OA211 of x2
+       drive and two BUFx4.
+     - ``make GRADE=lp check-spare-reach`` on layout L5, every unit within
+       85 um of an island.
+   * - W2
+     - low
+     - The two ECO scripts repeated each other's state, compare-point and
+       compare helpers, and revision C's was one long function.
+     - Both are split into named steps, with the shared helpers in
+       ``scripts/eco_netlist.py``.
+     - Release 1.2's layout rebuilt equal to run R6's DEFs and release
+       2.1's to run E3's (``make check-release-1-2-def``, ``make GRADE=1g3
+       check-release-2-1-def``).
+   * - W3
+     - low
+     - The README was 32 KB with three release sections.
+     - The README keeps the design, status, targets, releases and usage,
+       and each release's section and weaknesses moved to the releases
+       document.
+     - README and releases document.
+   * - W4
+     - medium
+     - Release 1.2 keeps 4.4 ps of flat skew to its limit, +6.9 ps of
+       partition hold at the fast corner, and 73.0 ps of clock-path slew.
+     - Release 1.3 aims at 90 ps of flat skew, 10 ps of partition hold and
+       75 ps of slew.
+     - Release 1.3 keeps +13.0 ps of partition hold at sign-off and 70.0 ps
+       of slew, and reaches 94.8 ps of flat skew, 4.8 ps over its aim (own
+       clock check on layout L5).
