@@ -38,6 +38,25 @@ gemv_engine_1g3,setup_slack_ns,0.018954
 gemv_engine_1g3,synth_cells,13067
 gemv_engine_1g3,timed_endpoints,29583
 gemv_engine_1g3,wire_length_um,534593
+gemv_engine_lp,bench_mbist_cycles,2593
+gemv_engine_lp,bench_refill_cycles,1296
+gemv_engine_lp,bench_tile_cycles,2049
+gemv_engine_lp,bench_tile_cycles_0,2049
+gemv_engine_lp,bench_tile_cycles_16,2049
+gemv_engine_lp,bench_tile_cycles_4,2049
+gemv_engine_lp,cell_area_um2,3026.65
+gemv_engine_lp,core_area_um2,146599
+gemv_engine_lp,die_area_um2,148329
+gemv_engine_lp,excepted_endpoints,6
+gemv_engine_lp,exceptions,5
+gemv_engine_lp,hold_slack_ns,0.01033
+gemv_engine_lp,max_delays_ns,0.4
+gemv_engine_lp,period_ns,0.833
+gemv_engine_lp,power_mw,263.279
+gemv_engine_lp,setup_slack_ns,0.046683
+gemv_engine_lp,synth_cells,13070
+gemv_engine_lp,timed_endpoints,29589
+gemv_engine_lp,wire_length_um,532127
 gemv_partition,bench_steady_end_ns,9393.7
 gemv_partition,bench_steady_start_ns,2569.8
 gemv_partition,bench_tile_cycles,2048
