@@ -12,3 +12,7 @@ check_sim = taskset -c $(CHECKS_CPUS) $(SIM_RUN) --threads $(CHECKS_THREADS) --b
 
 # Simulate a netlist with the kit's cell models, without their timing
 check_sim_gates = $(call check_sim,$(1),$(2)) -nospecify
+
+# Run the power breakdown's Tcl session in OpenROAD, which reads the sign-off's database and activity
+POWER_CPUS ?= $(CHECKS_CPUS)
+POWER_TIMER = taskset -c $(POWER_CPUS) openroad -no_splash -no_init -threads $(CHECKS_THREADS) -exit
