@@ -264,3 +264,30 @@ $(HANDOFF_DIR)/manifest.txt: $(BUILD_DIR)/gemv_partition/views/routed.txt $(TOP_
 	  --partition-output $(HANDOFF_DIR)/gemv_partition/gemv_partition_mbist_map.txt
 	@cd $(HANDOFF_DIR) && find gemv_partition gemv_engine -type f | sort | xargs sha256sum > manifest.txt.new && mv manifest.txt.new manifest.txt
 	@echo "handoff: $$(wc -l < $@) files in $(HANDOFF_DIR), listed with their hashes in manifest.txt"
+
+# Power breakdown of a signed-off level
+# LEVEL names the level's configuration, POWER_SIGNOFF_DIR its sign-off output folder and POWER_DIR the folder
+# of the tables. A top takes each partition's power from the partition's sign-off output folder, POWER_BLOCK_DIR.
+LEVEL ?= $(PARTITION_LEVEL)
+POWER_SIGNOFF_DIR ?= $(SIGNOFF_DIR)/$(LEVEL)
+POWER_BLOCK_DIR ?= $(SIGNOFF_DIR)/$(PARTITION_LEVEL)
+POWER_DIR ?= $(BUILD_DIR)/power/$(LEVEL)
+POWER_BREAKDOWN = $(PYTHON) scripts/power_breakdown.py --timer "$(POWER_TIMER)"
+
+.PHONY: power-breakdown power-breakdown-case
+power-breakdown:
+	@$(POWER_BREAKDOWN) --signoff $(POWER_SIGNOFF_DIR) --config signoff/$(LEVEL).toml --out $(POWER_DIR) \
+	  $(if $(filter gemv_engine%,$(LEVEL)),--block gemv_partition=$(POWER_BLOCK_DIR))
+
+# The breakdown on a sign-off folder with a broken power table, and on one without its activity: both must fail
+power-breakdown-case:
+	@echo "power-breakdown: the breakdown must reject a power table with a broken line"
+	$(call expect_failure,power-breakdown,$(CASE_LOGS)/power_breakdown_line.log,^power-breakdown: FAIL .*instances.tsv line 4: unparsed,\
+	  $(POWER_BREAKDOWN) --signoff $(CASE_DIR)/power_breakdown/broken_line --config signoff/gemv_partition.toml \
+	  --out $(CASE_LOGS)/power_breakdown)
+	@echo "power-breakdown: the breakdown must reject a sign-off folder without the workload's activity"
+	$(call expect_failure,power-breakdown,$(CASE_LOGS)/power_breakdown_missing.log,^power-breakdown: FAIL missing .*activity.tcl,\
+	  $(POWER_BREAKDOWN) --signoff $(CASE_DIR)/power_breakdown/no_activity --config signoff/gemv_partition.toml \
+	  --out $(CASE_LOGS)/power_breakdown)
+
+CASE_TARGETS += power-breakdown-case
