@@ -243,18 +243,22 @@ def read_pins(path):
 
 
 # Attribution
-def attribute(base, loads):
-    """The unit of each instance: the first part of its name, or for an unnamed cell the unit of most of its loads."""
+def attribute(base, loads, blocks, groups):
+    """The unit of each instance: the first part of its name, or for an unnamed cell the unit of most of its loads.
+
+    A macro at the level's top is a unit of its own, and the cells that drive it count apart."""
     unit = {}
     for name, row in base.items():
-        if PHYSICAL.match(row["cell"]):
+        head = re.split(r"[./]", name, maxsplit=1)
+        if name in blocks:
+            unit[name] = name
+        elif PHYSICAL.match(row["cell"]):
             unit[name] = "(fill, taps)"
-        elif name.startswith("spare_part"):
+        elif name.startswith("spare_"):
             unit[name] = "(spare cells)"
-        elif name.startswith("clkbuf_") or name.startswith("clkload"):
+        elif groups.get(name) == "clock" and (len(head) == 1 or UNNAMED.match(name)):
             unit[name] = "(clock tree)"
         elif not UNNAMED.match(name):
-            head = re.split(r"[./]", name, maxsplit=1)
             unit[name] = head[0] if len(head) > 1 else "(level)"
     # Walk back from the named cells until no unnamed cell has a named load left
     changed = True
@@ -263,7 +267,7 @@ def attribute(base, loads):
         for name in base:
             if name in unit:
                 continue
-            votes = Counter(unit[load] for load in loads.get(name, []) if load in unit)
+            votes = Counter("(block inputs)" if load in blocks else unit[load] for load in loads.get(name, []) if load in unit)
             if votes:
                 unit[name] = max(sorted(votes), key=votes.get)
                 changed = True
@@ -273,7 +277,8 @@ def attribute(base, loads):
 
 
 def register_group(name):
-    return re.sub(r"\[\d+\]", "[*]", re.sub(r"\$.*$", "", name))
+    name = re.sub(r"\[\d+\]", "[*]", re.sub(r"\$.*$", "", name))
+    return re.sub(r"^(spare_\w+?)_\d+_", r"\1_*_", name)
 
 
 def split(name, base, mine, group, constant):
@@ -387,7 +392,8 @@ def breakdown(args):
         raise Fault(f"the session's power differs from the sign-off's by {drift * 1e3:.4f} mW")
 
     # Split every instance into groups
-    unit = attribute(base, loads)
+    blocks = {name for name in base if mine[name]["class"] == "macro" and not re.search(r"[./]", name)}
+    unit = attribute(base, loads, blocks, groups)
     masters, parts, group_of = {}, {}, {}
     for name, row in base.items():
         group_of[name] = "macro" if mine[name]["class"] == "macro" else groups.get(name, "combinational")
@@ -469,7 +475,7 @@ def breakdown(args):
                      mw(part["macro_other"] + part["leakage"]), saving])
     if rows:
         text.append(heading("SRAMs", "-"))
-        text.append(rst_table(["SRAM", "macro", "access (%)", "write (%)", "clock edges (%)", "clock gate",
+        text.append(rst_table(["SRAM", "macro", "access (%)", "we_in high (%)", "clock edges (%)", "clock gate",
                                "const", "clock pin", "other", "gate saves"], rows))
 
     # Register groups
