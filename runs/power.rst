@@ -34,8 +34,8 @@ logic            internal and switching power of all other cells
 leakage          leakage of every cell and SRAM
 ===============  ==============================================================
 
-Release 1.2 and 1.3 by group
-----------------------------
+Breakdown of release 1.2
+------------------------
 
 Release 1.2 is the clean rebuild of run R10, and release 1.3 the partition
 of layout L5 (Release 1.3, layouts L1 to L5 and sign-off) with its whole
@@ -65,15 +65,13 @@ macro figures. The engine of release 1.2 is 8 x 38.9998 + 25.0401 =
 (16.15 at the clock pins), their constants 12.0 and the standard cells 10.0.
 
 Partition by unit
------------------
+~~~~~~~~~~~~~~~~~
 
 A unit is a top-level RTL instance of the level. Synthesis flattens the
 netlist and leaves about 15,600 of the partition's cells unnamed, so each
 unnamed cell counts with the unit that most of its loads belong to, working
 back from the registers and SRAMs. ``(clock tree)`` holds the tree's own
-buffers and ``(fill, taps)`` the physical cells, which draw nothing.
-
-Release 1.2, run R10:
+buffers.
 
 =============  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
 unit           macro const  macro clock  macro other  tree cells  tree wires  reg clock  reg data  logic  leakage   total
@@ -95,33 +93,11 @@ others               0.000        0.000        0.000       0.000       0.000    
 total               12.000       16.147        0.199       0.800       1.192      2.950     1.322  3.707    0.684  39.000
 =============  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
 
-Release 1.3, layout L5:
+``others`` are the spare cells, the port buffers, the level's own reset flop
+and the fill and tap cells, which draw nothing.
 
-=============  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
-unit           macro const  macro clock  macro other  tree cells  tree wires  reg clock  reg data  logic  leakage   total
-=============  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
-u_gather             4.000        0.442        0.009       0.003       0.002      0.000     0.000  0.081    0.130   4.666
-u_int                0.000        0.000        0.000       0.042       0.019      0.990     0.746  2.637    0.011   4.444
-u_wbank0             2.000        1.816        0.040       0.005       0.008      0.000     0.000  0.079    0.129   4.079
-u_wbank1             2.000        1.816        0.039       0.005       0.008      0.000     0.000  0.073    0.129   4.071
-u_wbank2             2.000        1.816        0.039       0.004       0.008      0.000     0.000  0.011    0.129   4.009
-u_wbank3             2.000        1.816        0.039       0.004       0.008      0.000     0.000  0.000    0.129   3.997
-u_fp                 0.000        0.000        0.000       0.009       0.001      0.779     0.449  0.623    0.009   1.870
-(clock tree)         0.000        0.000        0.000       0.637       1.104      0.000     0.000  0.000    0.011   1.753
-u_merge              0.000        0.000        0.000       0.000       0.000      0.509     0.042  0.077    0.003   0.631
-u_fill               0.000        0.000        0.000       0.003       0.001      0.365     0.050  0.055    0.002   0.476
-u_pass               0.000        0.000        0.000       0.000       0.000      0.163     0.026  0.038    0.000   0.227
-u_bist               0.000        0.000        0.000       0.000       0.000      0.081     0.000  0.004    0.000   0.086
-u_results            0.000        0.000        0.000       0.004       0.000      0.034     0.013  0.019    0.001   0.072
-others               0.000        0.000        0.000       0.000       0.000      0.025     0.000  0.005    0.000   0.031
-total               12.000        7.707        0.166       0.716       1.161      2.947     1.326  3.703    0.684  30.412
-=============  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
-
-``others`` are the spare cells, the port buffers and the level's own reset
-flop.
-
-Engine top by unit, release 1.2
--------------------------------
+Engine top by unit
+~~~~~~~~~~~~~~~~~~
 
 ``(block inputs)`` holds the spine's buffers that drive the partitions' input
 ports, 3,346 cells.
@@ -148,6 +124,34 @@ total                      5.500        9.688        0.054       0.959       1.2
 
 ``others`` are the command unit, the MBIST controller and station, the
 control station, the reset units, the port buffers and the spare cells.
+
+Breakdown of release 1.3
+------------------------
+
+Release 1.3's partition of layout L5 differs from release 1.2's in its SRAM
+rows, where each SRAM's clock pin now draws its access share of release
+1.2's 3.229 mW. Every other unit is within 0.04 mW of release 1.2's, and the
+clock tree's own buffers draw 0.07 mW less.
+
+=============  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
+unit           macro const  macro clock  macro other  tree cells  tree wires  reg clock  reg data  logic  leakage   total
+=============  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
+u_gather             4.000        0.442        0.009       0.003       0.002      0.000     0.000  0.081    0.130   4.666
+u_int                0.000        0.000        0.000       0.042       0.019      0.990     0.746  2.637    0.011   4.444
+u_wbank0             2.000        1.816        0.040       0.005       0.008      0.000     0.000  0.079    0.129   4.079
+u_wbank1             2.000        1.816        0.039       0.005       0.008      0.000     0.000  0.073    0.129   4.071
+u_wbank2             2.000        1.816        0.039       0.004       0.008      0.000     0.000  0.011    0.129   4.009
+u_wbank3             2.000        1.816        0.039       0.004       0.008      0.000     0.000  0.000    0.129   3.997
+u_fp                 0.000        0.000        0.000       0.009       0.001      0.779     0.449  0.623    0.009   1.870
+(clock tree)         0.000        0.000        0.000       0.637       1.104      0.000     0.000  0.000    0.011   1.753
+u_merge              0.000        0.000        0.000       0.000       0.000      0.509     0.042  0.077    0.003   0.631
+u_fill               0.000        0.000        0.000       0.003       0.001      0.365     0.050  0.055    0.002   0.476
+u_pass               0.000        0.000        0.000       0.000       0.000      0.163     0.026  0.038    0.000   0.227
+u_bist               0.000        0.000        0.000       0.000       0.000      0.081     0.000  0.004    0.000   0.086
+u_results            0.000        0.000        0.000       0.004       0.000      0.034     0.013  0.019    0.001   0.072
+others               0.000        0.000        0.000       0.000       0.000      0.025     0.000  0.005    0.000   0.031
+total               12.000        7.707        0.166       0.716       1.161      2.947     1.326  3.703    0.684  30.412
+=============  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
 
 SRAMs and clock gates
 ---------------------
