@@ -429,8 +429,12 @@ def breakdown(args):
     text = [heading(title, "="),
             f"Sign-off power_mw is {figures['power_mw']:.3f} mW with the clock {source} at {period_ns:.4g} ns. "
             f"The parts below add up to {total * 1e3:.4f} mW, a residual of {residual:+.4f} mW. The session that "
-            f"splits off the clock pins computes each instance's power within {drift * 1e3:.4f} mW in all of the "
-            f"sign-off's. Power is in mW.\n",
+            f"splits off the clock pins differs from the sign-off's power by {drift * 1e3:.4f} mW over all "
+            f"instances. Power is in mW.\n",
+            heading("Power by group", "-"),
+            rst_table(["group", "mW", "share (%)"],
+                      [*([label, mw(sums[key]), pct(sums[key] / total)] for key, label in COLUMNS),
+                       ["total", mw(total), "100.0"]]),
             heading("Power by unit", "-"), rst_table(["unit", "cells", *(label for _, label in COLUMNS), "total"], rows)]
 
     # Clock gates
