@@ -37,31 +37,32 @@ leakage          leakage of every cell and SRAM
 Breakdown of release 1.2
 ------------------------
 
-Release 1.2 is the clean rebuild of run R10, and release 1.3 the partition
-of layout L5 (Release 1.3, layouts L1 to L5 and sign-off) with its whole
-sign-off passed. The engine's top column leaves out the eight partitions,
-which count with their own run's 39.00 mW each in release 1.2.
+Release 1.2 is the clean rebuild of run R10, and release 1.3 layout L5
+(Release 1.3, layouts L1 to L5 and sign-off), whose whole sign-off passed at
+both levels. The engine's top columns leave out the eight partitions, which
+count with their own run's power, 38.9998 mW each in release 1.2 and
+30.4121 mW in release 1.3.
 
-=================  =============  =============  ==============
-group              partition 1.2  partition 1.3  engine top 1.2
-=================  =============  =============  ==============
-macro const               12.000         12.000           5.500
-macro clock               16.147          7.707           9.688
-macro other                0.199          0.166           0.054
-tree cells                 0.800          0.716           0.959
-tree wires                 1.192          1.161           1.236
-reg clock                  2.950          2.947           2.470
-reg data                   1.322          1.326           0.506
-logic                      3.707          3.703           4.213
-leakage                    0.684          0.684           0.414
-total                     39.000         30.412          25.040
-sign-off power_mw        38.9998        30.4121         25.0401
-=================  =============  =============  ==============
+=================  =============  =============  ==============  ==============
+group              partition 1.2  partition 1.3  engine top 1.2  engine top 1.3
+=================  =============  =============  ==============  ==============
+macro const               12.000         12.000           5.500           5.500
+macro clock               16.147          7.707           9.688           4.709
+macro other                0.199          0.166           0.054           0.046
+tree cells                 0.800          0.716           0.959           0.921
+tree wires                 1.192          1.161           1.236           1.243
+reg clock                  2.950          2.947           2.470           2.497
+reg data                   1.322          1.326           0.506           0.521
+logic                      3.707          3.703           4.213           4.124
+leakage                    0.684          0.684           0.414           0.420
+total                     39.000         30.412          25.040          19.982
+eight partitions                                        311.998         243.297
+sign-off power_mw        38.9998        30.4121         337.038         263.279
+=================  =============  =============  ==============  ==============
 
 The parts add up to the sign-off's power_mw with a residual below
 0.00001 mW at every level, and to its clock, sequential, combinational and
-macro figures. The engine of release 1.2 is 8 x 38.9998 + 25.0401 =
-337.04 mW. Of the partition's 39.00 mW the SRAMs' Liberty part is 17.0
+macro figures. Of the partition's 39.00 mW the SRAMs' Liberty part is 17.0
 (16.15 at the clock pins), their constants 12.0 and the standard cells 10.0.
 
 Partition by unit
@@ -153,6 +154,29 @@ others               0.000        0.000        0.000       0.000       0.000    
 total               12.000        7.707        0.166       0.716       1.161      2.947     1.326  3.703    0.684  30.412
 =============  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
 
+The engine's top gains the three gates of its SRAMs and saves 5.06 mW, all
+of it at their clock pins.
+
+===================  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
+unit                 macro const  macro clock  macro other  tree cells  tree wires  reg clock  reg data  logic  leakage   total
+===================  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
+u_act_buf0                 2.000        1.558        0.021       0.006       0.007      0.000     0.000  0.049    0.129   3.770
+u_act_buf1                 2.000        1.558        0.014       0.006       0.007      0.000     0.000  0.009    0.129   3.722
+u_outlier_buf              1.500        1.594        0.012       0.005       0.007      0.000     0.000  0.066    0.130   3.313
+(block inputs)             0.000        0.000        0.000       0.000       0.000      0.000     0.000  2.445    0.007   2.452
+(clock tree)               0.000        0.000        0.000       0.853       1.195      0.000     0.000  0.000    0.013   2.062
+u_ingress                  0.000        0.000        0.000       0.022       0.013      0.708     0.079  0.361    0.004   1.188
+u_fill_station             0.000        0.000        0.000       0.000       0.000      0.374     0.143  0.482    0.000   0.999
+u_fill_port                0.000        0.000        0.000       0.000       0.000      0.501     0.183  0.295    0.001   0.980
+u_sequencer                0.000        0.000        0.000       0.000       0.000      0.268     0.044  0.113    0.001   0.427
+u_result_collector         0.000        0.000        0.000       0.002       0.000      0.091     0.033  0.135    0.000   0.262
+u_result_station           0.000        0.000        0.000       0.000       0.000      0.114     0.021  0.056    0.001   0.191
+u_broadcast_station        0.000        0.000        0.000       0.000       0.000      0.114     0.016  0.048    0.000   0.178
+u_request_queue            0.000        0.000        0.000       0.026       0.012      0.058     0.003  0.004    0.002   0.105
+others                     0.000        0.000        0.000       0.000       0.000      0.268     0.000  0.062    0.003   0.332
+total                      5.500        4.709        0.046       0.921       1.243      2.497     0.521  4.124    0.420  19.982
+===================  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
+
 SRAMs and clock gates
 ---------------------
 
@@ -160,20 +184,19 @@ An SRAM's access share is the share of cycles with its ``ce_in`` high, that
 is with a read or a write. In release 1.3 every SRAM's clock edges come in
 these cycles alone, within 0.1%.
 
-================  ===============  ==========  ===============  ===============  ==========  ==========
-SRAM              macro            access (%)  clock 1.2 (mW)   clock 1.3 (mW)   gate (mW)   saved (mW)
-================  ===============  ==========  ===============  ===============  ==========  ==========
-u_gather          fakeram7_64x256        13.7            3.229            0.442       0.005       2.782
-u_wbank0 to 3     fakeram_256x64         56.2            3.229            1.816       0.014       1.399
-u_act_buf0, 1     fakeram_256x64         48.2            3.229
-u_outlier_buf     fakeram7_128x64        49.3            3.229
-================  ===============  ==========  ===============  ===============  ==========  ==========
+===========================  ===============  ==========  =============  =============  =====  =====
+SRAM                                   macro  access (%)  clock pin 1.2  clock pin 1.3   gate  saved
+===========================  ===============  ==========  =============  =============  =====  =====
+``u_gather``                 fakeram7_64x256        13.7          3.229          0.442  0.005  2.782
+``u_wbank0`` to ``3``         fakeram_256x64        56.2          3.229          1.816  0.014  1.399
+``u_act_buf0``, ``1`` (top)   fakeram_256x64        48.2          3.229          1.558  0.013  1.658
+``u_outlier_buf`` (top)      fakeram7_128x64        49.3          3.229          1.594  0.012  1.623
+===========================  ===============  ==========  =============  =============  =====  =====
 
-Before release 1.3 was built, the breakdown's own estimate of an ICGx1 gate
-in front of each of release 1.2's SRAMs gave 2.785 mW saved at ``u_gather``
-and 1.403 mW at each weight bank, within 0.004 mW of what release 1.3
-measures with its ICGx8DC gates. The same estimate gives 1.663 mW at each
-activation buffer and 1.627 mW at the outlier buffer of the top.
+The breakdown's own estimate of an ICGx1 gate in front of each of release
+1.2's SRAMs gave 2.785 mW saved at ``u_gather``, 1.403 mW at each weight
+bank, 1.663 mW at each activation buffer and 1.627 mW at the outlier buffer,
+within 0.005 mW of what release 1.3 measures with its ICGx8DC gates.
 
 The existing clock gates of the logic are release 1.2's in both releases,
 with the same enable ratios within 1.6 points.
@@ -222,23 +245,24 @@ registers                                         count  changes (%)  gated (%) 
 Savings against the goals
 -------------------------
 
-The SRAM clock gates of release 1.3 are the only rows that move: the SRAMs'
-clock pins fall from 16.147 to 7.707 mW, and the partition from 39.00 to
-30.41 mW, 4.59 mW under its goal. Every other group of the partition is
-within 0.09 mW of release 1.2's.
+The SRAM clock gates of release 1.3 are the only rows that move: the
+partition's SRAM clock pins fall from 16.147 to 7.707 mW and the top's from
+9.688 to 4.709 mW. Every other group is within 0.09 mW of release 1.2's at
+either level. Both levels of release 1.3 meet their goals (mW):
 
-===============================================  ==============  =============
-Row cut                                          Partition (mW)  Engine (mW)
-===============================================  ==============  =============
-release 1.2                                               39.00        337.04
-SRAM clock gates, partition (measured)                    -8.59        -68.70
-SRAM clock gates, top (estimate)                                        -4.95
-release 1.3, expected                                     30.41        263.4
-goal                                                      35.0         303
-===============================================  ==============  =============
+==================================  =========  ======
+row cut                             partition  engine
+==================================  =========  ======
+release 1.2                             39.00  337.04
+SRAM clock gates in the partitions      -8.59  -68.70
+SRAM clock gates at the top                     -5.06
+release 1.3                             30.41  263.28
+goal                                     35.0     303
+margin                                   4.59   39.72
+==================================  =========  ======
 
-Release 1.3 therefore needs nothing more to meet both goals, if its top
-measures as estimated. These rows could be cut next, for margin:
+Release 1.3 therefore needs nothing more. These rows could be cut next,
+for margin:
 
 * The ungated register groups that change in fewer than 10% of the cycles
   draw 0.86 mW at their clock pins in a partition (``u_merge`` 0.48,
@@ -260,6 +284,7 @@ You write a level's tables after its sign-off with::
 
     make power-breakdown LEVEL=gemv_partition
     make power-breakdown LEVEL=gemv_engine
+    make GRADE=lp power-breakdown LEVEL=gemv_engine_lp
 
 ``LEVEL`` names the sign-off configuration (``signoff/LEVEL.toml``).
 ``POWER_SIGNOFF_DIR`` is the sign-off's output folder (by default
