@@ -37,11 +37,16 @@ leakage          leakage of every cell and SRAM
 Breakdown of release 1.2
 ------------------------
 
-Release 1.2 is the clean rebuild of run R10, and release 1.3 layout L5
-(Release 1.3, layouts L1 to L5 and sign-off), whose whole sign-off passed at
-both levels. The engine's top columns leave out the eight partitions, which
-count with their own run's power, 38.9998 mW each in release 1.2 and
-30.4121 mW in release 1.3.
+Release 1.2 is a clean rebuild whose three DEFs equal run R6's byte for
+byte. Its whole sign-off had not run, so its figures come from the sign-off's
+power check run alone on its layouts (``signoff run ... --only power``).
+Release 1.3 is layout L5 (Release 1.3, layouts L1 to L5 and sign-off), whose
+whole sign-off passed at both levels. The engine's top columns leave out the
+eight partitions, which count with their own run's power, 38.9998 mW each in
+release 1.2 and 30.4121 mW in release 1.3. A power check run alone finds no
+whole partition run to take that power from, so release 1.2's engine figure
+below is the top's 25.0401 mW plus the eight partitions, which is T9's
+recorded 337.038 mW.
 
 =================  =============  =============  ==============  ==============
 group              partition 1.2  partition 1.3  engine top 1.2  engine top 1.3
