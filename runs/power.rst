@@ -227,7 +227,7 @@ Registers
 
 A register group is a register name with its indices dropped. Its change
 rate is the mean share of cycles in which its registers' outputs toggle.
-These are the groups with the largest clock-pin power; the others are in
+These are the groups with the largest clock-pin power, and the others are in
 ``registers.rst`` beside each level's tables.
 
 ================================================  =====  ===========  =========  ==========
@@ -250,9 +250,9 @@ registers                                         count  changes (%)  gated (%) 
 Savings against the goals
 -------------------------
 
-The SRAM clock gates of release 1.3 are the only rows that move: the
+The SRAM clock gates of release 1.3 are the only rows that move. The
 partition's SRAM clock pins fall from 16.147 to 7.707 mW and the top's from
-9.688 to 4.709 mW. Every other group is within 0.09 mW of release 1.2's at
+9.688 to 4.709 mW, 73.76 mW an engine in all. Every other group is within 0.09 mW of release 1.2's at
 either level. Both levels of release 1.3 meet their goals (mW):
 
 ==================================  =========  ======
@@ -321,3 +321,9 @@ What is weak
   shared by two units counts with one of them.
 * The SRAMs' Liberty is typical only, and a compiled SRAM's chip enable would
   save much of its clock-pin energy by itself.
+* Release 1.2's tables rest on the power check run alone. Its inputs are
+  those of a whole run, and its partition figure equals the recorded
+  38.9998 mW, but no whole sign-off of the rebuild was seen.
+* The gate estimate drives each gate with the macro pin's slew and loads it
+  with the pin alone, and leaves out the load that the gate moves off the
+  clock tree.
