@@ -11,8 +11,9 @@ the clock, reset and test ports. Ports, packets and registers are defined
 in the Interface specification, and the derivations behind the figures are
 in the design plan.
 
-This guide describes release 1.2, and its last sections the 1.3 GHz grade
-release 2.0. Release 1.0 was the first signed-off
+This guide describes release 1.2, its later sections the 1.3 GHz grade
+release 2.0 and revision C, and its last section release 1.3, the 1.2 GHz
+engine built again for lower power. Release 1.0 was the first signed-off
 block, release 1.1 added islands of spare cells at both levels, and release
 1.2 is release 1.1 with revision B of the Interface specification (an
 infinity or a NaN always takes the FP path), added by a functional ECO of 49
@@ -655,3 +656,79 @@ map lists it apart, and its value after scan shift is unknown, so send a
 reset after scan as before. ``make GRADE=1g3 handoff`` writes release 2.1's
 views with their manifest.
 
+
+Release 1.3: the 1.2 GHz engine at lower power
+==============================================
+
+Release 1.3 is the 1.2 GHz engine for a die whose power plan gives each of
+its 64 engines at most 303 mW: ``gemv_engine_lp``, with eight copies of
+``gemv_partition_lp``. Its function (interface revision B), pins, outline,
+layers, supply bumps, clock, reset, packets, registers, timing views, scan
+and MBIST maps are release 1.2's, and everything above holds for it except
+the figures below. Nothing changes at the ports, so it replaces release 1.2
+without a change on your side. Its modules keep the names ``gemv_engine``
+and ``gemv_partition``, so do not link two releases into one netlist.
+
+Every SRAM clock passes a clock gate that opens only in cycles in which the
+SRAM is read or written, and in every cycle of the memory test. The fakeram
+models charge their clock-pin energy on every edge whether or not the SRAM
+is enabled, and these gates remove that charge in idle cycles. A compiled
+SRAM saves much of it through its own chip enable, so on a real memory the
+saving is smaller. The SRAM gates' share is therefore given apart.
+
+.. list-table:: Power in the workload at the typical corner (release 1.2: sign-off T9; release 1.3: sign-off of L5)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+     - Saving
+   * - partition
+     - 39.00 mW
+     - 30.41 mW
+     - 8.59 mW
+   * - of which the five SRAMs' Liberty power
+     - 16.99 mW
+     - 8.52 mW
+     - 8.47 mW
+   * - engine
+     - 337.0 mW
+     - 263.3 mW
+     - 73.8 mW
+   * - of which the SRAM clock gates' share, net of the gates' own power
+     -
+     -
+     - 72.2 mW
+   * - engine, without the SRAM gates' saving
+     - 337.0 mW
+     - 335.5 mW
+     - 1.5 mW
+
+The engine's figure counts each partition with its own sign-off's 30.41 mW,
+as release 1.2's counted 39.00 mW. The SRAM gates' share is the fall of the
+43 SRAMs' Liberty power, less the 0.50 mW that the gates draw, and the rest
+is mostly the clock buffers that the gates replaced. With a compiled SRAM
+whose chip enable already stops most of that charge, both releases' figures
+fall by what the enable saves, and release 1.3 then saves about the last
+row's 1.5 mW over release 1.2.
+
+The supply current in the workload is about 0.38 A at 0.70 V. The static IR
+drop is 0.79% at the top from the bumps and 0.23% in the partition from its
+pins, within the shares of Power above. The project's power record gives the
+power on two further bench runs, with 16 outliers a tile and during MBIST,
+and the breakdown by unit and group.
+
+Your clock reference is release 1.2's: the top's registers arrive at
+334.1 ps after the ``clk`` pin at the slow corner and 224.1 ps at the fast
+corner, within 10 ps, which is less than the smallest flat slack of a port
+path (16.6 ps, hold from ``fill_tdata`` at the fast corner). Release 1.3
+measured 333.5 ps and 220.2 ps (own clock check on layout L5). The
+interface budgets are unchanged.
+
+``make GRADE=lp handoff`` writes release 1.3's views into
+``build/lp/handoff``: for each level the GDS, abstract LEF, Liberty at the
+slow, fast and typical corners, netlist, SPEF and one SDC a mode, the scan
+chain and MBIST maps, and ``manifest.txt`` with each file's SHA-256. The
+scan chains keep their ports and lengths and are stitched anew by place, so
+take the scan map of release 1.3, not release 1.2's.

@@ -1460,43 +1460,49 @@ Sign-off counts each SRAM at its constant power (101.5 mW for all 43, Power
 above) plus what its Liberty gives for the workload. The fakeram Liberty
 charges 1.345 pJ on each clock edge whether or not the SRAM is enabled, so
 an SRAM clocked on every cycle draws 1.345 pJ x 2 x 1.2 GHz = 3.23 mW at its
-clock pin alone. In release 1.2 this is 17.0 of the partition's 39.00 mW
-and about 139 mW of the engine's 337.0 mW, more than all the standard
-cells. The breakdown of release 1.2 by unit and group is in the power record
-(Power of release 1.3, section Breakdown of release 1.2).
+clock pin alone. In release 1.2 the SRAMs' clock pins draw 16.15 of the
+partition's 39.00 mW and 138.9 mW of the engine's 337.0 mW, more than all
+the standard cells. The breakdown of release 1.2 by unit and group is in
+the power record (Power of release 1.3, section Breakdown of release 1.2).
 
-.. list-table:: Release 1.2 on its sign-off workload, typical corner (run R10)
+.. list-table:: Power on the sign-off workload, typical corner (release 1.2: run B1; release 1.3: sign-off of L5)
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Share
-     - Partition (mW)
-     - Engine (mW)
-     - Goal share (mW)
+     - Partition, release 1.2 (mW)
+     - Engine, release 1.2 (mW)
+     - Engine, release 1.3 (mW)
    * - SRAM constants
-     - 12.0
-     - 101.5
-     - 101.5
-   * - SRAM clock pins and accesses (Liberty)
-     - 17.0
-     - about 145
-     - gated by enable
+     - 12.00
+     - 101.50
+     - 101.50
+   * - SRAM clock pins
+     - 16.15
+     - 138.86
+     - 66.37
+   * - SRAM other pins
+     - 0.20
+     - 1.65
+     - 1.37
    * - standard cells (clock tree, registers, logic, leakage)
-     - 10.0
-     - about 90
-     - as release 1.2
+     - 10.65
+     - 95.03
+     - 94.04
    * - total
      - 39.00
-     - 337.0
-     - 35.0 and 303
+     - 337.04
+     - 263.28
 
 The SRAMs' clock pins are the largest lever, and the workload leaves them
-idle most of the time: a weight bank is read in 56% of the cycles and
-written in 6%, and the gather buffer is enabled in 14%. A clock gate in
-front of each SRAM, opened only in cycles with a read or a write, saves about
-8.4 mW a partition and brings it near 30.6 mW, and the engine near 265 mW
-with the top's three SRAMs gated too. Release 1.3 therefore gates every SRAM
-clock and changes nothing else in the logic. Register clock gating, data
+idle much of the time: a weight bank is enabled in 56% of the cycles, the
+gather buffer in 14%, the activation buffers in 48% and the outlier buffer
+in 49%. A clock gate in front of each SRAM, opened only in cycles with a
+read or a write, was estimated from these shares at 8.4 mW a partition and
+about 72 mW an engine, which brings the partition near 30.6 mW and the
+engine near 265 mW. Release 1.3 therefore gates every SRAM clock and
+changes nothing else in the logic, and its sign-off measured 30.41 mW and
+263.28 mW. Register clock gating, data
 gating of idle lanes and fewer tree buffers were not needed for the goals,
 and each would add a hazard that the SRAM gates do not have (port registers,
 gated subtrees under the SRAM paths' margin).

@@ -4,7 +4,9 @@ Releases
 
 Each product of the engine is built as its own pair of levels, and one
 checkout builds them all. Releases 1.0 to 1.2 are the 1.2 GHz product, the
-levels ``gemv_partition`` and ``gemv_engine``. Releases 2.0 and 2.1 are the
+levels ``gemv_partition`` and ``gemv_engine``, and release 1.3 is that
+product built again for lower power, the levels ``gemv_partition_lp`` and
+``gemv_engine_lp``. Releases 2.0 and 2.1 are the
 1.3 GHz grade, the levels ``gemv_partition_1g3`` and ``gemv_engine_1g3``,
 for a product that pairs the engine with HBM3 at 5.2 Gb/s.
 
@@ -320,6 +322,92 @@ releases given where they differ.
   the ``nonfinite`` run is not among them, because the bench may have
   twelve runs at most. It runs on the patched RTL in CI and on both routed
   tops in the own checks.
+
+Release 1.3
+-----------
+
+Release 1.3, commit ``ba81733``, is the 1.2 GHz product built again on all
+layers for a die whose power plan gives each engine at most 303 mW. It is
+release 1.2's function (interface revision B) with a clock gate in front of
+every SRAM, opened in cycles with a read or a write and in every cycle of
+the memory test (design plan, section Release 1.3, power at 1.2 GHz). The
+levels are ``gemv_partition_lp`` and ``gemv_engine_lp``, built by ``make
+GRADE=lp`` in ``build/lp`` from ``power/release_1_3.patch`` on the
+revision-B copy of the RTL, with their own constraints, flow settings,
+sign-off configurations and records. Outline, pins, clock reference,
+throughput and limits are release 1.2's.
+
+The breakdown of release 1.2 (run B1, power record) put 16.15 of the
+partition's 39.00 mW and 138.9 of the engine's 337.0 mW at the SRAMs' clock
+pins, which the fakeram Liberty charges on every edge. Gating them saved
+8.59 mW a partition and 73.8 mW an engine, 72.2 mW of it in the SRAMs
+themselves. Release 1.3's RTL is proved equal to release 1.2's with
+registers matched one to one and each gate taken as an enable (``make
+GRADE=lp equiv-power``), and bound assertions and mutants check the gates
+(Physical flow, section Release 1.3: SRAM clock gates). The partition was
+laid out once, and the top five times (L1 to L5) to keep release 1.2's clock
+reference within the flat skew and slew aims.
+
+Layout L5 passed its whole sign-off at both levels with ``--record``
+(30.41 and 263.28 mW, goals met), the own checks 7 of 7 and the floorplan
+check at both levels. Run R9, a clean clone of the commit, rebuilt L5's DEFs
+and ran the release sign-off (section Run R9 below).
+
+Targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The README's table of release 1.3 gives the targets against release 1.2.
+The power on further bench runs, from the power record, shows the saving
+beyond the workload:
+
+.. list-table:: Engine power at the typical corner (mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Bench run
+     - Release 1.2
+     - Release 1.3
+     - Saving
+   * - workload (sign-off)
+     - 337.0
+     - 263.3
+     - 73.8
+   * - 16 outliers a tile (``r5_tile_cycles``)
+     - 381.4
+     - 308.7
+     - 72.7
+   * - MBIST of all 43 SRAMs (``mbist``)
+     - 332.2
+     - 332.8
+     - -0.5
+
+In MBIST every SRAM gate is open by design, so the memory test draws what it
+drew in release 1.2, plus the gates' own power.
+
+Known weaknesses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The saving rests on the fakeram Liberty, which charges the clock pin of
+  an idle SRAM. Without the SRAM gates' share release 1.3 saves 1.5 mW, so
+  against a compiled SRAM whose chip enable saves that charge itself, most
+  of the saving is already in the memory.
+* The flat skew is 94.8 ps, 4.8 ps over its aim of 90 ps, with 5.2 ps to
+  its limit (release 1.2: 4.4 ps).
+* The partition gave up 2.6 ps of setup (+32.3 ps) for the SRAM margin and
+  the tree's skew bound, and the top's setup is +46.7 ps on the
+  ``req_ready`` port path, against release 1.2's +72.0 ps.
+* The proof accepts a gate that is not held open in MBIST, because an extra
+  edge with the enable low changes nothing at the SRAM. Only the bound
+  assertions in the MBIST runs and the unit bench catch that fault. The
+  proof reads the RTL, not the netlists, and takes the gate's latch as
+  sampling its enable at the clock edge.
+* No existing bench run raises ``test_mode``; the gates' scan behaviour is
+  checked by an added run of the bound assertions (``sram_gate_scan``).
+* Release 1.2's breakdown comes from the sign-off's power check run alone
+  on its rebuilt layouts (run B1), not from a whole sign-off of that clone.
+  Unnamed cells are assigned to units by their loads.
+* Only the SRAM clocks are gated. The power record lists the further cuts
+  (rarely changing registers, the spine's buffers) that were not needed.
 
 The 1.3 GHz grade
 =================

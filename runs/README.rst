@@ -425,3 +425,67 @@ with taps and without fill, as the flow reports it.
      - 0
      - 4,368, 2,993 (sign-off)
      - release.rst
+   * - B1
+     - both, release 1.2
+     - the sign-off's power check alone on release 1.2 rebuilt from
+       ``e3135e4`` (DEFs equal to R6's), for the breakdown by unit and group
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power.rst
+   * - L1
+     - both, release 1.3
+     - partition routed (kept through L5); top routed with its registers
+       aimed at 333 ps, 12.2 ps early, clock slew 76.1 ps
+     - +26.5, +33.2
+     - 0
+     - +13.8, +12.4 (fast)
+     - 0
+     - 0
+     - n/a
+     - release_1_3.rst
+   * - L2
+     - gemv_engine_lp
+     - routed, registers aimed at 345 ps: mean 337.0 ps, slew 75.9 ps
+     - +67.8
+     - 0
+     - +13.6 (fast)
+     - 0
+     - 0
+     - n/a
+     - release_1_3.rst
+   * - L3
+     - gemv_engine_lp
+     - routed, three trunk buffers: slew 70.2 ps, mean 343.9 ps
+     - +43.0
+     - 0
+     - +13.3 (fast)
+     - 0
+     - 0
+     - n/a
+     - release_1_3.rst
+   * - L4
+     - gemv_engine_lp
+     - routed, aim 337 ps: mean 327.6 ps, flat skew 101.8 ps (fail)
+     - +44.8
+     - 0
+     - +12.7 (fast)
+     - 0
+     - 0
+     - n/a
+     - release_1_3.rst
+   * - L5
+     - both, release 1.3
+     - routed, taps padded in 10 ps steps: mean 333.5 ps, flat skew
+       94.8 ps, slew 70.0 ps; whole sign-off of both levels with
+       ``--record`` (SIGNOFF PASS, 30.41 and 263.28 mW)
+     - +32.3, +46.7 (sign-off)
+     - 0
+     - +13.0, +10.3 (fast)
+     - 0
+     - 0
+     - 4,360, 3,027 (sign-off)
+     - release_1_3.rst

@@ -155,3 +155,97 @@ would take a shorter partition tree or a narrower spread of the top's own
 registers. L5 was kept, since it meets every limit and keeps 5.2 ps to the
 skew limit, against release 1.2's 4.4 ps.
 L5 was built twice from its settings, with the same DEFs.
+
+Sign-off of L5
+--------------
+
+``make GRADE=lp signoff-partition`` and then ``signoff-top``, with
+``SIGNOFF_RECORD=--record``, which wrote the new levels' rows of
+``runs/signoff.csv``. The partition's first run failed its power check: the
+configuration named the workload ``test=workload``, while the grade's
+design description names every run with its revision
+(``test=workload,revision=B``), as the 1.3 GHz grade's does. With the name
+fixed both levels passed, in 1,300 s and 3,950 s:
+
+::
+
+  SIGNOFF PASS gemv_partition_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS gemv_engine_lp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The goals passed at both levels: 30.41 mW against 35.0 mW a partition,
+263.28 mW against 303 mW the engine, and 2,049 cycles a tile. The own checks
+(``make GRADE=lp checks``) passed 7 of 7, the floorplan check 6 of 6 at
+each level, and ``make GRADE=lp handoff`` wrote 24 files with their
+manifest.
+
+Margins
+-------
+
+.. list-table:: Margins of release 1.2 and release 1.3, in ps unless marked
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Margin
+     - Release 1.2
+     - Release 1.3
+     - Cause of the change
+   * - partition setup, slow (sign-off)
+     - +34.9
+     - +32.3
+     - given up for the SRAM gates: the flow's 40 ps SRAM margin and the
+       tree's skew bound, so that the gated SRAM clocks land among the
+       registers
+   * - partition hold, fast (sign-off), aim 10
+     - +6.9
+     - +13.0
+     - hold repair and ECO stage with 12 and 14 ps of margin
+   * - top setup, slow (sign-off)
+     - +72.0
+     - +46.7
+     - the new top's worst path is ``req_ready`` into the request queue,
+       on its port budget; not a cost of the gates
+   * - top hold, fast (sign-off)
+     - +9.5
+     - +10.3
+     -
+   * - flat setup, slow
+     - +28.4
+     - +26.5
+     - the partition's worst path, as in release 1.2
+   * - flat hold, fast
+     - +12.1
+     - +13.8
+     -
+   * - smallest flat port slack
+     -
+     - +16.6
+     - hold from ``fill_tdata``, fast corner
+   * - flat skew, slow, aim 90 (limit 100)
+     - 95.6
+     - 94.8
+     - top registers held at release 1.2's mean (L1 to L5 above)
+   * - clock-path slew, aim 75 (limit 80)
+     - 73.0
+     - 70.0
+     - three trunk buffers
+   * - flat insertion with derate (limit 590)
+     - 395.7
+     - 390.8
+     -
+   * - SRAM paths, setup slack (at least 40)
+     - 67.0
+     - 72.5
+     - the flow's SRAM margin
+   * - top registers' mean, slow and fast
+     - 334.1, 224.1
+     - 333.5, 220.2
+     - within 10 ps of release 1.2's
+   * - static IR drop, top and partition
+     - 1.01%, 0.20%
+     - 0.79%, 0.23%
+     - less current at the top
+
+Release 1.2's figures are those of the README's targets (runs R5 and T9).
+The partition's setup is the only margin given up for power, 2.6 ps, and it
+bought SRAM clocks that arrive with their registers, which keeps the SRAM
+paths above 40 ps and the flat skew under its limit with the gates in.
