@@ -37,8 +37,8 @@ leakage          leakage of every cell and SRAM
 Breakdown of release 1.2
 ------------------------
 
-Release 1.2 is a clean rebuild whose three DEFs equal run R6's byte for
-byte. Its whole sign-off had not run, so its figures come from the sign-off's
+Release 1.2 is a clean rebuild of commit ``e3135e4`` whose three DEFs equal
+run R6's byte for byte (run B1). Its whole sign-off had not run, so its figures come from the sign-off's
 power check run alone on its layouts (``signoff run ... --only power``).
 Release 1.3 is layout L5 (Release 1.3, layouts L1 to L5 and sign-off), whose
 whole sign-off passed at both levels. The engine's top columns leave out the
@@ -252,8 +252,8 @@ Savings against the goals
 
 The SRAM clock gates of release 1.3 are the only rows that move. The
 partition's SRAM clock pins fall from 16.147 to 7.707 mW and the top's from
-9.688 to 4.709 mW, 73.76 mW an engine in all. Every other group is within 0.09 mW of release 1.2's at
-either level. Both levels of release 1.3 meet their goals (mW):
+9.688 to 4.709 mW, 73.76 mW an engine in all. Every other group is within
+0.09 mW of release 1.2's at either level. Both levels of release 1.3 meet their goals (mW):
 
 ==================================  =========  ======
 row cut                             partition  engine
@@ -265,6 +265,12 @@ release 1.3                             30.41  263.28
 goal                                     35.0     303
 margin                                   4.59   39.72
 ==================================  =========  ======
+
+The change was judged before layout by the breakdown's own estimate of a
+gate in front of each SRAM on release 1.2's activity (section SRAMs and clock
+gates), not on a placed database, and the sign-off of layout L5 decided it.
+Every layout attempt (L1 to L5) changed only the top's clock tree, and the
+first sign-off met both goals, so no attempt missed a power goal.
 
 Release 1.3 therefore needs nothing more. These rows could be cut next,
 for margin:
