@@ -527,3 +527,4 @@ images-lp-clock-gates: doc/images/gemv_engine_lp_clock_gates_whole.png doc/image
 
 include eco.mk
 include signoff.mk
+include power.mk
