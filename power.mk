@@ -8,7 +8,9 @@ RELEASE_1_3_ROOT ?= $(CURDIR)
 POWER_RUNS_DIR ?= $(BUILD_DIR)/power_runs
 POWER_RUNS_CPUS ?= 0-3
 POWER_RUNS_JOBS ?= 4
-POWER_RUNS = $(PYTHON) scripts/power_runs.py --signoff $(SIGNOFF)
+# POWER_RUNS_IN_ENGINE=1 adds the partition's runs where it stands in the engine testbench
+POWER_RUNS_IN_ENGINE ?=
+POWER_RUNS = $(PYTHON) scripts/power_runs.py --signoff $(SIGNOFF) $(if $(POWER_RUNS_IN_ENGINE),--in-engine)
 
 .PHONY: power-runs power-runs-table power-runs-case
 

@@ -77,7 +77,9 @@ def run_all(roots, out, options, releases, scenarios):
             partition = f"{tag}_partition_{scenario}"
             engine = f"{tag}_engine_{scenario}"
             partition_mw = run_one(partition, RUNS_DIR / f"{partition}.toml", root, out, options)
-            run_one(engine, engine_config(engine, partition_mw, out), root, out, options)
+            # The top's levels read the partition's report, which its own run of this scenario stands for.
+            run_one(engine, engine_config(engine, partition_mw, out), root, out, options,
+                    ["-D", f"partition_signoff={out / partition}"])
             if options.in_engine:
                 in_engine = f"{tag}_partition_in_engine_{scenario}"
                 run_one(in_engine, RUNS_DIR / f"{in_engine}.toml", root, out, options,
@@ -85,7 +87,7 @@ def run_all(roots, out, options, releases, scenarios):
 
 
 def table(out, releases, scenarios, in_engine):
-    print(f"{'scenario':34} {'release':>7} {'top own':>9} {'partition':>9} {'engine':>9}"
+    print(f"{'scenario':36} {'release':>7} {'top own':>9} {'partition':>9} {'engine':>9}"
           + (f" {'in engine':>9} {'engine':>9}" if in_engine else ""))
     for scenario in scenarios:
         engines = []
@@ -94,18 +96,19 @@ def table(out, releases, scenarios, in_engine):
             partition = power_of(out / f"{tag}_partition_{scenario}")
             engine = power_of(out / f"{tag}_engine_{scenario}")
             own = engine - PARTITIONS * partition
-            line = f"{SCENARIOS[scenario]:34} {release:>7} {own:9.2f} {partition:9.3f} {engine:9.2f}"
+            figures = [own, partition, engine]
             if in_engine:
                 placed = power_of(out / f"{tag}_partition_in_engine_{scenario}")
-                line += f" {placed:9.3f} {own + PARTITIONS * placed:9.2f}"
-            print(line)
-            engines.append(engine)
+                figures += [placed, own + PARTITIONS * placed]
+            print(f"{SCENARIOS[scenario]:36} {release:>7} " + " ".join(f"{value:9.{3 if column % 2 else 2}f}" for column, value in enumerate(figures)))
+            engines.append(figures)
         if len(engines) == 2:
-            saving = engines[0] - engines[1]
-            print(f"{'':34} {'saving':>7} {'':9} {'':9} {saving:9.2f} ({100 * saving / engines[0]:.1f}%)")
+            savings = [f"{before - after:9.2f}" if column in (2, 4) else " " * 9
+                       for column, (before, after) in enumerate(zip(*engines))]
+            print(f"{'':36} {'saving':>7} " + " ".join(savings).rstrip())
     print(f"mW at the typical corner; engine = top own + {PARTITIONS} x partition; runs in {out}")
     if in_engine:
-        print("in engine: u_part0 in the engine testbench's run and window, with the engine it gives")
+        print("in engine: u_part0 in the engine testbench's run and window, and the engine that it gives")
 
 
 def main():
