@@ -105,7 +105,9 @@ def table(out, releases, scenarios, in_engine):
         if len(engines) == 2:
             savings = [f"{before - after:9.2f}" if column in (2, 4) else " " * 9
                        for column, (before, after) in enumerate(zip(*engines))]
-            print(f"{'':36} {'saving':>7} " + " ".join(savings).rstrip())
+            shares = [f"{100 * (before - after) / before:.1f}%"
+                      for column, (before, after) in enumerate(zip(*engines)) if column in (2, 4)]
+            print(f"{'':36} {'saving':>7} " + " ".join(savings).rstrip() + f"   ({', '.join(shares)})")
     print(f"mW at the typical corner; engine = top own + {PARTITIONS} x partition; runs in {out}")
     if in_engine:
         print("in engine: u_part0 in the engine testbench's run and window, and the engine that it gives")
