@@ -1,8 +1,8 @@
 # Engine power beyond the workload
 
-# Each release's partition and engine on the bench runs of 16 outliers a tile and of MBIST, with --only power,
-# from the checkout whose build holds that release. Release 1.3 is build/lp of its checkout and release 1.2 is
-# build/ of its own, so name them when they are not this one (make power-runs RELEASE_1_2_ROOT=../r12).
+# Each release's partition and engine on the bench runs of 16 outliers a tile, of MBIST and of the workload, with
+# --only power from the checkout whose build holds that release. Release 1.3 is build/lp of its checkout and
+# release 1.2 is build/ of its own, so name them when they are not this one (make power-runs RELEASE_1_2_ROOT=../r12).
 RELEASE_1_2_ROOT ?= $(CURDIR)
 RELEASE_1_3_ROOT ?= $(CURDIR)
 POWER_RUNS_DIR ?= $(BUILD_DIR)/power_runs
@@ -10,7 +10,10 @@ POWER_RUNS_CPUS ?= 0-3
 POWER_RUNS_JOBS ?= 4
 # POWER_RUNS_IN_ENGINE=1 adds the partition's runs where it stands in the engine testbench
 POWER_RUNS_IN_ENGINE ?=
-POWER_RUNS = $(PYTHON) scripts/power_runs.py --signoff $(SIGNOFF) $(if $(POWER_RUNS_IN_ENGINE),--in-engine)
+POWER_RUNS_RELEASES ?= 1.2 1.3
+POWER_RUNS_SCENARIOS ?= outliers mbist workload
+POWER_RUNS = $(PYTHON) scripts/power_runs.py --signoff $(SIGNOFF) $(if $(POWER_RUNS_IN_ENGINE),--in-engine) \
+  $(addprefix --release ,$(POWER_RUNS_RELEASES)) $(addprefix --scenario ,$(POWER_RUNS_SCENARIOS))
 
 .PHONY: power-runs power-runs-table power-runs-case
 
@@ -30,7 +33,7 @@ power-runs-case:
 	  > $(POWER_CASE_DIR)/r12_engine_mbist/report.json
 	@printf '{"checks": {"power": {"status": "fail", "figures": {"power_mw": {"value": 38.9}}}}}\n' \
 	  > $(POWER_CASE_DIR)/r12_partition_mbist/report.json
-	@if $(POWER_RUNS) --table-only --release 1.2 --scenario mbist --out $(POWER_CASE_DIR) \
+	@if $(PYTHON) scripts/power_runs.py --table-only --release 1.2 --scenario mbist --out $(POWER_CASE_DIR) \
 	  > $(POWER_CASE_DIR)/table.out 2>&1; then \
 	  cat $(POWER_CASE_DIR)/table.out; echo "power-runs: FAIL the table took a failed power check"; exit 1; fi
 	@grep -q 'FAIL .*r12_partition_mbist.*the power check says fail' $(POWER_CASE_DIR)/table.out \

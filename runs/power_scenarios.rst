@@ -18,8 +18,8 @@ gives it the partition's own figure of the same scenario as
 ``power.macro_mw.gemv_partition``, so the engine's figure is the top's own
 power plus eight times the partition's.
 
-``make power-runs`` runs the four configurations of each release, the
-partition's before the engine's, and prints the table. A release is read
+``make power-runs`` runs the six configurations of each release, each
+partition's before its engine's, and prints the table. A release is read
 from the checkout whose build holds it: release 1.2 from ``build/`` and
 release 1.3 from ``build/lp``. Name both checkouts when they are not the
 current one::
@@ -86,10 +86,10 @@ Results
 -------
 
 The engine's figure is the top's own power plus eight times the
-partition's, in mW at the typical corner. The workload row is given for
-comparison: release 1.2's from top sign-off T9, release 1.3's from the
-partition's workload run and an engine run over the whole workload run, as
-the level's own configuration takes it.
+partition's, in mW at the typical corner. The workload rows are given for
+comparison, with each level's own window: the partition's steady state and
+the engine's whole run. Release 1.2's equal top sign-off T9's 39.00 and
+337.0 mW.
 
 .. list-table::
    :header-rows: 1
@@ -127,20 +127,20 @@ the level's own configuration takes it.
      - -0.53 mW (-0.2%)
    * - workload
      - 1.2
-     - 25.0
+     - 25.04
      - 39.000
-     - 337.0
+     - 337.04
      -
    * -
      - 1.3
      - 19.98
      - 30.412
      - 263.28
-     - 73.72 mW (21.9%), of which 68.70 in the partitions
+     - 73.76 mW (21.9%), of which 68.70 in the partitions
 
 The saving on the 16-outlier tiles is about the workload's: a partition
 saves 8.51 mW there against 8.59 mW in the workload, and the engine 72.67
-against 73.72 mW. It all comes from the SRAMs, whose power in the
+against 73.76 mW. It all comes from the SRAMs, whose power in the
 partition falls from 29.10 to 20.47 mW, while the logic draws 0.1 mW more
 than in release 1.2. In the memory test every SRAM is enabled in every
 cycle and the test holds the clock gates open, so release 1.3 saves
@@ -166,17 +166,17 @@ nothing there, and the engine draws 0.53 mW more than in release 1.2.
      - ``r12_engine_mbist``
      - ``r13_engine_mbist``
    * - partition, workload
-     - top sign-off T9's
+     - ``r12_partition_workload``
      - ``r13_partition_workload``
    * - engine, workload
-     - top sign-off T9
+     - ``r12_engine_workload``
      - ``r13_engine_workload``
 
 The runs read release 1.2's layouts of run R6 (the partition's and the
 released top's DEFs equal ``RELEASE_1_2_DEFS``) and release 1.3's partition
 DEF with SHA-256 ``b5128075...`` and released top DEF ``60495142...``, which
-were the same before and after every run of the release. Each run took 290
-to 390 s on four cores, and each in-engine run 620 to 670 s.
+were the same before and after every run of the release. Each run took 281
+to 391 s on four cores, and each in-engine run 589 to 664 s.
 
 Closest partition run for 16 outliers
 -------------------------------------

@@ -14,7 +14,10 @@ RELEASES = {"1.2": "r12", "1.3": "r13"}
 SCENARIOS = {
     "outliers": "16 outliers a tile (r5_tile_cycles)",
     "mbist": "clean MBIST of 43 SRAMs (mbist)",
+    "workload": "workload (workload)",
 }
+# The partition testbench's workload holds its idle inputs as the top does, so it has no run in the engine.
+IN_ENGINE = ("outliers", "mbist")
 
 
 class RunError(Exception):
@@ -80,7 +83,7 @@ def run_all(roots, out, options, releases, scenarios):
             # The top's levels read the partition's report, which its own run of this scenario stands for.
             run_one(engine, engine_config(engine, partition_mw, out), root, out, options,
                     ["-D", f"partition_signoff={out / partition}"])
-            if options.in_engine:
+            if options.in_engine and scenario in IN_ENGINE:
                 in_engine = f"{tag}_partition_in_engine_{scenario}"
                 run_one(in_engine, RUNS_DIR / f"{in_engine}.toml", root, out, options,
                         ["-D", f"power_runs={RUNS_DIR}"])
@@ -97,10 +100,11 @@ def table(out, releases, scenarios, in_engine):
             engine = power_of(out / f"{tag}_engine_{scenario}")
             own = engine - PARTITIONS * partition
             figures = [own, partition, engine]
-            if in_engine:
+            if in_engine and scenario in IN_ENGINE:
                 placed = power_of(out / f"{tag}_partition_in_engine_{scenario}")
                 figures += [placed, own + PARTITIONS * placed]
-            print(f"{SCENARIOS[scenario]:36} {release:>7} " + " ".join(f"{value:9.{3 if column % 2 else 2}f}" for column, value in enumerate(figures)))
+            columns = [f"{value:9.{3 if column % 2 else 2}f}" for column, value in enumerate(figures)]
+            print(f"{SCENARIOS[scenario]:36} {release:>7} " + " ".join(columns))
             engines.append(figures)
         if len(engines) == 2:
             savings = [f"{before - after:9.2f}" if column in (2, 4) else " " * 9
