@@ -1,11 +1,10 @@
 Power beyond the workload
 =========================
 
-Release 1.3 gates the clock of every SRAM with its enable. Its saving was
-first measured on the workload alone, so the engine's power was also
-measured on two more testbench runs, before (release 1.2) and after
-(release 1.3): tiles with 16 outlier channels, and the memory test of all
-43 SRAMs.
+Release 1.3 gates the clock of every SRAM with its enable. To see its
+saving beyond the workload, the engine's power was measured on two more
+testbench runs, before (release 1.2) and after (release 1.3): tiles with
+16 outlier channels, and the memory test of all 43 SRAMs.
 
 How the figures are made
 ------------------------
@@ -254,8 +253,8 @@ but the saving is smaller in the engine: 7.65 mW a partition against 8.51,
 and 65.76 mW (17.6%) for the engine against 72.67 mW. In the engine the
 fill's writes raise release 1.3's SRAM power from 20.47 to 21.62 mW, while
 release 1.2's SRAMs draw 29.10 mW either way, and the testbench's noise
-raises the logic by 1.0 and 1.3 mW. The in-engine figures are
-the better estimate of the engine.
+raises the logic by 1.0 and 1.3 mW. The in-engine figures are the better
+estimate of the engine.
 
 In the memory test the partition draws 3.30 mW (release 1.2) and 3.58 mW
 (release 1.3) less in the engine than in its own testbench, all of it in
