@@ -62,6 +62,7 @@ ci-power:
 	@$(MAKE) --no-print-directory GRADE=lp check-power-mutants POWER_MUTANT_ALL=
 	@$(MAKE) --no-print-directory GRADE=lp check-power-mutants-case
 	@$(MAKE) --no-print-directory power-breakdown-case
+	@$(MAKE) --no-print-directory power-runs-case
 
 # Every step runs, and the last line counts them for the CI log
 CI_STEPS ?= ci-model ci-unit bench-random-start test-revision-b ci-signoff-top ci-signoff-partition ci-flow \

@@ -715,9 +715,11 @@ row's 1.5 mW over release 1.2.
 
 The supply current in the workload is about 0.38 A at 0.70 V. The static IR
 drop is 0.79% at the top from the bumps and 0.23% in the partition from its
-pins, within the shares of Power above. The project's power record gives the
-power on two further bench runs, with 16 outliers a tile and during MBIST,
-and the breakdown by unit and group.
+pins, within the shares of Power above. With 16 outliers a tile the engine
+draws 307.5 mW (release 1.2: 373.3 mW), and during MBIST 304.2 mW (305.9 mW),
+since every SRAM gate is open in the memory test. The project's run records
+Power of release 1.3 and Power beyond the workload give the breakdown by unit
+and group and these runs.
 
 Your clock reference is release 1.2's: the top's registers arrive at
 334.1 ps after the ``clk`` pin at the slow corner and 224.1 ps at the fast

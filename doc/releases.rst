@@ -360,27 +360,47 @@ The README's table of release 1.3 gives the targets against release 1.2.
 The power on further bench runs, from the power record, shows the saving
 beyond the workload:
 
-.. list-table:: Engine power at the typical corner (mW)
+.. list-table:: Engine power at the typical corner (mW), the partitions from their own bench or measured in the engine's run
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 16 16 16 16
 
    * - Bench run
+     - Partitions from
      - Release 1.2
      - Release 1.3
      - Saving
    * - workload (sign-off)
+     - own sign-off
      - 337.0
      - 263.3
      - 73.8
    * - 16 outliers a tile (``r5_tile_cycles``)
+     - partition bench
      - 381.4
      - 308.7
      - 72.7
+   * - 16 outliers a tile
+     - engine's run
+     - 373.3
+     - 307.5
+     - 65.8
    * - MBIST of all 43 SRAMs (``mbist``)
+     - partition bench
      - 332.2
      - 332.8
      - -0.5
+   * - MBIST of all 43 SRAMs
+     - engine's run
+     - 305.9
+     - 304.2
+     - 1.7
 
+No partition bench run sends 16-outlier tiles back to back, so the nearest
+window (the ``mbist`` run's tile after its test) leaves out the fill's SRAM
+writes beside the tiles, which only release 1.3 pays for at its gates. The
+rows measured in the engine's run (``u_part0`` as a netlist in the engine's
+bench, the other seven taken equal to it) are the better figures. The run
+record Power beyond the workload gives the windows and run folders.
 In MBIST every SRAM gate is open by design, so the memory test draws what it
 drew in release 1.2, plus the gates' own power.
 
