@@ -6,9 +6,9 @@ Each product of the engine is built as its own pair of levels, and one
 checkout builds them all. Releases 1.0 to 1.2 are the 1.2 GHz product, the
 levels ``gemv_partition`` and ``gemv_engine``, and release 1.3 is that
 product built again for lower power, the levels ``gemv_partition_lp`` and
-``gemv_engine_lp``. Releases 2.0 and 2.1 are the
-1.3 GHz grade, the levels ``gemv_partition_1g3`` and ``gemv_engine_1g3``,
-for a product that pairs the engine with HBM3 at 5.2 Gb/s.
+``gemv_engine_lp``. Releases 2.0 and 2.1 are the 1.3 GHz grade, the levels
+``gemv_partition_1g3`` and ``gemv_engine_1g3``, for a product that pairs the
+engine with HBM3 at 5.2 Gb/s.
 
 Every release is signed off at both levels in the func, mbist and shift
 modes at the slow, typical and fast corners (SIGNOFF PASS, also at the
