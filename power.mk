@@ -12,17 +12,17 @@ POWER_RUNS_JOBS ?= 4
 POWER_RUNS_IN_ENGINE ?=
 POWER_RUNS_RELEASES ?= 1.2 1.3
 POWER_RUNS_SCENARIOS ?= outliers mbist workload
-POWER_RUNS = $(PYTHON) scripts/power_runs.py --signoff $(SIGNOFF) $(if $(POWER_RUNS_IN_ENGINE),--in-engine) \
+POWER_RUNS_COMMAND = $(PYTHON) scripts/power_runs.py --signoff $(SIGNOFF) $(if $(POWER_RUNS_IN_ENGINE),--in-engine) \
   $(addprefix --release ,$(POWER_RUNS_RELEASES)) $(addprefix --scenario ,$(POWER_RUNS_SCENARIOS))
 
 .PHONY: power-runs power-runs-table power-runs-case
 
 power-runs:
-	@$(POWER_RUNS) --root 1.2=$(RELEASE_1_2_ROOT) --root 1.3=$(RELEASE_1_3_ROOT) --out $(POWER_RUNS_DIR) \
+	@$(POWER_RUNS_COMMAND) --root 1.2=$(RELEASE_1_2_ROOT) --root 1.3=$(RELEASE_1_3_ROOT) --out $(POWER_RUNS_DIR) \
 	  --cpus $(POWER_RUNS_CPUS) --jobs $(POWER_RUNS_JOBS)
 
 power-runs-table:
-	@$(POWER_RUNS) --table-only --out $(POWER_RUNS_DIR)
+	@$(POWER_RUNS_COMMAND) --table-only --out $(POWER_RUNS_DIR)
 
 # The table must refuse a run whose power check failed
 POWER_CASE_DIR := $(BUILD_DIR)/checks/power_runs_case
