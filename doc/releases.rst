@@ -404,6 +404,45 @@ record Power beyond the workload gives the windows and run folders.
 In MBIST every SRAM gate is open by design, so the memory test draws what it
 drew in release 1.2, plus the gates' own power.
 
+Run R9
+~~~~~~
+
+Run R9 is a clean clone of commit ``ba81733`` made beside the locked limits,
+with an empty ``build/``. Its steps ran one after another on the sign-off's
+cores, and beside them the layouts on cores of their own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Step
+     - Time (s)
+     - Result
+   * - ``make GRADE=lp layout``
+     - 377
+     - release 1.3 from the RTL to GDS; all three DEFs equal layout L5's
+   * - ``make GRADE=lp release``, partition
+     - 1,190
+     - SIGNOFF PASS at the release bars, 29 checks; lock and record passed
+   * - ``make GRADE=lp release``, top
+     - @@TOPTIME
+     - @@TOPRESULT
+   * - ``make layout``, ``check-release-1-2-def``
+     - 535
+     - release 1.2's three DEFs equal run R6's
+   * - ``make GRADE=1g3 layout``, ``check-release-2-0-def``,
+       ``check-release-2-1-def``
+     - 543
+     - release 2.0's DEFs equal run U5's, and release 2.1's top equals
+       run E3's
+   * - ``make signoff`` (release 1.2)
+     - @@R12TIME
+     - @@R12RESULT
+
+Release 1.3's whole sign-off ran on layout L5 in the working build folder
+(section Release 1.3 above), whose DEFs R9 rebuilt byte for byte, and was
+not run again on the clone.
+
 Known weaknesses of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
