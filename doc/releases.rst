@@ -423,10 +423,12 @@ cores, and beside them the layouts on cores of their own:
      - release 1.3 from the RTL to GDS; all three DEFs equal layout L5's
    * - ``make GRADE=lp release``, partition
      - 1,190
-     - SIGNOFF PASS at the release bars, 29 checks; lock and record passed
+     - SIGNOFF PASS at the release bars, 29 checks; lock, goals and record
+       passed; mutants 29/30 and 18/20
    * - ``make GRADE=lp release``, top
-     - @@TOPTIME
-     - @@TOPRESULT
+     - 3,885
+     - SIGNOFF PASS at the release bars, 30 checks; lock, goals, levels and
+       record passed; mutants 27/30 and 16/20
    * - ``make layout``, ``check-release-1-2-def``
      - 535
      - release 1.2's three DEFs equal run R6's

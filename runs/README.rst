@@ -489,3 +489,16 @@ with taps and without fill, as the flow reports it.
      - 0
      - 4,360, 3,027 (sign-off)
      - release_1_3.rst
+   * - R9
+     - both, release 1.3, and releases 1.2 and 2.1
+     - clean rebuild of ``ba81733``: release 1.3's layouts equal to L5's and
+       ``make GRADE=lp release`` (SIGNOFF PASS at both levels); release
+       1.2's DEFs equal to R6's and its ``make signoff``; release 2.0's and
+       2.1's DEFs equal to U5's and E3's
+     - +32.3, +46.7
+     - 0
+     - +13.0, +10.3 (fast)
+     - 0
+     - 0
+     - 4,360, 3,027 (sign-off)
+     - release_1_3.rst

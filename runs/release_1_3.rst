@@ -249,3 +249,22 @@ Release 1.2's figures are those of the README's targets (runs R5 and T9).
 The partition's setup is the only margin given up for power, 2.6 ps, and it
 bought SRAM clocks that arrive with their registers, which keeps the SRAM
 paths above 40 ps and the flat skew under its limit with the gates in.
+
+Run R9
+------
+
+A clean clone of commit ``ba81733`` beside the locked limits, with an empty
+``build/``, rebuilt release 1.3 (``make GRADE=lp layout``, 377 s) with all
+three DEFs equal to L5's, and ran ``make GRADE=lp release`` on them:
+
+::
+
+  SIGNOFF PASS gemv_partition_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS gemv_engine_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  release: 0 of 2 levels not signed off at the release bars
+
+The record check compared 17 and 21 figures with the rows that L5's
+sign-off wrote, and passed. On the same clone release 1.2's layout
+(``make layout``) equalled run R6's three DEFs, and the 1.3 GHz grade's
+(``make GRADE=1g3 layout``) equalled U5's two DEFs and E3's released top.
+The releases document (Release 1.3, Run R9) gives every step with its time.
