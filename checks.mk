@@ -37,8 +37,10 @@ CHECK_TIMING_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CHECK_LEFS)
 TOP_FINAL_RESULTS ?= $(BUILD_DIR)/top_route/results/asap7/gemv_engine/eco
 # The released top is that of release 1.2, the signed-off top of release 1.1 with the ECO of revision B, that
 # of release 2.1, the grade's top with the ECO of revision C, or that of release 1.3, the routed top as built.
-TOP_RELEASE_RESULTS ?= $(if $(filter lp,$(GRADE)),$(TOP_FINAL_RESULTS),\
-  $(BUILD_DIR)/top_route/results/asap7/gemv_engine/revision_$(if $(GRADE),c,b))
+# A continued line would give the path a leading space, which a VAR=$(2) assignment in a recipe then runs as a
+# command, so the choice stands on one line.
+TOP_RELEASE_REVISION := $(BUILD_DIR)/top_route/results/asap7/gemv_engine/revision_$(if $(GRADE),c,b)
+TOP_RELEASE_RESULTS ?= $(if $(filter lp,$(GRADE)),$(TOP_FINAL_RESULTS),$(TOP_RELEASE_REVISION))
 CHECK_PARTITION_PLACED := $(call results,gemv_partition)/3_place.odb
 CHECK_PARTITION_ROUTED := $(PARTITION_FINAL_RESULTS)/6_final.odb
 CHECK_PARTITION_SPEF := $(PARTITION_FINAL_RESULTS)/6_final.spef
