@@ -438,12 +438,25 @@ cores, and beside them the layouts on cores of their own:
      - release 2.0's DEFs equal run U5's, and release 2.1's top equals
        run E3's
    * - ``make signoff`` (release 1.2)
-     - @@R12TIME
-     - @@R12RESULT
+     - 3,958
+     - 6 of 7 steps: SIGNOFF PASS at both levels (29 and 31 checks; lock,
+       frozen, levels and record passed), floorplan, hand-off and DEFs equal
+       to R6's; the own checks failed on a fault of their own (below)
+   * - ``make checks`` (release 1.2), on ``0d742dd``
+     - 214
+     - 8 of 8 passed
 
 Release 1.3's whole sign-off ran on layout L5 in the working build folder
 (section Release 1.3 above), whose DEFs R9 rebuilt byte for byte, and was
 not run again on the clone.
+
+Release 1.2's own checks failed at first because ``checks.mk`` of
+``ba81733`` continued the released top's path on a second line, which gave
+it a leading space; the recipe ``LEVEL_ODB=$(2) ...`` then ran the database's
+path as a command. Release 1.3's checks took the other branch and passed.
+Commit ``0d742dd`` keeps the path on one line, and ``make checks`` then
+passed 8 of 8 on the same clone. The fault reached only the own checks of
+release 1.2 and the 1.3 GHz grade, and no layout or sign-off input.
 
 Known weaknesses of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -267,4 +267,17 @@ The record check compared 17 and 21 figures with the rows that L5's
 sign-off wrote, and passed. On the same clone release 1.2's layout
 (``make layout``) equalled run R6's three DEFs, and the 1.3 GHz grade's
 (``make GRADE=1g3 layout``) equalled U5's two DEFs and E3's released top.
-The releases document (Release 1.3, Run R9) gives every step with its time.
+Release 1.2's ``make signoff`` on the clone passed 6 of 7 steps in 3,958 s:
+
+::
+
+  SIGNOFF PASS gemv_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS gemv_engine: 31 passed; not applicable: antenna, rebuilt, faults
+  check: FAIL no netlist of gemv_engine
+  signoff: 6 steps passed, 1 failed
+
+The own checks failed on a leading space in the released top's path, a
+fault of ``checks.mk`` since ``b78e738`` that release 1.3's branch did not
+take. After the fix (``0d742dd``) ``make checks`` passed 8 of 8 on the same
+clone in 214 s. The releases document (Release 1.3, Run R9) gives every step
+with its time.
