@@ -493,7 +493,8 @@ with taps and without fill, as the flow reports it.
      - both, release 1.3, and releases 1.2 and 2.1
      - clean rebuild of ``ba81733``: release 1.3's layouts equal to L5's and
        ``make GRADE=lp release`` (SIGNOFF PASS at both levels); release
-       1.2's DEFs equal to R6's and its ``make signoff``; release 2.0's and
+       1.2's DEFs equal to R6's and its ``make signoff`` (6 of 7 steps, the
+       own checks 8 of 8 after the fix ``0d742dd``); release 2.0's and
        2.1's DEFs equal to U5's and E3's
      - +32.3, +46.7
      - 0
