@@ -26,13 +26,16 @@ stages, so the whole engine enters and leaves reset in the same cycle.
 item                       value
 =========================  ================================================
 minimum ``rst_n`` low      8 cycles of ``clk``
-reset takes effect         5 or 6 cycles after ``rst_n`` is first sampled low
-reset ends                 5 or 6 cycles after ``rst_n`` is first sampled high
+ports closed               from cycle n + 6 (n + 7)
+ports open                 from cycle m + 6 (m + 7) at the earliest
 =========================  ================================================
 
-The spread of one cycle is the synchronizer's. Eight cycles cover the
-synchronizer and leave margin, since one cycle of internal reset clears every
-control register and every valid bit, and no pipeline or handshake needs more.
+Here n is the cycle at whose end a rising edge of ``clk`` first samples
+``rst_n`` low, and m the cycle at whose end one first samples it high. The
+figure in brackets holds when the synchronizer resolves late, a spread of one
+cycle. Eight cycles cover the synchronizer and leave margin, since one cycle of
+internal reset clears every control register and every valid bit, and no
+pipeline or handshake needs more.
 
 While the internal reset is in effect, ``act_tready``, ``res_tvalid``,
 ``fill_tready``, ``req_valid`` and ``fill_bank_free`` are low, so no port
@@ -126,9 +129,13 @@ or T > 8 makes the packet a misfit: the engine counts it in ``ERR_ACT`` and
 discards beats up to the next first beat.
 
 The engine takes exactly 16T + 1 beats for a tile packet. ``act_tlast`` is
-expected on the last of them and ``act_tuser[0]`` on the header only. A beat
-that disagrees is counted in ``ERR_ACT`` and is otherwise taken as a data beat
-in its place.
+expected on the last of them, and ``act_tuser`` is 2'b01 on the header and
+2'b00 on every data beat. A beat that disagrees is counted in ``ERR_ACT`` and
+is otherwise taken in its place, a header as the header.
+
+A discarded tile packet leaves the engine's tile count behind the DMA's tile
+numbers, so later tiles use the wrong weights; when ``ERR_ACT`` rises, reset
+the engine together with the DMA channel and the stream.
 
 Command packet
 ~~~~~~~~~~~~~~
@@ -145,6 +152,8 @@ field          meaning
 ``[63:32]``    data (write register)
 =============  ============================================================
 
+Other bits are ignored.
+
 ======  ==================  =======================================================
 opcode  command             action
 ======  ==================  =======================================================
@@ -158,6 +167,8 @@ opcode  command             action
                             and B, counted in ``ERR_ACT`` like any other opcode
 other   none                counted in ``ERR_ACT``
 ======  ==================  =======================================================
+
+A beat is counted once in ``ERR_ACT``, however many of these rules it breaks.
 
 Registers
 ~~~~~~~~~
@@ -173,8 +184,9 @@ address  name             width   reset     function
                                             ``OVERFLOW``
 =======  ===============  ======  ========  ===========================================
 
-A write to another address is counted in ``ERR_ACT``. A write takes effect for
-the first tile packet after the command.
+THRESHOLD takes data bits ``[46:32]``; the rest are ignored. A write to
+another address is counted in ``ERR_ACT``. A write takes effect for the first
+tile packet after the command.
 
 Result stream
 -------------
@@ -212,7 +224,9 @@ The three counters are 16 bits wide and stop at 0xFFFF. Other bits are 0.
 A status packet takes the counters in its capture cycle, which is the cycle
 before its beat is first offered on ``res_tvalid``. The packet holds every
 event counted before the capture cycle. An event counted in the capture cycle
-itself is in the counter from the next cycle on.
+itself is in the counter from the next cycle on. A fill beat that does not
+fit, taken in cycle n, is counted in cycle n + 2. A command's own ``ERR_ACT``
+event is in the status packet that it sends.
 
 Read and clear (opcode 0x04, revision C) waits and sends its packet exactly
 as read status does. At the end of its capture cycle ``ERR_ACT``, ``ERR_FILL``
@@ -233,7 +247,8 @@ Fill stream
 -----------
 
 The fill stream carries INT4 weight beats and FP16 column beats, told apart by
-``fill_tuser[0]``.
+``fill_tuser[0]``. A fill beat whose ``fill_tlast`` is not as expected (below)
+is counted in ``ERR_FILL`` and otherwise taken.
 
 ===========  =================================================
 field        weight beat
@@ -300,19 +315,19 @@ the bank being filled is never read and the FP path reads the gather buffer at
 most every other cycle. The DMA must not rely on ``fill_tready`` staying high.
 
 ``fill_bank_free[b]`` is high from reset, and from the end of the last pass of
-the tile that used bank b, until the cycle after weight beat 0 of the next
-tile of parity b is taken. It is low during an MBIST run.
+the tile that used bank b, until weight beat 0 of the next tile of parity b is
+taken in cycle n; it is low from cycle n + 2. It is low during an MBIST run.
 
 Requests
 --------
 
 The engine asks the DMA for a channel's FP16 weight column with one transfer on
 the request port: ``req_channel`` = {tile number modulo 16, channel}. Requests
-leave in the order the channels were flagged. If the request queue is empty,
-``req_valid`` is high in cycle n + 5 at the latest when the beat that flags the
-channel is taken in cycle n. Several channels flagged by one beat leave one per
-cycle, in channel order. The queue holds 32 requests, the most that two tiles
-can have outstanding, so it never fills.
+leave in the order the channels were flagged. When the beat that flags the
+channel is taken in cycle n: if every earlier request has been taken before
+cycle n, ``req_valid`` is high in cycle n + 5 at the latest. Several channels
+flagged by one beat leave one per cycle, in channel order. The queue holds 32
+requests, the most that two tiles can have outstanding, so it never fills.
 
 Numerics
 --------
@@ -434,6 +449,9 @@ LANES  passes at T = 8     cycles a tile, S <= 512/LANES    cycles, S = 16
 40     7                   1,792                            2,240
 =====  ==================  ===============================  ================
 
+The rate holds while the DMA starts each column within 500 cycles of taking
+its request.
+
 Tile order and ping-pong
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -442,7 +460,8 @@ and outlier half i mod 2. Its first pass starts when its ingress is complete,
 all 1,024 of its weight beats and all S of its columns have been written into
 the partitions' SRAMs, and the last pass of tile i-1 has ended. The buffers of
 tile i-1 are free from the end of its last pass, so the ingress of tile i+1 may
-start then. A tile's results leave after its last merge, in tile order.
+start then. A token's 16 result beats leave once the pass that computes its
+last rows has merged, and result packets leave in tile order.
 
 Ordering on shared resources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -701,4 +720,4 @@ take the counters wins over the restart: the counters take 0, and the packet,
 like every transfer in flight, is lost. The reference model follows revision
 C when the testbench is given ``+revision=C``, and the RTL change is the patch
 ``eco/revision_c.patch`` on the grade's revision-B copy, which release 2.1
-carries as a metal-only ECO on the layout of release 2.0.
+carries as an ECO on every layer of release 2.0's top.

@@ -166,9 +166,9 @@ slots of 16 bits) and written as 4 words into words 0 to 63 of
 ``u_outlier_buf``. That half holds two tiles of 8 x 4 = 32 words, tile i at
 words 32 (i mod 2) to 32 (i mod 2) + 31.
 
-The DMA's fetch decides when the FP path can start. When the request queue
-is empty and the flagging beat is taken in cycle n, ``req_valid`` is high in
-cycle n + 5 at the latest. The queue sits at the south end of the spine next
+The DMA's fetch decides when the FP path can start. When the flagging beat
+is taken in cycle n and every earlier request has been taken before cycle n,
+``req_valid`` is high in cycle n + 5 at the latest. The queue sits at the south end of the spine next
 to the ``req_`` pins, about 500 um from the ingress, and the 5 cycles are
 spent in these register stages.
 
