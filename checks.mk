@@ -97,7 +97,8 @@ done
 endef
 
 .PHONY: checks check-cases check-slvt check-sram-slack check-clock-tree check-flat-timing \
-        check-scan-shift check-four-state check-slvt-case check-sram-slack-case check-clock-tree-case \
+        check-scan-shift check-four-state check-slvt-case check-sram-slack-case check-sram-slack-gate-case \
+        check-clock-tree-case \
         check-clock-slew-case check-flat-timing-case check-scan-shift-case check-four-state-case \
         check-mbist-map-case check-scan-map-case check-eco-map-case check-eco-map-c-case check-revision-b-gates \
         check-spare-reach \
@@ -114,36 +115,54 @@ check-slvt:
 # Setup slack of the functional paths into and out of every SRAM
 # The partition's routed database covers the SRAMs of all eight copies. Until the top is routed its
 # three SRAMs are timed on the placement with an ideal clock, for information, and the check fails.
+# Release 1.3 puts a clock gate in front of every SRAM. A late gate enable loses the SRAM's clock edge as a
+# late chip enable loses the access, so there the enable of each gate is judged too, in the functional and
+# MBIST modes, and the top is timed flat with its eight partitions, which covers all 43 SRAMs and gates.
+# Each session is MODE:GROUPS, the groups joined by +.
+SRAM_GATED := $(filter lp,$(GRADE))
+SRAM_SESSIONS := $(if $(SRAM_GATED),func:inputs+outputs+gate mbist:gate,func:inputs+outputs)
+SRAM_TOP_TIMING := $(if $(SRAM_GATED),TIMING_LIBS="$(CHECK_LIBS_slow)" $(FLAT_TIMING),\
+  TIMING_LIBS="$(CHECK_LIBS_slow) $(PARTITION_VIEW_slow)" TIMING_ODB=$(CHECK_TOP_ROUTED) TIMING_SPEF="top $(CHECK_TOP_SPEF)" TIMING_TREE=1)
+SRAM_TOP_TEXT := $(if $(SRAM_GATED),all 43 SRAMs flat,its 3 SRAMs against the partition's view)
+SRAM_PASS_TEXT := $(if $(SRAM_GATED),all 43 SRAMs and their clock gates' enables keep,all 43 SRAMs keep)
+
 check-sram-slack:
-	@failed=0; \
-	if [ -n "$(PARTITION_ROUTED)" ]; then \
-	  echo "sram-slack: gemv_partition from $(CHECK_PARTITION_ROUTED), its 5 SRAMs stand for the 40 of the eight copies"; \
-	  $(RUN_SESSION) sram-slack $(CHECKS_DIR)/sram_slack/gemv_partition.log env TIMING_LIBS="$(CHECK_LIBS_slow)" \
-	    TIMING_CORNER=slow TIMING_MODE=func TIMING_SDC=constraints/$(PARTITION_LEVEL)_func.sdc $(PARTITION_TIMING) \
-	    SRAM_SLACK_MIN=$(SRAM_SLACK_MIN) SRAM_PATHS=$(CHECKS_DIR)/sram_slack/gemv_partition.paths \
-	    $(CHECK_PNR) scripts/check_sram_slack.tcl || failed=$$((failed + 1)); \
-	else \
-	  echo "sram-slack: FAIL gemv_partition has no routed database ($(CHECK_PARTITION_ROUTED))"; failed=$$((failed + 1)); \
-	fi; \
-	if [ -n "$(TOP_ROUTED)" ]; then \
-	  echo "sram-slack: gemv_engine from $(CHECK_TOP_ROUTED)"; \
-	  $(RUN_SESSION) sram-slack $(CHECKS_DIR)/sram_slack/gemv_engine.log env \
-	    TIMING_LIBS="$(CHECK_LIBS_slow) $(PARTITION_VIEW_slow)" TIMING_CORNER=slow TIMING_MODE=func \
-	    TIMING_SDC=constraints/$(TOP_LEVEL)_func.sdc TIMING_ODB=$(CHECK_TOP_ROUTED) TIMING_SPEF="top $(CHECK_TOP_SPEF)" \
-	    TIMING_TREE=1 SRAM_SLACK_MIN=$(SRAM_SLACK_MIN) SRAM_PATHS=$(CHECKS_DIR)/sram_slack/gemv_engine.paths \
-	    $(CHECK_PNR) scripts/check_sram_slack.tcl || failed=$$((failed + 1)); \
-	else \
-	  echo "sram-slack: gemv_engine is not routed, so its SRAMs are estimated from $(CHECK_TOP_PLACED)"; \
-	  $(RUN_SESSION) sram-slack $(CHECKS_DIR)/sram_slack/gemv_engine.log env \
-	    TIMING_LIBS="$(CHECK_LIBS_slow) $(PARTITION_VIEW_slow)" TIMING_CORNER=slow TIMING_MODE=func \
-	    TIMING_SDC=constraints/$(TOP_LEVEL)_func.sdc TIMING_ODB=$(CHECK_TOP_PLACED) TIMING_SPEF="top placement" \
-	    TIMING_TREE=0 SRAM_ESTIMATE=1 SRAM_SLACK_MIN=$(SRAM_SLACK_MIN) \
-	    SRAM_PATHS=$(CHECKS_DIR)/sram_slack/gemv_engine.paths PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(CHECK_PNR) scripts/check_sram_slack.tcl; \
-	  failed=$$((failed + 1)); \
-	fi; \
-	if [ $$failed -ne 0 ]; then echo "sram-slack: FAIL $$failed of 2 levels"; exit 1; fi; \
-	echo "sram-slack: PASS all 43 SRAMs keep $(SRAM_SLACK_MIN) ps"
+	$(if $(SRAM_GATED),$(call write_netlist,gemv_partition,$(CHECK_PARTITION_DB)))
+	$(if $(SRAM_GATED),$(call write_netlist,gemv_engine,$(CHECK_TOP_DB)))
+	@failed=0; sessions=0; \
+	for session in $(SRAM_SESSIONS); do \
+	  mode=$${session%%:*}; groups="$$(echo $${session#*:} | tr + ' ')"; \
+	  sessions=$$((sessions + 2)); \
+	  if [ -n "$(PARTITION_ROUTED)" ]; then \
+	    echo "sram-slack: gemv_partition $$mode mode ($$groups) from $(CHECK_PARTITION_ROUTED), its 5 SRAMs stand for the 40 of the eight copies"; \
+	    $(RUN_SESSION) sram-slack $(CHECKS_DIR)/sram_slack/gemv_partition_$$mode.log env TIMING_LIBS="$(CHECK_LIBS_slow)" \
+	      TIMING_CORNER=slow TIMING_MODE=$$mode TIMING_SDC=constraints/$(PARTITION_LEVEL)_$$mode.sdc $(PARTITION_TIMING) \
+	      SRAM_GROUPS="$$groups" SRAM_GATES=$(if $(SRAM_GATED),1,0) SRAM_SLACK_MIN=$(SRAM_SLACK_MIN) \
+	      SRAM_PATHS=$(CHECKS_DIR)/sram_slack/gemv_partition_$$mode.paths \
+	      $(CHECK_PNR) scripts/check_sram_slack.tcl || failed=$$((failed + 1)); \
+	  else \
+	    echo "sram-slack: FAIL gemv_partition has no routed database ($(CHECK_PARTITION_ROUTED))"; failed=$$((failed + 1)); \
+	  fi; \
+	  if [ -n "$(TOP_ROUTED)" ]; then \
+	    echo "sram-slack: gemv_engine $$mode mode ($$groups) from $(CHECK_TOP_ROUTED), $(SRAM_TOP_TEXT)"; \
+	    $(RUN_SESSION) sram-slack $(CHECKS_DIR)/sram_slack/gemv_engine_$$mode.log env $(SRAM_TOP_TIMING) \
+	      TIMING_CORNER=slow TIMING_MODE=$$mode TIMING_SDC=constraints/$(TOP_LEVEL)_$$mode.sdc \
+	      SRAM_GROUPS="$$groups" SRAM_GATES=$(if $(SRAM_GATED),1,0) SRAM_SLACK_MIN=$(SRAM_SLACK_MIN) \
+	      SRAM_PATHS=$(CHECKS_DIR)/sram_slack/gemv_engine_$$mode.paths \
+	      $(CHECK_PNR) scripts/check_sram_slack.tcl || failed=$$((failed + 1)); \
+	  else \
+	    echo "sram-slack: gemv_engine is not routed, so its SRAMs are estimated from $(CHECK_TOP_PLACED)"; \
+	    $(RUN_SESSION) sram-slack $(CHECKS_DIR)/sram_slack/gemv_engine_$$mode.log env \
+	      TIMING_LIBS="$(CHECK_LIBS_slow) $(PARTITION_VIEW_slow)" TIMING_CORNER=slow TIMING_MODE=$$mode \
+	      TIMING_SDC=constraints/$(TOP_LEVEL)_$$mode.sdc TIMING_ODB=$(CHECK_TOP_PLACED) TIMING_SPEF="top placement" \
+	      TIMING_TREE=0 SRAM_ESTIMATE=1 SRAM_GROUPS="$$groups" SRAM_GATES=$(if $(SRAM_GATED),1,0) \
+	      SRAM_SLACK_MIN=$(SRAM_SLACK_MIN) SRAM_PATHS=$(CHECKS_DIR)/sram_slack/gemv_engine_$$mode.paths \
+	      PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_PNR) scripts/check_sram_slack.tcl; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "sram-slack: FAIL $$failed of $$sessions sessions"; exit 1; fi; \
+	echo "sram-slack: PASS $(SRAM_PASS_TEXT) $(SRAM_SLACK_MIN) ps"
 
 # Clock insertion and skew in every mode at both corners
 # Until the top is routed, the partition is checked alone against its share, and the check fails.
@@ -294,6 +313,21 @@ check-sram-slack-case:
 	  TIMING_SPEF= TIMING_TREE=1 SRAM_SLACK_MIN=$(SRAM_SLACK_MIN) SRAM_PATHS=$(CASE_LOGS)/sram_slack.paths \
 	  $(CHECK_PNR) scripts/check_sram_slack.tcl)
 
+# The gate's enable comes through 46 inverters, which leave it about 19 ps of slack: it meets the clock, so
+# only the 40 ps of the specification rejects it, while the SRAM's own pins keep their slack.
+SRAM_GATE_CASE_INVERTERS := 46
+
+check-sram-slack-gate-case:
+	@echo "sram-slack: the check must reject an SRAM clock gate enable that meets the clock but not 40 ps"
+	@mkdir -p $(CASE_LOGS)
+	@$(PYTHON) $(CASE_DIR)/sram_slack/slow_gate_enable.py $(SRAM_GATE_CASE_INVERTERS) $(CASE_LOGS)/slow_gate_enable.v
+	$(call expect_failure,sram-slack,$(CASE_LOGS)/sram_slack_gate.log,^sram-slack: .* FAIL u_macro gate worst [0-9],\
+	  $(RUN_SESSION) sram-slack $(CASE_LOGS)/sram_slack_gate_session.log env TIMING_LIBS="$(CHECK_LIBS_slow)" \
+	  TIMING_CORNER=slow TIMING_MODE=case TIMING_LEFS="$(CHECK_TIMING_LEFS)" TIMING_TOP=slow_gate_enable \
+	  TIMING_NETLISTS=$(CASE_LOGS)/slow_gate_enable.v TIMING_SDC=$(CASE_DIR)/sram_slack/slow_address.sdc \
+	  TIMING_SPEF= TIMING_TREE=1 SRAM_GROUPS="inputs outputs gate" SRAM_GATES=1 SRAM_SLACK_MIN=$(SRAM_SLACK_MIN) \
+	  SRAM_PATHS=$(CASE_LOGS)/sram_slack_gate.paths $(CHECK_PNR) scripts/check_sram_slack.tcl)
+
 check-clock-tree-case:
 	@echo "clock-tree: the check must reject a flop behind 40 clock buffers"
 	$(call expect_failure,clock-tree,$(CASE_LOGS)/clock_tree.log,^clock-tree: .* FAIL insertion,\
@@ -438,7 +472,7 @@ check-gate-runs-case: $(GRADE_RTL)
 	$(call expect_failure,sram_gate,$(GATE_RUN_CASES)/no_log.out,^sram_gate: FAIL .*No such file,\
 	  $(gate_run_check) $(GATE_RUN_CASES)/no_such_run.log)
 
-CASE_TARGETS := check-slvt-case check-sram-slack-case check-clock-tree-case check-clock-slew-case \
+CASE_TARGETS := check-slvt-case check-sram-slack-case check-sram-slack-gate-case check-clock-tree-case check-clock-slew-case \
   check-flat-timing-case check-scan-shift-case check-four-state-case check-mbist-map-case check-scan-map-case \
   check-scan-spare-case check-eco-map-case check-spare-reach-case check-power-patch-case
 

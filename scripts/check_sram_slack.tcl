@@ -9,6 +9,22 @@ file delete -force $paths
 set failures 0
 set macros 0
 
+# The pin groups judged in this mode: the macros' inputs and read data, and the enable of each SRAM's own
+# clock gate, where the level has one in front of every SRAM (SRAM_GATES). A gate whose enable arrives late
+# removes the SRAM's clock edge, so its enable path is a path into the SRAM.
+if {[info exists ::env(SRAM_GROUPS)] && $::env(SRAM_GROUPS) ne ""} {
+  set groups $::env(SRAM_GROUPS)
+} else {
+  set groups {inputs outputs}
+}
+set gated [expr {[info exists ::env(SRAM_GATES)] && $::env(SRAM_GATES)}]
+if {"gate" in $groups && !$gated} {
+  puts "$tag FAIL the gate group is asked for on a level without SRAM clock gates"
+  exit 1
+}
+set judged 0
+set block [ord::get_db_block]
+
 # Find the worst setup slack through a set of pins
 # Pins without a timed path are counted apart.
 proc worst_slack {pins} {
@@ -29,13 +45,50 @@ proc worst_slack {pins} {
   return [list $worst $where $untimed]
 }
 
-# Judge the inputs and the read data of each macro
+# Find the clock gate that drives a macro's clock pin
+# The gate is the integrated clock gate that drives the clock pin's net; its enable pin is returned, or nothing.
+proc gate_enable {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set net [[$inst findITerm clk] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        return [get_pins [$driver getName]/ENA]
+      }
+    }
+  }
+  return ""
+}
+
+# Judge the pin groups of each macro
 foreach macro [get_cells -hier -filter "ref_name =~ fakeram*" *] {
   incr macros
   set name [get_full_name $macro]
-  set inputs [get_pins -of_objects $macro -filter "direction == input && name != clk"]
-  set outputs [get_pins -of_objects $macro -filter "direction == output"]
-  foreach {side pins} [list inputs $inputs outputs $outputs] {
+  set sides {}
+  if {"inputs" in $groups} {
+    lappend sides inputs [get_pins -of_objects $macro -filter "direction == input && name != clk"]
+  }
+  if {"outputs" in $groups} {
+    lappend sides outputs [get_pins -of_objects $macro -filter "direction == output"]
+  }
+  if {$gated} {
+    set enable [gate_enable $name]
+    if {$enable eq ""} {
+      incr failures
+      puts "$tag FAIL $name has no clock gate of its own on its clock pin"
+    } elseif {"gate" in $groups} {
+      lappend sides gate $enable
+    }
+  }
+  foreach {side pins} $sides {
+    incr judged
     lassign [worst_slack $pins] worst where untimed
     set timed [expr {[llength $pins] - [llength $untimed]}]
     if {[llength $untimed] > 0} {
@@ -55,7 +108,7 @@ foreach macro [get_cells -hier -filter "ref_name =~ fakeram*" *] {
       incr failures
       puts "$tag FAIL $text, at least $least ps"
     }
-    if {$side eq "inputs"} {
+    if {$side ne "outputs"} {
       report_checks -path_delay max -to $where -fields {fanout cap slew} -digits 1 >> $paths
     } else {
       report_checks -path_delay max -through $where -fields {fanout cap slew} -digits 1 >> $paths
@@ -72,7 +125,7 @@ if {$estimate} {
   exit 1
 }
 if {$failures > 0} {
-  puts "$tag FAIL $failures of [expr {2 * $macros}] pin groups of $macros macros"
+  puts "$tag FAIL $failures of $judged pin groups ([join $groups {, }]) of $macros macros"
   exit 1
 }
-puts "$tag PASS every pin group of $macros macros"
+puts "$tag PASS every pin group ([join $groups {, }]) of $macros macros"
