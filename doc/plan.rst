@@ -1558,10 +1558,15 @@ the DMA and the vector unit as their clock reference. The tolerance is
 flow delays the top's taps to a stated mean (``TOP_REGISTER_MEAN``, 337 ps)
 in steps of about 20 ps.
 
-The SRAM paths keep 40 ps of setup slack. The flow repairs them after the
-tree with 65 ps of uncertainty at the SRAM clock pins and a late derate of
-1.29 on the SRAMs, which adds 40 ps to their clock-to-output. The sign-off
-modes keep the plain figures.
+The SRAM paths keep 40 ps of setup slack. A gate enable that arrives late
+removes the SRAM's clock edge and loses the access, as a late chip enable
+does, so the path into each SRAM clock gate's enable is an SRAM path too, in
+the functional and MBIST modes. The flow repairs them all after the tree
+with 65 ps of uncertainty at the SRAM clock pins and at their gates' clock
+pins, and a late derate of 1.29 on the SRAMs, which adds 40 ps to their
+clock-to-output. The sign-off modes keep the plain figures, and the
+SRAM-slack check holds every SRAM's pins and every gate's enable to 40 ps,
+flat across the engine.
 
 Aims
 ----
