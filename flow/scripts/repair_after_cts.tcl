@@ -47,6 +47,7 @@ proc box_centre {box} {
 # The new buffer is driven from the net above the nearest register leaf and copies that leaf's buffer, so that the SRAM is clocked with the registers around it. Hanging the pin on a leaf directly would add its 25 fF, and up to 40 um of wire, to that leaf.
 # Where the level's settings name an SRAM clock buffer, that buffer is used instead.
 set micron [$block getDbUnitsPerMicron]
+set sram_gate_nets {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name root_name gate_name
   set pin [[$block findInst $inst_name] findITerm clk]
@@ -82,6 +83,7 @@ foreach entry $::sram_clock_pins {
     }
     $gate setLocation $pin_x $pin_y
     $gate setPlacementStatus PLACED
+    lappend sram_gate_nets [$parent getName]
     puts [format "cts: %s clk through its gate %s (%s) from %s, beside leaf %s %.1f um away" $inst_name $gate_name \
       [[$gate getMaster] getName] [$parent getName] [$nearest getName] [expr {double($best) / $micron}]]
     continue
@@ -102,6 +104,49 @@ foreach entry $::sram_clock_pins {
 # Read the constraints against the built tree
 source $::env(FLOW_SCRIPTS)/route_constraints.tcl
 estimate_parasitics -placement
+
+# Keep each net that took an SRAM clock gate within its slew
+# The tree sized its buffers with the gates detached, and a gate then hangs its clock pin and wire on the net
+# above a register leaf. Where the level's settings give SRAM_GATE_NET_SLEW, a net whose sinks then see more
+# slew than that, by the placement's estimate, has its driver enlarged along the tree's buffer list.
+proc worst_sink_slew {net_name} {
+  set worst 0
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    foreach edge {rise fall} {
+      set slew [get_property $pin slew_max_$edge]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+if {[info exists ::env(SRAM_GATE_NET_SLEW)]} {
+  set sizes $::env(CTS_BUF_LIST)
+  foreach net_name [lsort -unique $sram_gate_nets] {
+    set driver ""
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set before [[$driver getMaster] getName]
+    set slew_before [worst_sink_slew $net_name]
+    set slew $slew_before
+    while {$slew > $::env(SRAM_GATE_NET_SLEW)} {
+      set index [lsearch -exact $sizes [[$driver getMaster] getName]]
+      if {$index < 0 || $index == [llength $sizes] - 1} {
+        utl::warn FLW 972 "$net_name keeps [format %.1f $slew] ps of slew on [[$driver getMaster] getName], beyond the tree's buffer list."
+        break
+      }
+      $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      estimate_parasitics -placement
+      set slew [worst_sink_slew $net_name]
+    }
+    puts [format "cts: %s with SRAM gates, sink slew %.1f ps on %s, %.1f ps on %s" $net_name $slew_before $before \
+      $slew [[$driver getMaster] getName]]
+  }
+}
 report_clock_tree cts
 report_sram_clocks cts
 report_corner_slack cts
