@@ -44,19 +44,19 @@ gemv_engine_lp,bench_tile_cycles,2049
 gemv_engine_lp,bench_tile_cycles_0,2049
 gemv_engine_lp,bench_tile_cycles_16,2049
 gemv_engine_lp,bench_tile_cycles_4,2049
-gemv_engine_lp,cell_area_um2,3026.65
+gemv_engine_lp,cell_area_um2,3169.84
 gemv_engine_lp,core_area_um2,146599
 gemv_engine_lp,die_area_um2,148329
 gemv_engine_lp,excepted_endpoints,6
 gemv_engine_lp,exceptions,5
-gemv_engine_lp,hold_slack_ns,0.01033
+gemv_engine_lp,hold_slack_ns,0.010619
 gemv_engine_lp,max_delays_ns,0.4
 gemv_engine_lp,period_ns,0.833
-gemv_engine_lp,power_mw,263.279
-gemv_engine_lp,setup_slack_ns,0.046683
-gemv_engine_lp,synth_cells,13070
+gemv_engine_lp,power_mw,264.188
+gemv_engine_lp,setup_slack_ns,0.047033
+gemv_engine_lp,synth_cells,13030
 gemv_engine_lp,timed_endpoints,29589
-gemv_engine_lp,wire_length_um,532127
+gemv_engine_lp,wire_length_um,536078
 gemv_partition,bench_steady_end_ns,9393.7
 gemv_partition,bench_steady_start_ns,2569.8
 gemv_partition,bench_tile_cycles,2048
@@ -90,15 +90,15 @@ gemv_partition_1g3,wire_length_um,171925
 gemv_partition_lp,bench_steady_end_ns,9393.7
 gemv_partition_lp,bench_steady_start_ns,2569.8
 gemv_partition_lp,bench_tile_cycles,2048
-gemv_partition_lp,cell_area_um2,4360.31
+gemv_partition_lp,cell_area_um2,4375.02
 gemv_partition_lp,core_area_um2,11810.6
 gemv_partition_lp,die_area_um2,12285.7
 gemv_partition_lp,excepted_endpoints,0
 gemv_partition_lp,exceptions,3
-gemv_partition_lp,hold_slack_ns,0.013012
+gemv_partition_lp,hold_slack_ns,0.01304
 gemv_partition_lp,period_ns,0.833
-gemv_partition_lp,power_mw,30.4121
-gemv_partition_lp,setup_slack_ns,0.03228
+gemv_partition_lp,power_mw,30.484
+gemv_partition_lp,setup_slack_ns,0.04699
 gemv_partition_lp,synth_cells,22202
 gemv_partition_lp,timed_endpoints,39141
-gemv_partition_lp,wire_length_um,162121
+gemv_partition_lp,wire_length_um,161974
