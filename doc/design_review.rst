@@ -12,8 +12,9 @@ section The 1.3 GHz grade), and rows C1 to C4 are those of interface revision
 C on the grade (design plan, section Revision C on the grade). Rows V1 to V4
 come from a review of release 2.0 against its own records. Rows P1 to P5 are
 those of release 1.3, the 1.2 GHz product built again for power (design
-plan, section Release 1.3, power at 1.2 GHz), and rows W1 to W4 come from a
-review of release 2.1 against its own records.
+plan, section Release 1.3, power at 1.2 GHz), and row P6 came from a later
+check of release 1.3's SRAM paths. Rows W1 to W4 come from a review of
+release 2.1 against its own records.
 
 Testbench runs are named by their ``+test=`` argument.
 
@@ -397,8 +398,22 @@ Testbench runs are named by their ``+test=`` argument.
      - Each SRAM gate stands where the SRAM clock buffer stood, driven from
        the net above the nearest register leaf, and is an ICGx8DC, so the
        SRAM is clocked among the registers around it. No register is gated.
-     - The own clock check with the gated sinks (flat skew 94.8 ps, slew
-       70.0 ps) and the SRAM slack check (72.5 ps worst) on layout L5.
+     - The own clock check with the gated sinks (flat skew 98.5 ps, slew
+       66.6 ps) and the SRAM slack check (78.7 ps worst) on layout L6.
+   * - P6
+     - medium
+     - A late enable at an SRAM's clock gate removes the SRAM's edge and
+       loses the access, as a late chip enable does. The gate checks its
+       enable at its own clock pin, a gate delay before the SRAM's, behind
+       one more OR, with about 53 ps of setup, yet the flow's 40 ps SRAM
+       margin and the SRAM slack check covered the SRAM's own pins alone.
+     - The flow repairs the gates' enables against the same 40 ps, with the
+       uncertainty at the gates' clock pins, and the SRAM slack check holds
+       every gate's enable to 40 ps in the func and mbist modes, at the
+       partition and flat across the engine.
+     - ``make GRADE=lp check-sram-slack`` on layout L6 (every gate enable
+       at least 103.2 ps), and ``check-sram-slack-gate-case``, which it
+       rejects at 18.6 ps.
    * - W1
      - medium
      - Neither functional ECO of releases 1.2 and 2.1 went in on the spare
@@ -408,7 +423,7 @@ Testbench runs are named by their ``+test=`` argument.
        stations and 16 in the north band by the ingress, sequencer and
        command unit, each with AO22, AO21, AO221, OA21, OA22 and OA211 of x2
        drive and two BUFx4.
-     - ``make GRADE=lp check-spare-reach`` on layout L5, every unit within
+     - ``make GRADE=lp check-spare-reach`` on layout L6, every unit within
        85 um of an island.
    * - W2
      - low
@@ -432,6 +447,6 @@ Testbench runs are named by their ``+test=`` argument.
        partition hold at the fast corner, and 73.0 ps of clock-path slew.
      - Release 1.3 aims at 90 ps of flat skew, 10 ps of partition hold and
        75 ps of slew.
-     - Release 1.3 keeps +13.0 ps of partition hold at sign-off and 70.0 ps
-       of slew, and reaches 94.8 ps of flat skew, 4.8 ps over its aim (own
-       clock check on layout L5).
+     - Release 1.3 keeps +13.0 ps of partition hold at sign-off and 66.6 ps
+       of slew, and reaches 98.5 ps of flat skew, 8.5 ps over its aim (own
+       clock check on layout L6).

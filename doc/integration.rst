@@ -676,7 +676,7 @@ is enabled, and these gates remove that charge in idle cycles. A compiled
 SRAM saves much of it through its own chip enable, so on a real memory the
 saving is smaller. The SRAM gates' share is therefore given apart.
 
-.. list-table:: Power in the workload at the typical corner (release 1.2: sign-off T9; release 1.3: sign-off of L5)
+.. list-table:: Power in the workload at the typical corner (release 1.2: sign-off T9; release 1.3: sign-off of L6)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -686,37 +686,37 @@ saving is smaller. The SRAM gates' share is therefore given apart.
      - Saving
    * - partition
      - 39.00 mW
-     - 30.41 mW
-     - 8.59 mW
+     - 30.48 mW
+     - 8.52 mW
    * - of which the five SRAMs' Liberty power
      - 16.99 mW
      - 8.52 mW
      - 8.47 mW
    * - engine
      - 337.0 mW
-     - 263.3 mW
-     - 73.8 mW
+     - 264.2 mW
+     - 72.8 mW
    * - of which the SRAM clock gates' share, net of the gates' own power
      -
      -
      - 72.2 mW
    * - engine, without the SRAM gates' saving
      - 337.0 mW
-     - 335.5 mW
-     - 1.5 mW
+     - 336.4 mW
+     - 0.6 mW
 
-The engine's figure counts each partition with its own sign-off's 30.41 mW,
+The engine's figure counts each partition with its own sign-off's 30.48 mW,
 as release 1.2's counted 39.00 mW. The SRAM gates' share is the fall of the
 43 SRAMs' Liberty power, less the 0.50 mW that the gates draw, and the rest
 is mostly the clock buffers that the gates replaced. With a compiled SRAM
 whose chip enable already stops most of that charge, both releases' figures
 fall by what the enable saves, and release 1.3 then saves about the last
-row's 1.5 mW over release 1.2.
+row's 0.6 mW over release 1.2.
 
 The supply current in the workload is about 0.38 A at 0.70 V. The static IR
-drop is 0.79% at the top from the bumps and 0.23% in the partition from its
+drop is 0.79% at the top from the bumps and 0.26% in the partition from its
 pins, within the shares of Power above. With 16 outliers a tile the engine
-draws 307.5 mW (release 1.2: 373.3 mW), and during MBIST 304.2 mW (305.9 mW),
+draws 308.5 mW (release 1.2: 373.3 mW), and during MBIST 304.8 mW (305.9 mW),
 since every SRAM gate is open in the memory test. The project's run records
 Power of release 1.3 and Power beyond the workload give the breakdown by unit
 and group and these runs.
@@ -724,8 +724,8 @@ and group and these runs.
 Your clock reference is release 1.2's: the top's registers arrive at
 334.1 ps after the ``clk`` pin at the slow corner and 224.1 ps at the fast
 corner, within 10 ps, which is less than the smallest flat slack of a port
-path (16.6 ps, hold from ``fill_tdata`` at the fast corner). Release 1.3
-measured 333.5 ps and 220.2 ps (own clock check on layout L5). The
+path (15.9 ps, hold from ``fill_tdata`` at the fast corner). Release 1.3
+measured 333.4 ps and 219.8 ps (own clock check on layout L6). The
 interface budgets are unchanged.
 
 ``make GRADE=lp handoff`` writes release 1.3's views into

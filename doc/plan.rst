@@ -1465,7 +1465,7 @@ partition's 39.00 mW and 138.9 mW of the engine's 337.0 mW, more than all
 the standard cells. The breakdown of release 1.2 by unit and group is in
 the power record (Power of release 1.3, section Breakdown of release 1.2).
 
-.. list-table:: Power on the sign-off workload, typical corner (release 1.2: run B1; release 1.3: sign-off of L5)
+.. list-table:: Power on the sign-off workload, typical corner (release 1.2: run B1; release 1.3: sign-off of L6)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1484,15 +1484,15 @@ the power record (Power of release 1.3, section Breakdown of release 1.2).
    * - SRAM other pins
      - 0.20
      - 1.65
-     - 1.37
+     - 1.39
    * - standard cells (clock tree, registers, logic, leakage)
      - 10.65
      - 95.03
-     - 94.04
+     - 94.93
    * - total
      - 39.00
      - 337.04
-     - 263.28
+     - 264.19
 
 The SRAMs' clock pins are the largest lever, and the workload leaves them
 idle much of the time: a weight bank is enabled in 56% of the cycles, the
@@ -1501,8 +1501,8 @@ in 49%. A clock gate in front of each SRAM, opened only in cycles with a
 read or a write, was estimated from these shares at 8.4 mW a partition and
 about 72 mW an engine, which brings the partition near 30.6 mW and the
 engine near 265 mW. Release 1.3 therefore gates every SRAM clock and
-changes nothing else in the logic, and its sign-off measured 30.41 mW and
-263.28 mW. Register clock gating, data
+changes nothing else in the logic, and its sign-off measured 30.48 mW and
+264.19 mW. Register clock gating, data
 gating of idle lanes and fewer tree buffers were not needed for the goals,
 and each would add a hazard that the SRAM gates do not have (port registers,
 gated subtrees under the SRAM paths' margin).

@@ -503,3 +503,28 @@ with taps and without fill, as the flow reports it.
      - 0
      - 4,360, 3,027 (sign-off)
      - release_1_3.rst
+   * - L6, first run
+     - both, release 1.3
+     - partition and top laid out again with the SRAM margin on the gates'
+       clock pins; the top's ECO stage stopped on 6 slow-corner clock slew
+       violations, 82.4 ps at most (FLW-0994)
+     - +37.2, +41.1
+     - 0
+     - +13.8, +13.1 (fast)
+     - 0
+     - 0
+     - n/a
+     - release_1_3.rst
+   * - L6
+     - both, release 1.3
+     - as the first run, with the drivers of the nets that take SRAM gates
+       bounded at 60 ps: gate enables at least 103.2 ps, flat skew 98.5 ps,
+       slew 66.6 ps; whole sign-off of both levels with ``--record``
+       (SIGNOFF PASS, 30.48 and 264.19 mW)
+     - +47.0, +47.0 (sign-off)
+     - 0
+     - +13.0, +10.6 (fast)
+     - 0
+     - 0
+     - 4,375, 3,170 (sign-off)
+     - release_1_3.rst

@@ -40,10 +40,10 @@ Breakdown of release 1.2
 Release 1.2 is a clean rebuild of commit ``e3135e4`` whose three DEFs equal
 run R6's byte for byte (run B1). Its whole sign-off had not run, so its figures come from the sign-off's
 power check run alone on its layouts (``signoff run ... --only power``).
-Release 1.3 is layout L5 (Release 1.3, layouts L1 to L5 and sign-off), whose
+Release 1.3 is layout L6 (Release 1.3, layouts L1 to L6 and sign-off), whose
 whole sign-off passed at both levels. The engine's top columns leave out the
 eight partitions, which count with their own run's power, 38.9998 mW each in
-release 1.2 and 30.4121 mW in release 1.3. A power check run alone finds no
+release 1.2 and 30.4840 mW in release 1.3. A power check run alone finds no
 whole partition run to take that power from, so release 1.2's engine figure
 below is the top's 25.0401 mW plus the eight partitions, which is T9's
 recorded 337.038 mW.
@@ -53,17 +53,19 @@ group              partition 1.2  partition 1.3  engine top 1.2  engine top 1.3
 =================  =============  =============  ==============  ==============
 macro const               12.000         12.000           5.500           5.500
 macro clock               16.147          7.707           9.688           4.709
-macro other                0.199          0.166           0.054           0.046
-tree cells                 0.800          0.716           0.959           0.921
-tree wires                 1.192          1.161           1.236           1.243
-reg clock                  2.950          2.947           2.470           2.497
-reg data                   1.322          1.326           0.506           0.521
-logic                      3.707          3.703           4.213           4.124
-leakage                    0.684          0.684           0.414           0.420
-total                     39.000         30.412          25.040          19.982
-eight partitions                                        311.998         243.297
-sign-off power_mw        38.9998        30.4121         337.038         263.279
+macro other                0.199          0.168           0.054           0.047
+tree cells                 0.800          0.716           0.959           1.012
+tree wires                 1.192          1.163           1.236           1.281
+reg clock                  2.950          2.947           2.470           2.503
+reg data                   1.322          1.327           0.506           0.514
+logic                      3.707          3.768           4.213           4.331
+leakage                    0.684          0.688           0.414           0.419
+total                     39.000         30.484          25.040          20.316
+eight partitions                                        311.998         243.872
+sign-off power_mw        38.9998        30.4840         337.038         264.188
 =================  =============  =============  ==============  ==============
+
+
 
 The parts add up to the sign-off's power_mw with a residual below
 0.00001 mW at every level, and to its clock, sequential, combinational and
@@ -134,52 +136,54 @@ control station, the reset units, the port buffers and the spare cells.
 Breakdown of release 1.3
 ------------------------
 
-Release 1.3's partition of layout L5 differs from release 1.2's in its SRAM
+Release 1.3's partition of layout L6 differs from release 1.2's in its SRAM
 rows, where each SRAM's clock pin now draws its access share of release
-1.2's 3.229 mW. Every other unit is within 0.04 mW of release 1.2's, and the
-clock tree's own buffers draw 0.07 mW less.
+1.2's 3.229 mW. Every other unit is within 0.04 mW of release 1.2's but
+``u_int``, whose logic draws 0.09 mW more after L6's repair of the SRAM gate
+enables, and the clock tree's own buffers draw 0.07 mW less.
 
 =============  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
 unit           macro const  macro clock  macro other  tree cells  tree wires  reg clock  reg data  logic  leakage   total
 =============  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
-u_gather             4.000        0.442        0.009       0.003       0.002      0.000     0.000  0.081    0.130   4.666
-u_int                0.000        0.000        0.000       0.042       0.019      0.990     0.746  2.637    0.011   4.444
-u_wbank0             2.000        1.816        0.040       0.005       0.008      0.000     0.000  0.079    0.129   4.079
-u_wbank1             2.000        1.816        0.039       0.005       0.008      0.000     0.000  0.073    0.129   4.071
-u_wbank2             2.000        1.816        0.039       0.004       0.008      0.000     0.000  0.011    0.129   4.009
+u_gather             4.000        0.442        0.009       0.003       0.002      0.000     0.000  0.082    0.130   4.667
+u_int                0.000        0.000        0.000       0.042       0.019      0.990     0.746  2.698    0.013   4.508
+u_wbank0             2.000        1.816        0.041       0.005       0.008      0.000     0.000  0.079    0.129   4.080
+u_wbank1             2.000        1.816        0.040       0.005       0.009      0.000     0.000  0.074    0.129   4.073
+u_wbank2             2.000        1.816        0.039       0.004       0.008      0.000     0.000  0.012    0.129   4.009
 u_wbank3             2.000        1.816        0.039       0.004       0.008      0.000     0.000  0.000    0.129   3.997
-u_fp                 0.000        0.000        0.000       0.009       0.001      0.779     0.449  0.623    0.009   1.870
-(clock tree)         0.000        0.000        0.000       0.637       1.104      0.000     0.000  0.000    0.011   1.753
-u_merge              0.000        0.000        0.000       0.000       0.000      0.509     0.042  0.077    0.003   0.631
+u_fp                 0.000        0.000        0.000       0.009       0.001      0.779     0.449  0.624    0.010   1.872
+(clock tree)         0.000        0.000        0.000       0.637       1.106      0.000     0.000  0.000    0.011   1.754
+u_merge              0.000        0.000        0.000       0.000       0.000      0.509     0.043  0.077    0.003   0.632
 u_fill               0.000        0.000        0.000       0.003       0.001      0.365     0.050  0.055    0.002   0.476
-u_pass               0.000        0.000        0.000       0.000       0.000      0.163     0.026  0.038    0.000   0.227
-u_bist               0.000        0.000        0.000       0.000       0.000      0.081     0.000  0.004    0.000   0.086
-u_results            0.000        0.000        0.000       0.004       0.000      0.034     0.013  0.019    0.001   0.072
-others               0.000        0.000        0.000       0.000       0.000      0.025     0.000  0.005    0.000   0.031
-total               12.000        7.707        0.166       0.716       1.161      2.947     1.326  3.703    0.684  30.412
+u_pass               0.000        0.000        0.000       0.000       0.000      0.163     0.026  0.036    0.000   0.225
+u_bist               0.000        0.000        0.000       0.000       0.000      0.081     0.000  0.005    0.000   0.086
+u_results            0.000        0.000        0.000       0.004       0.000      0.034     0.013  0.020    0.001   0.073
+others               0.000        0.000        0.000       0.000       0.000      0.025     0.000  0.005    0.000   0.030
+total               12.000        7.707        0.168       0.716       1.163      2.947     1.327  3.768    0.688  30.484
 =============  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
 
-The engine's top gains the three gates of its SRAMs and saves 5.06 mW, all
-of it at their clock pins.
+The engine's top gains the three gates of its SRAMs and saves 4.72 mW:
+4.98 mW at their clock pins, less 0.26 mW that L6's top draws more in its
+tree, its spine's buffers and its logic.
 
 ===================  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
 unit                 macro const  macro clock  macro other  tree cells  tree wires  reg clock  reg data  logic  leakage   total
 ===================  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
-u_act_buf0                 2.000        1.558        0.021       0.006       0.007      0.000     0.000  0.049    0.129   3.770
-u_act_buf1                 2.000        1.558        0.014       0.006       0.007      0.000     0.000  0.009    0.129   3.722
-u_outlier_buf              1.500        1.594        0.012       0.005       0.007      0.000     0.000  0.066    0.130   3.313
-(block inputs)             0.000        0.000        0.000       0.000       0.000      0.000     0.000  2.445    0.007   2.452
-(clock tree)               0.000        0.000        0.000       0.853       1.195      0.000     0.000  0.000    0.013   2.062
-u_ingress                  0.000        0.000        0.000       0.022       0.013      0.708     0.079  0.361    0.004   1.188
-u_fill_station             0.000        0.000        0.000       0.000       0.000      0.374     0.143  0.482    0.000   0.999
-u_fill_port                0.000        0.000        0.000       0.000       0.000      0.501     0.183  0.295    0.001   0.980
-u_sequencer                0.000        0.000        0.000       0.000       0.000      0.268     0.044  0.113    0.001   0.427
-u_result_collector         0.000        0.000        0.000       0.002       0.000      0.091     0.033  0.135    0.000   0.262
-u_result_station           0.000        0.000        0.000       0.000       0.000      0.114     0.021  0.056    0.001   0.191
-u_broadcast_station        0.000        0.000        0.000       0.000       0.000      0.114     0.016  0.048    0.000   0.178
-u_request_queue            0.000        0.000        0.000       0.026       0.012      0.058     0.003  0.004    0.002   0.105
-others                     0.000        0.000        0.000       0.000       0.000      0.268     0.000  0.062    0.003   0.332
-total                      5.500        4.709        0.046       0.921       1.243      2.497     0.521  4.124    0.420  19.982
+u_act_buf0                 2.000        1.558        0.022       0.005       0.007      0.000     0.000  0.040    0.129   3.761
+u_act_buf1                 2.000        1.558        0.013       0.005       0.007      0.000     0.000  0.010    0.129   3.721
+u_outlier_buf              1.500        1.594        0.013       0.005       0.007      0.000     0.000  0.076    0.129   3.324
+(block inputs)             0.000        0.000        0.000       0.000       0.000      0.000     0.000  2.628    0.003   2.631
+(clock tree)               0.000        0.000        0.000       0.945       1.234      0.000     0.000  0.000    0.015   2.193
+u_ingress                  0.000        0.000        0.000       0.022       0.012      0.710     0.079  0.396    0.006   1.225
+u_fill_station             0.000        0.000        0.000       0.000       0.000      0.374     0.138  0.499    0.000   1.011
+u_fill_port                0.000        0.000        0.000       0.000       0.000      0.503     0.179  0.264    0.001   0.948
+u_sequencer                0.000        0.000        0.000       0.000       0.000      0.268     0.045  0.108    0.001   0.422
+u_result_collector         0.000        0.000        0.000       0.002       0.000      0.091     0.032  0.139    0.000   0.265
+u_result_station           0.000        0.000        0.000       0.000       0.000      0.114     0.020  0.058    0.001   0.193
+u_broadcast_station        0.000        0.000        0.000       0.000       0.000      0.114     0.017  0.051    0.000   0.183
+u_request_queue            0.000        0.000        0.000       0.028       0.013      0.059     0.003  0.005    0.002   0.109
+others                     0.000        0.000        0.000       0.000       0.000      0.269     0.000  0.059    0.002   0.329
+total                      5.500        4.709        0.047       1.012       1.281      2.503     0.514  4.331    0.419  20.316
 ===================  ===========  ===========  ===========  ==========  ==========  =========  ========  =====  =======  ======
 
 SRAMs and clock gates
@@ -250,27 +254,28 @@ registers                                         count  changes (%)  gated (%) 
 Savings against the goals
 -------------------------
 
-The SRAM clock gates of release 1.3 are the only rows that move. The
-partition's SRAM clock pins fall from 16.147 to 7.707 mW and the top's from
-9.688 to 4.709 mW, 73.76 mW an engine in all. Every other group is within
-0.09 mW of release 1.2's at either level. Both levels of release 1.3 meet their goals (mW):
+The SRAM clock gates of release 1.3 are the only rows that move by more
+than 0.12 mW. The partition's SRAM clock pins fall from 16.147 to 7.707 mW
+and the top's from 9.688 to 4.709 mW, 72.85 mW an engine in all with the
+other groups. Both levels of release 1.3 meet their goals (mW):
 
 ==================================  =========  ======
 row cut                             partition  engine
 ==================================  =========  ======
 release 1.2                             39.00  337.04
-SRAM clock gates in the partitions      -8.59  -68.70
-SRAM clock gates at the top                     -5.06
-release 1.3                             30.41  263.28
+SRAM clock gates in the partitions      -8.52  -68.13
+SRAM clock gates at the top                     -4.72
+release 1.3                             30.48  264.19
 goal                                     35.0     303
-margin                                   4.59   39.72
+margin                                   4.52   38.81
 ==================================  =========  ======
 
 The change was judged before layout by the breakdown's own estimate of a
 gate in front of each SRAM on release 1.2's activity (section SRAMs and clock
 gates), not on a placed database, and the sign-off of layout L5 decided it.
-Every layout attempt (L1 to L5) changed only the top's clock tree, and the
-first sign-off met both goals, so no attempt missed a power goal.
+Layouts L1 to L5 changed only the top's clock tree and L6 the repair of the
+SRAM gate enables at both levels, and every sign-off met both goals, so no
+attempt missed a power goal.
 
 Release 1.3 therefore needs nothing more. These rows could be cut next,
 for margin:

@@ -108,10 +108,10 @@ the engine's whole run. Release 1.2's equal top sign-off T9's 39.00 and
      -
    * -
      - 1.3
-     - 20.98
-     - 35.962
-     - 308.68
-     - 72.67 mW (19.1%), of which 68.08 in the partitions
+     - 21.33
+     - 36.050
+     - 309.73
+     - 71.62 mW (18.8%), of which 67.38 in the partitions
    * - clean MBIST
      - 1.2
      - 21.50
@@ -120,10 +120,10 @@ the engine's whole run. Release 1.2's equal top sign-off T9's 39.00 and
      -
    * -
      - 1.3
-     - 21.37
-     - 38.924
-     - 332.76
-     - -0.53 mW (-0.2%)
+     - 21.57
+     - 38.972
+     - 333.34
+     - -1.11 mW (-0.3%)
    * - workload
      - 1.2
      - 25.04
@@ -132,18 +132,18 @@ the engine's whole run. Release 1.2's equal top sign-off T9's 39.00 and
      -
    * -
      - 1.3
-     - 19.98
-     - 30.412
-     - 263.28
-     - 73.76 mW (21.9%), of which 68.70 in the partitions
+     - 20.32
+     - 30.484
+     - 264.19
+     - 72.85 mW (21.6%), of which 68.13 in the partitions
 
 The saving on the 16-outlier tiles is about the workload's: a partition
-saves 8.51 mW there against 8.59 mW in the workload, and the engine 72.67
-against 73.76 mW. It all comes from the SRAMs, whose power in the
-partition falls from 29.10 to 20.47 mW, while the logic draws 0.1 mW more
+saves 8.42 mW there against 8.52 mW in the workload, and the engine 71.62
+against 72.85 mW. It all comes from the SRAMs, whose power in the
+partition falls from 29.10 to 20.47 mW, while the logic draws 0.2 mW more
 than in release 1.2. In the memory test every SRAM is enabled in every
 cycle and the test holds the clock gates open, so release 1.3 saves
-nothing there, and the engine draws 0.53 mW more than in release 1.2.
+nothing there, and the engine draws 1.11 mW more than in release 1.2.
 
 .. list-table:: Run folders (``POWER_RUNS_DIR``)
    :header-rows: 1
@@ -172,10 +172,12 @@ nothing there, and the engine draws 0.53 mW more than in release 1.2.
      - ``r13_engine_workload``
 
 The runs read release 1.2's layouts of run R6 (the partition's and the
-released top's DEFs equal ``RELEASE_1_2_DEFS``) and release 1.3's partition
-DEF with SHA-256 ``b5128075...`` and released top DEF ``60495142...``, which
-were the same before and after every run of the release. Each run took 281
-to 391 s on four cores, and each in-engine run 589 to 664 s.
+released top's DEFs equal ``RELEASE_1_2_DEFS``), on four cores, and release
+1.3's layout L6, partition DEF with SHA-256 ``5a616bfe...`` and released top
+DEF ``85899b05...``, on six cores. Each partition and engine run took 281 to
+391 s, and each in-engine run 553 to 664 s. The windows are those found on
+layout L5's netlists. L6's netlist runs print the same progress lines (the
+partition's clean test at cycle 1,686), and every run passed its power check.
 
 Closest partition run for 16 outliers
 -------------------------------------
@@ -230,9 +232,9 @@ that one.
      - ``r12_partition_in_engine_outliers``
    * -
      - 1.3
-     - 35.962
-     - 35.814
-     - 307.49
+     - 36.050
+     - 35.892
+     - 308.46
      - ``r13_partition_in_engine_outliers``
    * - clean MBIST
      - 1.2
@@ -242,27 +244,27 @@ that one.
      - ``r12_partition_in_engine_mbist``
    * -
      - 1.3
-     - 38.924
-     - 35.348
-     - 304.16
+     - 38.972
+     - 35.398
+     - 304.75
      - ``r13_partition_in_engine_mbist``
 
 On the 16-outlier tiles the partition testbench's window comes within
 2.3% (release 1.2) and 0.4% (release 1.3) of the partition in the engine,
-but the saving is smaller in the engine: 7.65 mW a partition against 8.51,
-and 65.76 mW (17.6%) for the engine against 72.67 mW. In the engine the
+but the saving is smaller in the engine: 7.57 mW a partition against 8.42,
+and 64.79 mW (17.4%) for the engine against 71.62 mW. In the engine the
 fill's writes raise release 1.3's SRAM power from 20.47 to 21.62 mW, while
 release 1.2's SRAMs draw 29.10 mW either way, and the testbench's noise
 raises the logic by 1.0 and 1.3 mW. The in-engine figures are the better
 estimate of the engine.
 
-In the memory test the partition draws 3.30 mW (release 1.2) and 3.58 mW
+In the memory test the partition draws 3.30 mW (release 1.2) and 3.57 mW
 (release 1.3) less in the engine than in its own testbench, all of it in
 the logic (in release 1.2 combinational 2.85 against 5.29 mW, with the
 SRAMs at 29.12 mW in both), because the testbench's noise toggles the idle
 inputs. The engine's figures in the memory test are therefore 26 to 29 mW
-lower than the first table gives, and there release 1.3 saves 1.70 mW
-(0.6%) instead of drawing 0.53 mW more: either way the memory test gains
+lower than the first table gives, and there release 1.3 saves 1.11 mW
+(0.4%) instead of drawing 1.11 mW more: either way the memory test gains
 nothing from the clock gates.
 
 What was not checked
