@@ -49,8 +49,8 @@ ci-grade:
 
 # Release 1.3: its RTL proved equal to release 1.2's at both levels and the faulty clock gate that the proof
 # must reject, the patch without a register, the SRAM clock gates' bound assertions in their five runs, the
-# run check on faulty logs, the mutants of the gates, each stopped at the first test that catches it, and the
-# power breakdown on its faulty inputs
+# run check on faulty logs, the mutants of the gates, each stopped at the first test that catches it, the
+# power breakdown on its faulty inputs, and the SRAM slack check on a gate enable short of 40 ps
 .PHONY: ci-power
 ci-power:
 	@$(MAKE) --no-print-directory GRADE=lp equiv-power
@@ -63,6 +63,7 @@ ci-power:
 	@$(MAKE) --no-print-directory GRADE=lp check-power-mutants-case
 	@$(MAKE) --no-print-directory power-breakdown-case
 	@$(MAKE) --no-print-directory power-runs-case
+	@$(MAKE) --no-print-directory check-sram-slack-gate-case
 
 # Every step runs, and the last line counts them for the CI log
 CI_STEPS ?= ci-model ci-unit bench-random-start test-revision-b ci-signoff-top ci-signoff-partition ci-flow \
