@@ -326,7 +326,7 @@ releases given where they differ.
 Release 1.3
 -----------
 
-Release 1.3, commit ``ba81733``, is the 1.2 GHz product built again on all
+Release 1.3, commit ``45a6413``, is the 1.2 GHz product built again on all
 layers for a die whose power plan gives each engine at most 303 mW. It is
 release 1.2's function (interface revision B) with a clock gate in front of
 every SRAM, opened in cycles with a read or a write and in every cycle of
@@ -340,18 +340,25 @@ throughput and limits are release 1.2's.
 The breakdown of release 1.2 (run B1, power record) put 16.15 of the
 partition's 39.00 mW and 138.9 of the engine's 337.0 mW at the SRAMs' clock
 pins, which the fakeram Liberty charges on every edge. Gating them saved
-8.59 mW a partition and 73.8 mW an engine, 72.2 mW of it in the SRAMs
+8.52 mW a partition and 72.8 mW an engine, 72.2 mW of it in the SRAMs
 themselves. Release 1.3's RTL is proved equal to release 1.2's with
 registers matched one to one and each gate taken as an enable (``make
 GRADE=lp equiv-power``), and bound assertions and mutants check the gates
 (Physical flow, section Release 1.3: SRAM clock gates). The partition was
-laid out once, and the top five times (L1 to L5) to keep release 1.2's clock
-reference within the flat skew and slew aims.
+laid out once and the top five times (L1 to L5) to keep release 1.2's clock
+reference within the flat skew and slew aims. Layout L6 laid both levels
+out again once the flow's 40 ps SRAM margin and the SRAM slack check also
+covered each SRAM clock gate's enable, whose late arrival loses the SRAM's
+edge; the top then needed the drivers of the nets that take SRAM gates
+enlarged to keep the clock slew limit (run record Release 1.3, section
+Layout L6).
 
-Layout L5 passed its whole sign-off at both levels with ``--record``
-(30.41 and 263.28 mW, goals met), the own checks 7 of 7 and the floorplan
-check at both levels. Run R9, a clean clone of the commit, rebuilt L5's DEFs
-and ran the release sign-off (section Run R9 below).
+Layout L6 passed its whole sign-off at both levels with ``--record``
+(30.48 and 264.19 mW, goals met), the own checks 7 of 7 and the floorplan
+check at both levels. Run R10, a clean clone of the commit, rebuilt L6's
+DEFs and ran the release sign-off (section Run R10 below). Layout L5, the
+first release of 1.3 at commit ``ba81733``, passed the same and was
+released by run R9.
 
 Targets of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -372,28 +379,28 @@ beyond the workload:
    * - workload (sign-off)
      - own sign-off
      - 337.0
-     - 263.3
-     - 73.8
+     - 264.2
+     - 72.8
    * - 16 outliers a tile (``r5_tile_cycles``)
      - partition bench
      - 381.4
-     - 308.7
-     - 72.7
+     - 309.7
+     - 71.6
    * - 16 outliers a tile
      - engine's run
      - 373.3
-     - 307.5
-     - 65.8
+     - 308.5
+     - 64.8
    * - MBIST of all 43 SRAMs (``mbist``)
      - partition bench
      - 332.2
-     - 332.8
-     - -0.5
+     - 333.3
+     - -1.1
    * - MBIST of all 43 SRAMs
      - engine's run
      - 305.9
-     - 304.2
-     - 1.7
+     - 304.8
+     - 1.1
 
 No partition bench run sends 16-outlier tiles back to back, so the nearest
 window (the ``mbist`` run's tile after its test) leaves out the fill's SRAM
@@ -404,12 +411,53 @@ record Power beyond the workload gives the windows and run folders.
 In MBIST every SRAM gate is open by design, so the memory test draws what it
 drew in release 1.2, plus the gates' own power.
 
+Run R10
+~~~~~~~
+
+Run R10 is a clean clone of commit ``45a6413``, release 1.3's at layout L6,
+with an empty ``build/lp``. Its steps ran one after another on the
+sign-off's cores; before it, a clean clone of ``09a5486``, whose sources are
+the same, rebuilt releases 1.2, 2.0 and 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Step
+     - Time (s)
+     - Result
+   * - ``make GRADE=lp layout``
+     - 485
+     - release 1.3 from the RTL to GDS; all three DEFs equal layout L6's
+   * - ``make GRADE=lp release``, partition
+     - 1,292
+     - SIGNOFF PASS at the release bars, 29 checks; lock, goals and record
+       passed; mutants 29/30 and 18/20
+   * - ``make GRADE=lp release``, top
+     - 4,309
+     - SIGNOFF PASS at the release bars, 30 checks; lock, goals, levels and
+       record passed; mutants 27/30 and 16/20
+   * - ``make layout``, ``check-release-1-2-def`` (on ``09a5486``)
+     - under 700
+     - release 1.2's three DEFs equal run R6's
+   * - ``make GRADE=1g3 layout``, ``check-release-2-0-def``,
+       ``check-release-2-1-def`` (on ``09a5486``)
+     - under 600
+     - release 2.0's DEFs equal run U5's, and release 2.1's top equals
+       run E3's
+
+Release 1.3's whole sign-off ran on layout L6 in the working build folder
+(section Release 1.3 above), whose DEFs R10 rebuilt byte for byte, and was
+not run again on the clone. The record check compared 17 and 21 figures with
+the rows that L6's whole sign-off wrote, and passed.
+
 Run R9
 ~~~~~~
 
-Run R9 is a clean clone of commit ``ba81733`` made beside the locked limits,
-with an empty ``build/``. Its steps ran one after another on the sign-off's
-cores, and beside them the layouts on cores of their own:
+Run R9 is a clean clone of commit ``ba81733``, release 1.3's at layout L5,
+made beside the locked limits, with an empty ``build/``. Its steps ran one
+after another on the sign-off's cores, and beside them the layouts on cores
+of their own:
 
 .. list-table::
    :header-rows: 1
@@ -462,14 +510,20 @@ Known weaknesses of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The saving rests on the fakeram Liberty, which charges the clock pin of
-  an idle SRAM. Without the SRAM gates' share release 1.3 saves 1.5 mW, so
+  an idle SRAM. Without the SRAM gates' share release 1.3 saves 0.6 mW, so
   against a compiled SRAM whose chip enable saves that charge itself, most
   of the saving is already in the memory.
-* The flat skew is 94.8 ps, 4.8 ps over its aim of 90 ps, with 5.2 ps to
-  its limit (release 1.2: 4.4 ps).
-* The partition gave up 2.6 ps of setup (+32.3 ps) for the SRAM margin and
-  the tree's skew bound, and the top's setup is +46.7 ps on the
-  ``req_ready`` port path, against release 1.2's +72.0 ps.
+* The flat skew is 98.5 ps, 8.5 ps over its aim of 90 ps, with 1.5 ps to
+  its limit (release 1.2: 4.4 ps; layout L5: 5.2 ps).
+* The top's setup is +47.0 ps on the ``req_ready`` port path, against
+  release 1.2's +72.0 ps.
+* The top does not rebuild byte for byte on every machine. Layout L5,
+  rebuilt from its sources on a second machine, gave the same partition DEF
+  and another top (its flat skew 95.3 against 94.8 ps), while releases 1.2,
+  2.0 and 2.1 rebuilt equal there. L6's DEFs are given in the run record
+  for the next comparison.
+* The SRAM clock gates' enables are held to 40 ps by the flow's margin and
+  the own check alone; sign-off holds them to 0 ps, as any clock gate.
 * The proof accepts a gate that is not held open in MBIST, because an extra
   edge with the enable low changes nothing at the SRAM. Only the bound
   assertions in the MBIST runs and the unit bench catch that fault. The

@@ -528,3 +528,16 @@ with taps and without fill, as the flow reports it.
      - 0
      - 4,375, 3,170 (sign-off)
      - release_1_3.rst
+   * - R10
+     - both, release 1.3, and releases 1.2 and 2.1
+     - clean rebuild of ``45a6413``: release 1.3's layouts equal to L6's and
+       ``make GRADE=lp release`` (SIGNOFF PASS at both levels, the record
+       check passed); on ``09a5486`` release 1.2's DEFs equal to R6's and
+       release 2.0's and 2.1's to U5's and E3's
+     - +47.0, +47.0
+     - 0
+     - +13.0, +10.6 (fast)
+     - 0
+     - 0
+     - 4,375, 3,170 (sign-off)
+     - release_1_3.rst

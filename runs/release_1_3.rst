@@ -472,3 +472,22 @@ partition and 27/30 and 16/20 at the top. The own SRAM check:
   sram-slack: gemv_partition mbist slow PASS every pin group (gate) of 5 macros
   sram-slack: gemv_engine mbist slow PASS every pin group (gate) of 43 macros
   sram-slack: PASS all 43 SRAMs and their clock gates' enables keep 40 ps
+
+Run R10
+-------
+
+A clean clone of commit ``45a6413``, with an empty ``build/``, rebuilt
+release 1.3 (``make GRADE=lp layout``, 485 s) with all three DEFs equal to
+L6's, and ran ``make GRADE=lp release`` on them in 1,292 s and 4,309 s:
+
+::
+
+  SIGNOFF PASS gemv_partition_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS gemv_engine_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  release: 0 of 2 levels not signed off at the release bars
+
+The record check compared 17 and 21 figures with the rows that L6's whole
+sign-off wrote, and passed. A clean clone of ``09a5486``, whose flow,
+constraints and checks are those of ``45a6413``, rebuilt release 1.2's
+layout with its three DEFs equal to run R6's and the 1.3 GHz grade's with
+U5's two DEFs and E3's released top.
