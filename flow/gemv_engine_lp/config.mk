@@ -26,8 +26,9 @@ export SPARE_ISLAND_CELLS = inv0 INVx1_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R \
 # 10 ps: with 20 ps steps the north taps came out 25 ps under the mean in L4 and the flat skew at 101.8 ps.
 # The routed mean comes out about 4 ps under the balanced taps (L5: 333.5 ps slow, 220.1 ps fast).
 # The SRAMs' clock gates stand in for their clock buffers, as in the partition. They hang on the nets above
-# register leaves, which the tree sized without them: in L6 two gates on one such net took its BUFx4 to 82.4 ps
-# of slew, over the limit of 80 ps, so the repair enlarges a net's driver while its sinks see more than 60 ps.
+# register leaves, which the tree sizes without them, and two ICGx8DC clock pins with their wire can take such
+# a net past the clock slew limit of 80 ps, so the repair enlarges a net's driver while its sinks see more
+# than 60 ps.
 export TRUNK_BUFFERS = 3
 export TAP_BALANCE_BUFFER = BUFx2_ASAP7_75t_SL
 export TAP_BALANCE_STEP = 10
